@@ -1,0 +1,25 @@
+// Two-stage synchronizer
+module sync_2ff (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic first_q;
+
+  sg13g2_dfrbpq_1 u_first_stage (
+    .D(d),
+    .CLK(clk),
+    .RESET_B(rst_n),
+    .Q(first_q)
+  );
+
+  sg13g2_dfrbpq_1 u_second_stage (
+    .D(first_q),
+    .CLK(clk),
+    .RESET_B(rst_n),
+    .Q(q)
+  );
+
+endmodule
