@@ -1,0 +1,153 @@
+=============
+Design Review
+=============
+
+The plan of Jacksmelt-CHN was reviewed before design work by working concrete cases through it.
+Every fault that was shown with a failing case is listed below with its fix and the test or run
+that covers it. Findings R1 to R15 come from the first review of the plan and S1 to S4 from the
+second. The bench runs are described in the specification, section Verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The folds see weighted data. After solve 1 corrects input 1 (half gain, 3 ns late), the next
+       integration sees unity, solve 2 writes unity weights and the error comes back after the
+       swap.
+     - Serious
+     - A weight write with ``wt_multiply`` stores the active weight times the written value, using
+       the idle weight multiplier in an odd slot. The solver writes relative corrections.
+     - ``+test=calibration``
+   * - R2
+     - Every fold RAM is read or written on every cycle while it integrates, so the solver finds
+       no free slot, and at 64 channels all 256 words are in use, leaving no second buffer.
+     - Serious
+     - A fixed sequence of integrate, freeze, read and solve, write, swap, clear. The four RAMs are
+       read in parallel. The power window covers an integration and the solve after it.
+     - ``+test=workload``, ``+test=calibration``, IR check over the workload's power window
+   * - R3
+     - Bin 0 of a frame reaches the weight stage more than a spectrum after its ``spectrum_start``
+       (151 cycles at 64 channels), so a swap taken at the next ``spectrum_start`` flips the bank in
+       the middle of the spectrum then leaving.
+     - Minor
+     - A frame marker travels with the data, and the bank flips when it reaches the weight RAM
+       read. Swap and fold-phase timing are defined at ``chan_first``.
+     - ``+test=calibration``, partition unit bench
+   * - R4
+     - Registering ``scan_en``, ``test_mode`` or ``rst_n`` at the partition boundary shifts once on
+       the capture pulse, clocks a register by the mux it selects, or resets the partition in
+       shift.
+     - Serious
+     - The three ports are not registered. ``test_mode`` drives the root clock mux, ``scan_en`` is
+       buffered and held by case analysis, ``rst_n`` is timed across the boundary.
+     - Scan shift simulation on the final netlists
+   * - R5
+     - A divider phase that stays high for 10 ns gives a group an extra rising edge when
+       ``scan_en`` rises after a capture pulse.
+     - Serious
+     - Each shift clock is ``tck`` AND a phase register clocked on the falling edge, so every
+       test clock is low while ``tck`` is low, and ``scan_en`` changes only then.
+     - ``+test=shift``, scan shift simulation (edge count per group)
+   * - R6
+     - A ring reset released during byte 3 of a frame forwards bytes 3 to 7 as a frame, and the
+       next chip reads a data byte as its hop count.
+     - Serious
+     - Frames are accepted only from a rising edge of ``ring_in_frame`` and acted on once complete.
+       The ring output registers are reset synchronously.
+     - ``+test=reset_ring``
+   * - R7
+     - While ``rst_n`` is low a ring write times out with an error but its request stays raised.
+       It is executed after release, and its late acknowledge completes the next access.
+     - Serious
+     - A third synchronizer carries the ``clk`` domain's reset state into ``ring_clk``. While it
+       reads "in reset" accesses are refused with an error and raise no request.
+     - ``+test=reset_clk``
+   * - R8
+     - After reset or a restart, ``chan_valid`` rises while the first spectra still use zeros or
+       old samples in the filter taps.
+     - Minor
+     - ``chan_valid`` stays low until the filter and the FFT hold only new samples.
+     - ``+test=restart``, partition unit bench
+   * - R9
+     - A requantized (-128, -128) needs +128 in the conjugate, and its power of 32,768 overflows
+       16 signed bits in the fold product.
+     - Minor
+     - The requantizer saturates symmetrically to plus and minus 127.
+     - ``+test=saturate``, partition unit bench
+   * - R10
+     - At 32 channels bit 5 of ``wt_channel`` drives nothing and fails the structure check.
+     - Minor
+     - Every width follows ``$clog2(CHANNELS)`` from ``jacksmelt_pkg``.
+     - Bench and synthesis at ``CHANNELS`` = 64, the legal value not in use, partition unit
+       bench at both
+   * - R11
+     - The partition RAMs turned R90 along the west edge make a column 1,822 um tall in a
+       partition 1,020 um high, with Metal4 supply pins parallel to the Metal5 straps.
+     - Serious
+     - RAMs in R0 or MX with pins facing north or south, stacked in data-flow order. Outline
+       derived from the synthesis area with halos.
+     - Floorplan check (orientation, utilization)
+   * - R12
+     - Budgets of 4.5 ns outside and 3.0 ns inside the partition plus 0.25 ns of uncertainty make
+       7.75 ns against a 7.518 ns period.
+     - Minor
+     - 4.0 ns outside and under 2.5 ns inside, leaving 0.77 ns for OCV and skew.
+     - Flat timing at both corners
+   * - R13
+     - With horizontal TopMetal2 and taps on the north and south edges, the top's vertical current
+       runs on TopMetal1 in the channels. The centre channel alone gives about 1.28% at mid-height.
+     - Minor
+     - The split is 0.3% for the partition and 1.3% for the top at the simulated load. Vertical
+       straps are sized in every channel and margin, with the taps over them.
+     - IR check of each level at both workloads, IR sum
+   * - R14
+     - A 1 ns lead of the SRAM clock pins over their registers is skew within the group in shift,
+       against the 0.6 ns limit.
+     - Minor
+     - No lead. The SRAM clocks are gated off in shift, the read path closes with about 1.2 ns
+       to spare, and input hold is met with delay cells.
+     - Shift phase script at both corners
+   * - R15
+     - Four fold RAMs of 784.48 um take 3,138 um of a 3,300 um edge, so they must abut and the
+       stream gap cannot be at the centre.
+     - Minor
+     - The die widens to 3,340 um, and the fold RAMs stand as two abutting pairs either side of a
+       gap at the die centre.
+     - Floorplan check (macro placement, pin sides)
+   * - S1
+     - A broadcast ``run`` reaches the next chip one ring hop (6.65 samples) later. Its spectra
+       then start 7 samples late, which in channel 16 of 32 is 1.75 turns, a 270 degree error that
+       the solver cannot see and that changes at each restart.
+     - Serious
+     - The first ``spectrum_start`` after ``run`` rises is issued when the timestamp modulo
+       ``2*CHANNELS`` is zero, so spectrum boundaries follow the timestamp alone.
+     - ``+test=restart`` (every ``stream_first`` on the timestamp grid)
+   * - S2
+     - A capture pulse advances the shift-clock divider by one phase, so the next load clocks
+       group 0 at 40 ns after ``scan_in`` has changed, and its chains load one bit out.
+     - Serious
+     - Every falling edge of ``tck`` loads phase 0 while ``scan_en`` is low, so each shift starts
+       with group 0.
+     - ``+test=shift``, scan shift simulation (load after a capture)
+   * - S3
+     - A ``clk`` reset of about 35 ns falls between two ``ring_clk`` edges while a request is
+       raised. The ring never sees it, the ``clk`` side has lost the access, and the ring waits for
+       an acknowledge forever.
+     - Serious
+     - The third synchronizer is asserted asynchronously by the ``clk`` reset and released on
+       ``ring_clk``. Its assertion ends the outstanding access with the error status and drops
+       the request.
+     - ``+test=reset_clk`` (20 ns pulses around a write)
+   * - S4
+     - A ring write to a weight about 25 cycles after ``rst_n`` is released is acknowledged, then
+       overwritten by the unity sweep, or dropped if the sweep owns the port.
+     - Serious
+     - The ``clk`` domain counts as in reset until the 256-cycle sweep has ended, so earlier
+       accesses are refused with the error status.
+     - ``+test=reset_clk`` (weight writes from the first ring cycle after release)

@@ -1,0 +1,857 @@
+===========================
+Jacksmelt-CHN Specification
+===========================
+
+The design
+==========
+
+Jacksmelt-CHN is the coarse channelizer and calibration-extraction core of a radio-telescope
+station digitizer. A station of 256 dual-polarized antennas for the 10 to 66 MHz band has 512
+signal inputs, and 128 of these chips serve them, four inputs each. Each chip takes four 8-bit
+ADC streams at 133 MHz, splits every input into 32 complex channels of 2.078 MHz (133 MHz / 64)
+and sends the four channel streams to the link serializer on one 64-bit valid-only port.
+
+The same chip calibrates its inputs against a switched noise pulse. It correlates every input
+with input 0, folds the result into four phase bins of the pulse, and from the on-minus-off folds
+solves for the delay, phase offset and channel gains of inputs 1 to 3. The corrections are written into a
+shadow bank of channel weights, and the banks are swapped at a timestamped spectrum, so that the
+stream leaving the chip is already calibrated.
+
+The host reaches every chip over a register ring chained through the board. The station
+timestamp is a sample count, aligned by the PPS strobe and loaded over the ring, and every
+chip starts its spectra on the same timestamp (see Spectrum timing).
+
+The design is built in IHP SG13G2 with the kit's standard cells and SRAM macros, and implemented
+with OpenROAD-flow-scripts and the project's own floorplan, power-grid, clock and repair hooks.
+
+Levels and instances
+====================
+
+The channelizer of one input is hardened once as a partition and placed four times. The top level
+holds the four instances, the coefficient store, the calibration units and the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - First synthesis
+   * - Top
+     - ``jacksmelt``
+     - 1
+     - 12,000 own cells
+     - about 34,500 without synthesis buffers (run top-place-1)
+   * - Partition
+     - ``channelizer``
+     - ``u_chan0`` to ``u_chan3`` (input 0 to 3)
+     - 19,000 each
+     - 24,688 at 32 channels, 28,839 at 64 (first partition synthesis, see runs/)
+
+Cells are counted without buffers, tie cells and macros. The channel count ``CHANNELS`` is a
+constant of the package ``jacksmelt_pkg``, because a hardened block is instantiated without a
+parameter override. The radix-2 FFT needs a power of two, so its legal values are 32 and 64. It
+was planned at 64 and set at the first synthesis of the partition to the legal value whose cell
+count lies nearest 19,000, which is 32. Both levels came out above their estimates, and the
+floorplan below is derived from the synthesized partition rather than from the estimate. A
+spectrum always takes ``2*CHANNELS`` cycles, and every width that depends on the channel count
+follows ``$clog2(CHANNELS)``.
+
+Data flow
+=========
+
+Each ADC lane is registered at the south edge by ``adc_capture`` and delivered with equal latency
+to the south edge of its partition. The partition filters, transforms and weights the samples and
+returns 8+8-bit channels on alternate cycles. The top packs the four channel outputs into
+``stream_data`` and, at the same time, feeds them to the fold engine.
+
+The coefficient store broadcasts one 48-bit word per cycle to all four partitions in lockstep,
+with a spectrum-start marker on branch 0. The solver writes weight corrections into the
+partitions and requests the bank swap. Control and status reach every unit from the register
+file, which the ring interface serves.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pfb``
+     - Four-tap polyphase filter over ``2*CHANNELS`` branches. Branch b reads its last three
+       samples from the history RAM, multiplies the four samples by the four 12-bit taps of the
+       broadcast coefficient word and writes the updated history back.
+   * - ``fft``
+     - Streaming radix-2\ :sup:`2` single-delay-feedback FFT of ``2*CHANNELS`` points, natural
+       order in and bit-reversed order out. The first stage keeps its delay of ``CHANNELS``
+       16+16-bit words in the second two-port RAM. The shorter delays are registers.
+   * - ``weight``
+     - Complex multiply by the active-bank weight of each channel, then rounding and symmetric
+       saturation to 8+8 bits with a programmable shift. Weight writes go to the shadow bank,
+       either as a plain value or multiplied by the active weight (``wt_multiply``).
+
+In bit-reversed order the bins 0 to ``CHANNELS-1`` fall on the even output cycles, so the kept
+channels leave on alternate cycles and the Nyquist and mirrored bins are dropped. A frame marker
+travels with the data and becomes ``chan_first``. A bank swap takes effect when this marker next
+reaches the weight RAM read, so every spectrum is weighted by one bank, and all four partitions
+change bank on the same spectrum.
+
+After reset the partition sweeps zeros through both two-port RAMs and unity weights into both
+banks, in exactly 256 cycles (``INIT_CYCLES``). ``chan_valid`` stays low until the filter history
+and the FFT hold only samples taken since the start, both after reset and after each rising edge
+of ``run``.
+
+The number formats, the rounding of every stage and the latencies are given in the partition
+document (Channelizer partition), sections Number formats and rounding and Latencies. The rules for
+spectrum starts, weight writes and bank swaps at the partition pins are given there in sections
+Spectra and chan_valid and Weights.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``adc_capture``
+     - Port registers for the four ADC lanes at the south edge, then equal-latency delivery to
+       the partitions.
+   * - ``coef_store``
+     - The coefficient RAM, read one branch a cycle and broadcast with equal register stages to
+       the four partitions, with ``spectrum_start``. Ring access only while ``run`` is low.
+   * - ``timebase``
+     - The 48-bit station timestamp, counted in samples, loaded over the ring and aligned at a
+       rising edge of ``pps``.
+   * - ``fold_phase``
+     - Phase accumulator stepped each spectrum from the timestamp. A tracking loop compares the
+       pulse power in the bins either side of the expected edges and trims the phase by a
+       clamped step, within a clamped range.
+   * - ``fold_engine``
+     - For each input, the channel times the conjugate of input 0's channel, accumulated at
+       address {channel, bin} of its own 256x64 RAM. The accumulators saturate and set a sticky
+       flag.
+   * - ``solver``
+     - Sequential. Turns on-minus-off folds into a delay, a phase offset and channel gains for
+       inputs 1 to 3 relative to input 0, writes the corrections with ``wt_multiply`` and
+       requests a bank swap at a timestamped spectrum.
+   * - ``ring_if``
+     - Register ring in the ``ring_clk`` domain, with byte-wide frames, a hop count, fixed
+       forwarding latency and a broadcast form. Register accesses cross to ``clk`` by a request
+       and acknowledge handshake.
+   * - ``regfile``
+     - Control and status registers in the ``clk`` domain.
+   * - ``stream_out``
+     - Packs the four channel outputs into the 64-bit stream and registers it at the north pins.
+   * - ``test_clocks``
+     - Five shift clocks from ``tck`` and the clock of each scan group (see Test clocks).
+   * - ``reset_sync``
+     - One synchronizer for each reset port, bypassed in test mode (see Resets).
+
+The fold engine and the solver share the fold RAMs in a fixed sequence: integrate, freeze, read
+and solve (all four RAMs read in parallel), write the corrections, swap, then clear and integrate
+again. The fold, the tracking loop and the solver are given to the bit in the calibration
+document (Jacksmelt-CHN calibration arithmetic), and the cycles that a solve takes in its section
+Solve time. What is seen at the ports and registers, the ring frames, the latency from
+``spectrum_start`` to ``chan_first`` and the length of the pause between integrations are given
+in the interface document (Jacksmelt-CHN interface), the pause in its section Calibration
+sequence.
+
+Spectrum timing
+---------------
+
+Every chip of the station must channelize the same sample windows, because the station combines
+channels across chips and the solver refers only to the chip's own input 0. Starting on the
+arrival of ``run`` is not enough, since a broadcast reaches each chip one ring hop later
+(50 ns, 6.65 samples) and crosses into ``clk`` with an uncertainty of a cycle or more.
+
+The first ``spectrum_start`` after ``run`` rises is therefore issued on the next sample whose
+timestamp modulo ``2*CHANNELS`` is zero (the interface document, section Sample path and timestamp,
+gives the exact cycle). Every later spectrum follows at intervals of ``2*CHANNELS`` cycles, so
+spectrum boundaries are a function of the timestamp alone. The rule uses the timestamp rather than
+PPS, so that it holds at both legal channel counts (133,000,000 is a multiple of 64 but not of 128)
+and for a restart at any time. A timestamped bank swap refers to these boundaries and therefore
+happens on the same spectrum across the station.
+
+Memories
+========
+
+Every macro sits behind a wrapper that registers all of its inputs and its read data, ties the
+BIST inputs off and the ``*_DLY`` inputs high, and gates the macro clock off while ``scan_en`` is
+high. The sizes are those of the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Size (um)
+     - Per level
+     - Words used (32 channels)
+   * - PFB sample history
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sram_2p_256x32``
+     - 702.83 x 136.97
+     - 1 per partition
+     - 64, one per branch
+   * - FFT first-stage delay
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sram_2p_256x32``
+     - 702.83 x 136.97
+     - 1 per partition
+     - 32
+   * - Channel weights, two banks
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``sram_1p_256x32``
+     - 416.64 x 118.78
+     - 1 per partition
+     - 2 x 32, bank b from word b*128
+   * - Filter coefficients
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - ``sram_1p_256x48``
+     - 596.48 x 118.78
+     - 1 at the top
+     - 2 sets of 64, one word per branch
+   * - Fold accumulators
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``sram_1p_256x64``
+     - 784.48 x 118.78
+     - 4 at the top
+     - 128, {channel, bin}
+
+There are 17 macros in all (12 in the partitions, 5 at the top). A request presented in the cycle
+before edge E is captured by the wrapper at E, the macro acts at E+1 and the read data is in the
+wrapper's output register after E+2, so a read takes three cycles from request to data. The two-port
+macros have no collision logic. The design never reads and writes one address of a two-port macro at
+the same edge, and the wrapper asserts this in simulation.
+
+The weight RAM is read on the even cycles, which carry the kept channels, and serves weight writes
+on the odd cycles. The fold RAMs alternate a read and a write on every cycle during integration.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Waveform
+     - Domain
+   * - ``clk``
+     - port, south edge
+     - 7.518 ns (133 MHz)
+     - 50% duty
+     - datapath, calibration, register file
+   * - ``ring_clk``
+     - port, west edge
+     - 50 ns (20 MHz)
+     - 50% duty
+     - ring interface
+   * - ``tck``
+     - port, east edge
+     - 10 ns (100 MHz)
+     - high 0 to 5 ns
+     - test modes
+   * - ``shift_clk0`` to ``shift_clk4``
+     - ``test_clocks``
+     - 50 ns
+     - 5 ns pulse rising at 0, 10, 20, 30 and 40 ns
+     - scan groups 0 to 4 in shift
+   * - ``test_clk`` (partition)
+     - top, group clock
+     - 50 ns in shift, 10 ns in capture
+     - as its group's clock
+     - partition in test modes
+
+``clk``, ``ring_clk`` and ``tck`` are asynchronous to each other. Every clock carries 250 ps of
+setup uncertainty and 50 ps of hold uncertainty, with 5% OCV derates (early and late, on cells and
+nets). Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``tck``, and each group on its own shift clock
+   * - ``capture``
+     - 1
+     - 0
+     - ``tck`` to every group, one common pulse
+
+In test mode the top's ``clk`` and ``ring_clk`` domains are both clocked by group 0, and each
+partition selects ``test_clk`` at the root of its tree with a clock mux driven directly by
+``test_mode``. ``scan_en`` also selects the test clocks, so it is held by case analysis in each
+mode.
+
+The only crossings are the ring handshake between ``ring_clk`` and ``clk``, the two reset
+synchronizers, and the synchronizer that carries the ``clk`` domain's reset state into
+``ring_clk``.
+
+Test clocks
+-----------
+
+The tester cannot feed every flop switching on one edge, so in shift each scan group runs on its own
+phase of ``tck``, 10 ns apart. ``test_clocks`` keeps a one-hot phase register of five flops clocked
+on the falling edge of ``tck``. Shift clock g is ``tck`` AND phase bit g, a 5 ns pulse in the high
+half of ``tck`` once every 50 ns. The clock of group g is shift clock g while ``scan_en`` is high
+and ``tck`` while it is low.
+
+.. list-table:: Shift phases in one 50 ns tester cycle
+   :header-rows: 1
+
+   * - Phase
+     - Rising edge
+     - Group
+     - Clocks
+   * - 0
+     - 0 ns
+     - 0
+     - top (``clk`` and ``ring_clk`` domains)
+   * - 1
+     - 10 ns
+     - 1
+     - ``u_chan0``
+   * - 2
+     - 20 ns
+     - 2
+     - ``u_chan1``
+   * - 3
+     - 30 ns
+     - 3
+     - ``u_chan2``
+   * - 4
+     - 40 ns
+     - 4
+     - ``u_chan3``
+
+The phase register is held at phase 0 while ``test_mode`` is low, and every falling edge of ``tck``
+loads phase 0 while ``scan_en`` is low. A capture pulse therefore leaves the register at phase 0,
+and every shift starts with group 0 on the first ``tck`` pulse. The divider flops are not on any
+chain.
+
+Shift and capture are switched by one rule. Every test clock is low whenever ``tck`` is low, and
+``scan_en`` changes only while ``tck`` is low, at least one tester cycle (50 ns) before the next
+rising edge of ``tck``. The group clock muxes then switch between two low inputs, so no group
+receives an edge that the tester did not give it.
+
+In shift, each group's clock must arrive at least 8 ns from any other group's at both corners,
+and the skew within a group must stay under 0.6 ns. The nominal 10 ns spacing leaves 2 ns for the
+difference in insertion delay between group trees.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the chip
+   * - ``adc_lane0`` to ``adc_lane3``
+     - ``clk``
+     - 3.0 ns (the converters abut the south edge)
+   * - ``pps``
+     - ``clk``
+     - 3.4 ns
+   * - ``stream_data``, ``stream_valid``, ``stream_first``
+     - ``clk``
+     - 3.75 ns (the serializer is across the die)
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 22 ns of 50 ns
+   * - ``scan_in[4g+3:4g]``, ``scan_out[4g+3:4g]``
+     - own group's shift clock
+     - 20 ns of 50 ns
+   * - every other port in shift
+     - ``shift_clk0``
+     - 40% of the period (20 ns)
+   * - every other port in capture
+     - ``tck``
+     - 40% of the period (4.0 ns)
+
+Budgets count from the mean clock arrival at the port registers. In shift the other ports are
+timed against ``shift_clk0``, because only group 0 registers sit behind them. In ``func`` the ports
+``rst_n`` and ``ring_rst_n`` are asynchronous and carry a bounded delay to their synchronizers. In
+capture the synchronizers are bypassed, and the two ports are timed like data.
+
+Scan groups and chains
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Logic
+     - Scan ports
+     - Shift clock
+   * - 0
+     - top, both clock domains
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``shift_clk0``
+   * - 1
+     - ``u_chan0``
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - ``shift_clk1``
+   * - 2
+     - ``u_chan1``
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - ``shift_clk2``
+   * - 3
+     - ``u_chan2``
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - ``shift_clk3``
+   * - 4
+     - ``u_chan3``
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``shift_clk4``
+
+Every group has four chains, and no chain crosses groups. Within a group the shortest chain holds
+at least 95% of the flops of the longest. No chain ends on the first stage of a synchronizer.
+The test-clock divider flops stay off the chains. The SRAM clocks are gated off while ``scan_en``
+is high, so the macros take no part in shift.
+
+Scan is inserted by the flow, so the RTL declares the scan ports with the outputs tied low. In a
+partition, ``scan_en`` is buffered to the scan flops, ``test_mode`` drives the root clock mux and
+``rst_n`` goes to the flops unregistered, because a register on any of them would shift, capture
+or reset on the wrong edge. The chains found in the final netlists are listed in the chain
+definition file of the hand-off (see the integration notes, section Scan chain definitions).
+
+Resets
+======
+
+Each reset port has its own synchronizer, asserted asynchronously and released on two edges of
+its clock. Both synchronizers are bypassed in test mode, where the tester drives the reset ports
+directly. The partitions receive ``rst_n`` from the top's synchronizer, with recovery and removal
+timed across the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What happens
+   * - ``rst_n`` (``clk`` domain)
+     - The channelizers, the calibration units and the register file are reset.
+       ``stream_valid`` is low. After release the partitions sweep their RAMs for 256 cycles,
+       and ``chan_valid`` rises only once the pipeline holds new samples. The ring keeps
+       forwarding frames and answers every access to this chip with status "clk domain in
+       reset", raising no request.
+   * - ``ring_rst_n`` (``ring_clk`` domain)
+     - No frame is accepted or forwarded, and the ring output registers are reset synchronously,
+       so ``ring_out_frame`` is low. Channelizing and calibration continue. After release a frame
+       is accepted only from a rising edge of ``ring_in_frame``, so a frame cut by the release is
+       dropped whole.
+
+A third synchronizer carries the ``clk`` domain's reset state into ``ring_clk``. It is asserted
+asynchronously by the ``clk`` domain's reset, so that a reset pulse shorter than a ``ring_clk``
+period is still seen, and it is released on ``ring_clk``. The ``clk`` domain counts as in reset
+until the partitions' weight sweep has ended. While the synchronizer reads "in reset", an
+outstanding register access is ended with the error status and its request is dropped, and every new
+access is answered with the error status without raising a request. The ``clk`` side acts only on a
+request edge seen after its own reset.
+
+No port accepts a transfer while the logic behind it is in reset, so a weight write can never be
+overwritten by the sweep. The status codes, the exact length of the window and the handshake are
+given in the interface document, section Resets of one domain.
+
+Floorplan
+=========
+
+Die outline
+-----------
+
+The die is 3,340.80 um by 2,498.58 um (6,960 sites by 661 rows), with core margins of 20.16 um and
+18.90 um. Its width is set by the fold RAM row along the north edge, where the four fold RAMs stand
+as two abutting pairs either side of a gap at the die centre. The stream pins leave through that
+gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+   * - Four fold RAMs, 4 x 784.48
+     - 3,137.92
+   * - Stream gap at the die centre (66 pins two tracks apart, and their routes to ``stream_out``)
+     - 100
+   * - End margins for the TopMetal1 straps, 2 x 51.44
+     - 102.88
+   * - Die width
+     - 3,340.80
+
+The height follows from the 4:3 outline, 3,340.80 x 3/4 = 2,505.6 um, rounded down to whole rows
+(a ratio of 1.337). A 400 um square keep-out at the south-west corner is left for the sample-clock
+PLL. It holds no cell, macro, wire or grid strap, and no supply tap lies in it.
+
+The four partitions form a 2x2 cluster in the south-east. ``u_chan0`` (south-west) and ``u_chan2``
+(north-west) are placed in R0, ``u_chan1`` (south-east) and ``u_chan3`` (north-east) in MY, so every
+partition's north-edge pins gather at the centre channel. The channels are 79.68 um wide (166
+tracks) and 79.38 um high (21 rows), so that mirrored copies keep their pins on the tracks. With
+the partition of run chan-place-3 (1,283.04 um by 1,069.74 um, see Partition outline), the
+arithmetic is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Cluster width, 2 x 1,283.04 + 79.68
+     - 2,645.76
+   * - Cluster height, 2 x 1,069.74 + 79.38
+     - 2,218.86
+   * - Cluster west edge, 3,320.64 - 40 - 2,645.76 snapped down to a site
+     - 634.56
+   * - West column, from the core edge at 20.16 to the cluster
+     - 614.40
+   * - Cluster south edge, 22.68 um (6 rows) above the core edge at 18.90
+     - 41.58
+   * - Band under the fold RAMs, from the cluster top at 2,260.44 to the RAMs at 2,358.72
+     - 98.28
+
+The west column holds ``ring_if``, ``regfile``, ``timebase``, ``fold_phase``, ``solver`` and the
+coefficient RAM (596.48 um wide, in R0, 150 um above the keep-out). The 40 um east margin holds
+the scan port registers, and the band under the fold RAMs holds the fold logic, with the fold RAMs
+in R0 and their pins facing down toward it.
+
+These margins are small. The coefficient RAM leaves 614.40 - 596.48 = 17.92 um in the west column,
+so a partition that grows by more than 8.96 um in width no longer fits, and every micron that it
+gains in height comes out of the 98 um band. A larger partition needs a larger die, derived again at
+4:3 and held by the floorplan check.
+
+.. list-table:: Top pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - South
+     - ``adc_lane0`` to ``adc_lane3`` at the foot of the centre channel, ``clk`` just east of the
+       keep-out
+   * - North
+     - ``stream_data``, ``stream_valid``, ``stream_first`` in the gap at the die centre
+   * - West
+     - ``rst_n``, ``pps``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, above the
+       keep-out
+   * - East
+     - ``tck``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, at the mouth of the channel
+       between the partition rows
+
+Partition outline
+-----------------
+
+The partition is sized for 53% utilization at global placement, with cells and macros counted
+over the core, and an aspect ratio of 1.2:1. The plan estimated 19,000 cells at about
+22 um\ :sup:`2` each, with scan flops (``sg13g2_sdfrbpq_1``, 63.5 um\ :sup:`2`) a fifth of the
+cells and the rest about 11 um\ :sup:`2`. With the three RAMs (2 x 702.83 x 136.97 +
+416.64 x 118.78 = 242,022 um\ :sup:`2`) that gave a core of (418,000 + 242,022) / 0.53 =
+1,245,324 um\ :sup:`2`, or 1,222 um by 1,019 um.
+
+The flow derives the outline from the synthesized netlist instead. It takes the cell area without
+synthesis buffers, adds the growth of each flop into its scan twin, adds 12% of that for the repair
+that timing-driven global placement keeps (measured in run chan-place-1), adds the RAMs, and
+solves for 53% and 1.2:1 with margins of 10.08 um and 11.34 um (whole tracks and rows). At 32
+channels, run chan-place-3 gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Cells without synthesis buffers
+     - 370,689
+   * - Growth into scan flops
+     - 38,465
+   * - Repair kept by global placement, 12%
+     - 49,099
+   * - Three RAMs
+     - 242,022
+   * - Sum
+     - 700,275
+   * - Core at 53%, 700,275 / 0.53
+     - 1,321,274
+
+Rounded to whole sites and rows, the core is 1,262.88 um by 1,047.06 um and the partition
+1,283.04 um by 1,069.74 um. Global placement measured 52.1% of the core in the same run.
+
+All signal pins of a macro lie on one long edge, the south edge in R0. The three RAMs stay in R0
+or MX with that edge facing north or south toward the logic, in data-flow order from south to
+north: the history RAM at the south-west corner in MX, the FFT delay RAM in MX about a third of the
+way up, and the weight RAM against the north edge in R0. A halo of 12 um keeps cells off the macro
+edges. Stacked, they take 2 x 136.97 + 118.78 = 393 um of the 1,047 um core height, and the widest
+is 703 um of 1,263 um. Turned by 90 degrees the column would be 2 x 702.83 + 416.64 = 1,822 um
+tall, and the macros' Metal4 supply pins would run parallel to the Metal5 straps.
+
+``adc_sample`` enters on the south edge, and every other pin is on the north edge. Both rows of
+pins are gathered at the east corner on Metal4, so that in both orientations they face the centre
+channel. The partition routes signals on Metal1 to Metal5.
+
+Centre channel
+--------------
+
+The upper half of the centre channel, between ``u_chan2`` and ``u_chan3``, carries the north-edge
+signals of the two southern partitions toward the north band. Each partition has 126 north-edge
+pins at 32 channels. Of these, 29 are its own (channel outputs 19, scan 8, ``test_clk`` and
+``wt_valid``) and 97 are shared by all four partitions (coefficient word and marker 49, weight
+data, channel and multiply flag 38, ``run``, ``requant_shift`` 4, ``bank_swap``, ``clk``, ``rst_n``,
+``test_mode`` and ``scan_en``). The shared buses are routed once for both, so the channel carries
+2 x 29 + 97 = 155 signals. Even with every bus duplicated it would carry 2 x 126 = 252.
+
+Metal2 and Metal4 run vertically at a pitch of 0.48 um, so the 79.68 um channel holds
+2 x 166 = 332 vertical tracks. The 155 signals use 47% of them, and 252 would use 76%.
+TopMetal1 over each partition is grid, so no top signal can pass over an instance.
+
+Floorplan targets
+-----------------
+
+The floorplan check holds the placed design and the flow's settings to these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Partition core
+     - aspect 1.2 within 0.05, utilization 53% within 3 points at global placement (cells and
+       macros over the core)
+   * - Partition RAMs
+     - R0 or MX with pins north or south, in data-flow order, history RAM within 80 um of the
+       south-west core corner
+   * - Top die
+     - 3,340 um by 2,500 um, each within 20 um
+   * - Keep-out
+     - 400 um square at the south-west corner with no cell, macro, wire or pin
+   * - Channels between partitions
+     - at most 80 um, partitions in R0 (west) and MY (east)
+   * - Fold RAMs
+     - R0 with pins south, one row in the north half, pairs abutting within 0.5 um, gap over the
+       die centre
+   * - Coefficient RAM
+     - R0, above the keep-out
+   * - Pins
+     - on their planned edges, ``clk`` within 300 um east of the keep-out, ADC lanes within
+       300 um of the centre channel
+   * - Layers
+     - signals and pins up to Metal5, grid on Metal5 and TopMetal1 in the partition (none on
+       TopMetal2) and on TopMetal1 and TopMetal2 at the top
+
+Power grid and IR drop
+======================
+
+The partitions carry their grid on Metal5 and TopMetal1, with their supply pins on TopMetal1
+straps 3 um wide at a 60 um pitch. The top carries its grid on TopMetal1 and TopMetal2, in straps
+10 um wide at a 100 um pitch, and joins each partition from TopMetal2. At both levels Metal5
+straps cross the SRAMs' Metal4 supply pins, and the cell rails on Metal1 are fed from TopMetal1.
+
+Each rail enters at six TopMetal2 taps 20 um wide, three on the outermost strap of the north
+edge and three on that of the south edge. They stand at 17%, 50% and 83% of the strap east of
+the keep-out.
+
+The static drop must stay within 2% per rail at 1.25 times the heavier of two loads: the
+functional workload (tone-laden noise, fold and solver running) and random-data shift. The drops
+of the two levels add, so the limit is shared out between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 x load
+     - Limit at the simulated load
+     - At 1.2 V
+   * - Partition
+     - 0.375%
+     - 0.375 / 1.25 = 0.3%
+     - 3.6 mV
+   * - Top
+     - 1.625%
+     - 1.625 / 1.25 = 1.3%
+     - 15.6 mV
+   * - Sum
+     - 2.0%
+     - 1.6%
+     - 19.2 mV
+
+A static drop scales linearly with current, so a share at 1.25 times the load is met by 1/1.25 of
+it at the simulated load. The top carries the larger share because TopMetal2 runs east to west
+while the taps are on the north and south edges. Its vertical current runs on the TopMetal1 straps in
+the channels, the margins and the west column, over up to half the die height (1,250 um), so those
+straps carry most of the top's drop. The partition is fed by the top's
+TopMetal2 straps, which cross it directly above its own TopMetal1 straps (60 um pitch), so its
+current runs only a short way along the cell rails.
+
+Each level's IR check runs once with the functional load, the power window of ``+test=workload``,
+and once with the shift load of ``+test=shift``, at the typical corner. The IR sum script adds the
+worst figure of each level and holds the sum to 1.6%.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - SRAM read to register
+     - about 1.2 ns of slack
+     - 7.518 - 5.4 (access at the slow corner) - 0.27 (5% OCV) - 0.25 (uncertainty) - 0.35
+       (register setup) = 1.25 ns
+   * - Partition boundary
+     - 4.0 ns outside, under 2.5 ns inside
+     - 7.518 - 4.0 - 2.5 - 0.25 = 0.77 ns left for OCV and skew on unshared clock branches
+   * - Fold accumulate
+     - one cycle, read-data register to write-data register
+     - 7.518 - 0.25 - 0.45 (clock to output) - 0.35 (setup) - 0.38 (5% OCV) = 6.1 ns for the
+       clear mux, the two 32-bit adds and the saturation
+   * - Throughput
+     - one spectrum every ``2*CHANNELS`` cycles
+     - 64 cycles for 32 channels, 2.0 cycles per channel, 2.078 million spectra per second and
+       4.26 Gbit/s on the stream (64 bits on every other cycle)
+   * - Shift phases
+     - at least 8 ns between groups, under 0.6 ns within one
+     - 10 ns nominal spacing less 2 ns for tree differences
+
+Every read port of a macro feeds a register placed at the macro pins with no logic between, and
+every macro input comes from a register. The macros' inputs need up to 1.05 ns of hold, which is
+met with delay cells at the macro pins. No SRAM clock lead is planned, because a lead would be
+skew within the group in shift.
+
+The fold RAMs alternate a read and a write every cycle, so the accumulate has exactly one cycle
+between its read-data and write-data registers. The product and its sign extension are formed in
+earlier stages, and the adds with the clear are the only logic in that cycle.
+
+Every partition port is registered at the boundary, except the clocks, ``rst_n``, ``test_mode`` and
+``scan_en``. The partition's port delays are 4.0 ns, and its own paths from a pin to its first
+register, or from its last register to a pin, stay under 2.5 ns. Flat timing over the whole
+hierarchy confirms that the two budgets add up at both corners.
+
+Verification plan
+=================
+
+The specification and a bit-exact reference model come before the RTL. The self-checking top-level
+testbench is written from this specification and the interface document, and compares the stream,
+the folds, the register reads and the ring responses with the model. Every run below checks its
+own expectations and reports its progress as it goes. The testbench runs on the RTL and on the
+netlists of both levels.
+
+Bench runs
+----------
+
+Each run is selected by a plusarg. In every run the stream is compared with the model bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+   * - ``+test=workload``
+     - Sustained tone-laden noise with a switched pulse, gain and delay errors and the tracking
+       loop on, through two full calibrations. Checks the result registers, measures the cycles
+       per channel at the stream port (at most 2.0), and gives the activity for power over an
+       integration and the solve after it.
+     - R2
+   * - ``+test=calibration``
+     - A known gain and delay error on inputs 1 to 3, then two successive calibrations. The swap
+       spectrum, the delays, offsets, gains, weights, tracking registers and fold counts match the
+       model, the stream stays exact through both swaps, and the second correction is near unity.
+     - R1, R2, R3
+   * - ``+test=shift``
+     - ``test_mode`` and ``scan_en`` with ``tck`` pulses at the tester timing, random ``scan_in`` for
+       each group, three shift bursts with two capture pulses between them. Every change at a
+       group's ports falls on that group's own pulse, also after each capture.
+     - R5, S2
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone during ring traffic, with 20 ns pulses from 30 ns before to 250 ns after the
+       last byte of a write. Every access is either done and acknowledged or refused with status
+       ``01`` and not done, the ring never hangs, and accesses start in the first ring cycle after
+       the release. Weight writes from that cycle on are kept, and swaps are made while stopped and
+       while running.
+     - R7, S3, S4
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` released in the middle of a request and of a pass-through frame, and asserted
+       during forwarding. The cut frame is dropped whole, the outputs are low from the next edge,
+       a request in the first cycle after the release is executed, and the stream runs on.
+     - R6
+   * - ``+test=restart``
+     - The first valid spectrum after reset, after a stop, after a broadcast restart and after a
+       timestamp reload, against the model. Every ``stream_first`` lies on the timestamp grid.
+     - R8, S1
+   * - ``+test=saturate``
+     - Full-scale tones that saturate the requantizer. No -128 leaves on the stream, the overflow
+       flags are set per input, and the folds read over the ring match the model.
+     - R9
+   * - ``+test=registers``
+     - Reset values, every register written and read back, read-only and unknown addresses,
+       coefficient words across the wrap, ``TIME_NEXT`` at a ``pps`` edge, swap arming limits, ring
+       forwarding and its latency, and coefficient access refused while running.
+     -
+   * - ``CHANNELS`` = 64
+     - The same runs and the partition synthesis with a copy of the package at 64 channels, the
+       legal value not in use.
+     - R10
+
+The interface document gives, for each place where requests meet on one address or resource, the
+outcome or the statement that the order is free. The bench covers each such case.
+
+Scripts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Findings
+   * - Partition unit bench
+     - The partition RTL against its bit-exact model, every output pin in every cycle, at 64 and
+       32 channels (the partition document, section Unit bench).
+     - R3, R8, R9, R10
+   * - Scan shift simulation
+     - On the final netlist of each level and of the whole chip, every chain is loaded with a
+       pattern at the tester timing, given one capture pulse and unloaded while the next pattern
+       is loaded. Each group must receive exactly one edge for each of its phases and one on
+       capture, and every chain must unload what it captured, also on the load after a capture.
+     - R4, R5, S2
+   * - Four-state reset simulation
+     - Icarus, from an unknown state. No control output (``stream_valid``, ``stream_first``,
+       ``ring_out_frame``, ``chan_valid``, ``chan_first``, ``overflow``) is unknown while a reset is
+       asserted or after it ends.
+     -
+   * - Flat timing
+     - Both levels' final netlists and parasitics read flat, in every mode at the slow and fast
+       corners. No violation, including the paths across the partition boundary.
+     - R12
+   * - Shift phases
+     - Each group's clock arrival at least 8 ns from every other group's, and skew within each
+       group under 0.6 ns, at both corners. Also measures the ``scan_en`` network delay.
+     - R14
+   * - IR sum
+     - The worst IR figure of each level over both workloads, added for each rail, at most 1.6%.
+     - R13
+   * - Floorplan check
+     - In CI, on the placed design and the flow's settings: utilization, the keep-out, pin sides,
+       macro orientations (R0 or MX in the partition), the fold RAM gap at the die centre, channel
+       widths, routing layers, and four balanced chains in each group.
+     - R11, R15
+
+Sign-off
+--------
+
+Each level is signed off with the installed ``signoff`` command in its configuration: the bench on
+RTL and netlists with coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+the three modes at the slow and fast corners, port budgets, electrical rules, placement, routing,
+the power grid, static IR drop at both workloads, DRC and LVS. The targets stand in the level's
+limits file and are not relaxed. What is not met yet is listed with its figure in the pending
+lists, and the results of each run are recorded in runs/.
