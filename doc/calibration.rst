@@ -10,9 +10,10 @@ tracking loop. The solver turns the folds of the bins where the pulse is on,
 minus those where it is off, into a delay, an offset and a gain for each
 channel of inputs 1 to 3, and writes the corrections into the partitions'
 shadow weight banks. This document gives every step with its widths and its
-rounding, so that you can reproduce the results to the bit. The Python model
-``model/top.py`` follows it step for step. The registers and the sequence of
-a calibration are given in the interface document (``doc/interface.rst``).
+rounding, so that you can reproduce the results to the bit. The module
+``top`` of the Python reference model follows it step for step. The registers
+and the sequence of a calibration are given in the interface document,
+*Jacksmelt-CHN interface*, sections Register map and Calibration sequence.
 
 Throughout, ``>>`` is an arithmetic shift to the right (rounding towards minus
 infinity), ``wrap(x, n)`` reduces ``x`` to an ``n``-bit two's complement
@@ -23,7 +24,9 @@ Fold engine
 -----------
 
 The fold engine takes the channel outputs of the four partitions one cycle
-after the partition pins, from the same register stage that feeds the stream.
+after the partition pins. It has its own register stage for them, in
+parallel with the first stream register stage, so the stream and the fold
+engine each drive only their own logic.
 For channel ``c`` of a spectrum folded into bin ``b``, with ``X_i = a + jb``
 the 8+8-bit output of input ``i`` and ``X_0 = c0 + j d0`` that of input 0, it
 forms
@@ -47,13 +50,25 @@ saturates to the 32-bit range and then sets the input's ``fold_saturated``
 flag. A bin that no spectrum reached keeps old words, which the solver reads
 as zero.
 
+With a 16-bit ``INTEGRATION`` the saturation can never be reached. Each part
+of ``P_i`` is at most 2 x 127^2 = 32,258 in magnitude, and an integration
+folds at most 65,535 spectra, all of them possibly into one bin, so a sum
+stays within plus and minus 2,114,028,030, below 2^31. The saturation and its
+flag are kept because the specification asks for them (section Top units),
+so ``fold_saturated`` reads 0 in every integration.
+
 Because channels arrive on alternate cycles, the fold engine reads the word
 of a channel in the cycle that carries it and writes the new sum three cycles
 later, on a cycle that carries no channel. The RAM wrapper registers the read
 data and the write request, so the two 32-bit additions with saturation and
-the clear select have exactly one cycle. Each pair of multipliers forms the
-real part in the first cycle after the channel and the imaginary part in the
-second, so the products are ready with the read data.
+the clear select have exactly one cycle. Each addition adds the low 17 bits
+first and picks the high 15 bits from the total, its increment or its
+decrement, so its carry chain is 17 bits long. Each input has one pair of
+8x8 multipliers. In the cycle that carries the channel in the fold engine's
+register stage they form ``a c0`` and ``b d0``, and in the next cycle
+``b c0`` and ``a d0``. Each product is registered, and the sum or the
+difference of a pair is registered in the cycle after it, so both parts are
+ready with the read data.
 
 For the tracking loop the fold engine also sums the power of input 0,
 ``re P_0``, over every folded channel and spectrum into one 40-bit counter per
@@ -78,10 +93,14 @@ turns per spectrum, scaled by 2^32. The pulse is taken to be on in bins 0 and
 The phase is computed afresh for every spectrum, so it follows the timestamp
 and any register write without a resynchronization. When the first channel of
 spectrum ``n`` reaches the fold engine, a shift-and-add multiplier starts on
-``(n + 1) * FOLD_STEP``, one bit of ``n + 1`` a cycle for 32 cycles, then
-adds ``FOLD_PHASE`` and the trim, and the bin is taken over at the next
-spectrum boundary. A register write or a trim update therefore applies to the
-spectra whose computation starts after it.
+``(n + 1) * FOLD_STEP``. It starts from ``FOLD_STEP`` and adds
+``n * FOLD_STEP`` one bit of ``n`` a cycle for 32 cycles, then adds
+``FOLD_PHASE`` and the trim. Its adder is split at bit 16, and the high half
+adds the low half's carry one cycle later. ``FOLD_STEP`` is taken in the
+first cycle of the spectrum, ``FOLD_PHASE`` 32 cycles later and the trim 33
+cycles later, the phase is ready 36 cycles after the start, and the bin is
+taken over at the next spectrum boundary. A register write or a trim update
+therefore applies to the spectra whose computation takes the value after it.
 
 Tracking loop
 ~~~~~~~~~~~~~
@@ -107,7 +126,11 @@ and the trim must grow.
 
 The step is at most 1/256 turn and the range at most 1/16 turn, so a wrong
 lock can never move a bin boundary by more than a quarter of a bin. The loop
-uses one adder for nine cycles after the freeze.
+steps one 43-bit adder through its eight additions. Each takes three cycles,
+one to register the operands, one for the low 22 bits and one for the high
+21 bits, so ``TRACK_ERROR`` is written 16 cycles after the freeze and the
+trim 26 cycles after it. Both come before the fold phase of the next
+spectrum takes the trim.
 
 Solver
 ------
@@ -169,6 +192,10 @@ vector clockwise when ``y >= 0`` (``x += y >> k``, ``y -= x >> k``,
 before the step. The angle is ``z`` modulo 2^16 and the magnitude is the
 final ``x``, which carries the CORDIC gain ``K = 1.64676``. A zero vector
 keeps ``z`` at 0, so its angle is 0.
+
+One operation takes 33 cycles from its start: one cycle takes the operands,
+one turns the vector into the right half plane, and each step takes two
+cycles, the shifts in the first and the additions in the second.
 
 Rotation turns ``(x, y)`` by a 16-bit angle ``a``. If ``a``, read as signed,
 is at least 16384 or below -16384, the vector is negated and ``z`` starts at
@@ -264,7 +291,8 @@ the level of input 0. Its angle cancels the model phase of input ``i``.
 
 ``GAIN_i`` and ``WEIGHT_i`` report ``g`` and the weight of channel
 ``CAL_PROBE``. The partition forms the new shadow word as the active word
-times the written weight (see the partition document), so a second calibration
+times the written weight (see the partition document, *Channelizer
+partition*, section Weights), so a second calibration
 with no change in the inputs writes weights near unity.
 
 After the solve, word ``c*4`` of each fold RAM holds the values of step A and
@@ -274,7 +302,10 @@ Solve time
 ~~~~~~~~~~
 
 The solver takes a fixed number of cycles, from the first cycle after the
-freeze to the cycle in which the calibration enters ``SWAP``:
+freeze up to and including the cycle in which the writes end and
+``SPECTRUM`` is taken for the swap. The calibration enters ``SWAP`` three
+cycles after that cycle, while the swap spectrum is rounded up to the
+``align`` grid.
 
 .. list-table::
    :header-rows: 1
@@ -284,33 +315,35 @@ freeze to the cycle in which the calibration enters ``SWAP``:
      - Cycles
    * - Start
      - 1
-   * - Step A, per channel (four reads of eight additions, shift, three
-       vectorings of 17 cycles, store)
-     - 89
+   * - Step A, per channel (four reads of eight additions through one register
+       stage, shift, input 0, three vectorings of 33 cycles, store)
+     - 138
    * - Step B (three divisions of 31 cycles)
      - 93
-   * - Step C, per channel in the range (read, three rotations)
-     - 55
+   * - Step C, per channel in the range (read, three rotations of 33 cycles)
+     - 103
    * - Step C, per channel outside the range
      - 3
    * - Step C, offsets (three of shift and vectoring)
-     - 54
+     - 102
    * - Step D, per channel in the range (read, three divisions and rotations)
-     - 148
+     - 196
    * - Step D, per channel outside the range (read, three rotations)
-     - 55
-   * - End
+     - 103
+   * - End (the last write, ``SPECTRUM`` taken)
      - 1
 
-The parts add up to ``SOLVE_CYCLES`` as the interface document states it,
-with ``R`` the number of channels in the range.
+The parts add up to
+``SOLVE_CYCLES = 244*CHANNELS + 193*R + 197``, the figure that the interface
+document gives in section Calibration sequence, with ``R`` the number of
+channels in the range.
 
 Model
 -----
 
-``model/top.py`` gives the same arithmetic as Python functions. Use it with
-the partition model: take the channel outputs of the four inputs for each
-spectrum, in channel order, and
+The module ``top`` of the reference model gives the same arithmetic as Python
+functions. Use it with the partition model: take the channel outputs of the
+four inputs for each spectrum, in channel order, and
 
 - ``fold_bin(n, FOLD_STEP, FOLD_PHASE, trim)`` gives the bin of spectrum
   ``n``;

@@ -9,8 +9,9 @@ timestamp, the filter coefficients, the calibration fold engine and solver,
 and the register ring through which the board controls the chip. This
 document gives everything that can be seen at the top-level ports and in the
 registers. The partition's own ports and their timing are given in the
-partition document (``doc/partition.rst``). The fold engine and the solver
-arithmetic are given in the calibration document (``doc/calibration.rst``).
+partition document, *Channelizer partition*. The fold engine and the solver
+arithmetic are given in the calibration document, *Jacksmelt-CHN calibration
+arithmetic*.
 
 Numbers in this document follow ``jacksmelt_pkg``. ``CHANNELS`` was planned
 at 64 and was set to 32 at the first synthesis of the partition, so
@@ -179,9 +180,9 @@ coefficient RAM form set 0, words ``128`` to ``128+BRANCHES-1`` form set 1.
      - ``CHAN_LATENCY + 8``
 
 ``CHAN_LATENCY`` is defined in ``jacksmelt_pkg`` and in the partition
-document. The last row reads as follows. If the first sample of spectrum
-``n`` is captured at edge ``e``, then ``stream_first`` for spectrum ``n`` is
-high in the cycle that follows edge ``e + CHAN_LATENCY + 8``.
+document, section Latencies. The last row reads as follows. If the first
+sample of spectrum ``n`` is captured at edge ``e``, then ``stream_first`` for
+spectrum ``n`` is high in the cycle that follows edge ``e + CHAN_LATENCY + 8``.
 
 Stream
 ------
@@ -192,7 +193,8 @@ valid channel of a spectrum (``k`` from 0) is channel
 ``bitrev(k)``, the ``CHANNEL_BITS``-bit bit reversal of ``k``. At 32
 channels the channel order is 0, 16, 8, 24, 4 and so on. Each lane holds
 ``{re[7:0], im[7:0]}`` of its input, saturated symmetrically to plus and minus
-127, as the partition document defines. ``stream_data`` is not defined while
+127, as the partition document defines in section Weight and requantizer.
+``stream_data`` is not defined while
 ``stream_valid`` is low. All four inputs carry the same channel in the same
 cycle.
 
@@ -250,8 +252,9 @@ A frame is eight bytes on consecutive ``ring_clk`` cycles with
      - Unknown address, write to a read-only register, or refused (see
        Register map)
 
-Bits 4:2 of ``CMD`` are ignored, forwarded unchanged, and sent as 0 in this
-chip's own responses. A chip accepts a
+Bits 4:2 of ``CMD`` are ignored by the chip. A frame that the chip forwards
+keeps them as they came, and a response that the chip sends itself carries 0
+in them, whatever the request held. A chip accepts a
 frame only from a rising edge of ``ring_in_frame`` (a low sample followed by
 a high one) and reads its bytes in order. A frame is acted on only after its
 eighth byte. If ``ring_in_frame`` falls before the eighth byte, the frame is
@@ -298,7 +301,11 @@ Broadcast
 
 A broadcast request (``CMD`` bit 1) is forwarded unchanged and executed by
 every chip, whatever its ``HOP``. A broadcast write is done as an addressed
-write would be, and no chip answers it. A broadcast read is forwarded and not
+write would be, and no chip answers it. With ``clk`` running at 133 MHz, the
+``clk`` domain out of reset and no earlier access still completing, the write
+lands in the ``clk`` domain before the ``ring_clk`` edge ``n+3``, where ``n``
+is the edge that sampled the eighth byte. An addressed write meets the same
+bound. A broadcast read is forwarded and not
 executed. A broadcast that reaches a chip whose ``clk`` domain is in reset, or
 that refuses the access, is not executed there, and the host is not told.
 The host sees the broadcast frame return at the end of the ring.
@@ -507,9 +514,11 @@ read as 0 and are ignored on writes.
      - 0
      - [31:0] spectrum index, a write arms a bank swap
 
-The fields wider than ``CHANNEL_BITS`` that hold a channel use only their low
-``CHANNEL_BITS`` bits. ``SPECTRUM`` counts from reset like the timestamp, so
-its value depends on the time since reset.
+The channel fields of ``CAL_RANGE``, ``CAL_PROBE`` and ``WT_COMMAND`` are six
+bits wide and hold only ``CHANNEL_BITS`` bits. At 32 channels bit 5 of each of
+them is ignored on writes and reads as 0, like every unused bit. ``SPECTRUM``
+counts from reset like the timestamp, so its value depends on the time since
+reset.
 
 Register details
 ~~~~~~~~~~~~~~~~
@@ -530,7 +539,8 @@ Coefficient words: the coefficient RAM holds 256 words of 48 bits. A write to
 bits 31:0 and loads its bits 47:32 into ``COEF_DATA_HIGH``. Both then add one
 to ``COEF_ADDRESS`` (modulo 256), so you can load or dump the RAM with
 consecutive accesses. Both are refused while ``CONTROL.run`` is 1. The RAM
-is not cleared by reset. The word format is in the partition document.
+is not cleared by reset. The word format is given in the partition document,
+section Number formats and rounding.
 
 Fold words: a read of ``FOLD_DATA_IM`` reads the fold word at
 ``FOLD_ADDRESS``, returns its imaginary part, copies its real part into
@@ -538,11 +548,19 @@ Fold words: a read of ``FOLD_DATA_IM`` reads the fold word at
 field unchanged). It is refused unless ``CAL_STATUS.state`` is ``IDLE`` or
 ``DONE``. The word of channel ``c`` and bin ``b`` is at ``c*4 + b``.
 
+Fold counts: ``FOLD_COUNT_LOW`` and ``FOLD_COUNT_HIGH`` count the spectra
+folded into each bin by the integration in progress, or by the last one when
+none is in progress. Each start of an integration clears them, so in mode
+``11`` they follow the next integration from its first spectrum on. Read
+them in mode ``01``, or before the swap ends a calibration in mode ``11``,
+to see the counts of a finished integration.
+
 Weight writes: a write to ``WT_COMMAND`` sends ``WT_DATA`` with the given
 channel and ``multiply`` bit to every partition whose bit is set in the input
 mask, all in the same cycle. With ``multiply`` 0 the shadow bank word becomes
 ``WT_DATA``; with ``multiply`` 1 it becomes the active word times
-``WT_DATA``, as the partition document defines. A write to ``WT_COMMAND`` is
+``WT_DATA``, as the partition document defines in section Weights. A write
+to ``WT_COMMAND`` is
 refused while ``CAL_STATUS.state`` is neither ``IDLE`` nor ``DONE``, or while
 ``STATUS.swap_pending`` is 1.
 
@@ -551,8 +569,10 @@ Bank swap: a write of ``n`` to ``SWAP_SPECTRUM`` arms a swap so that spectrum
 inputs. It is refused while ``CAL_STATUS.state`` is neither ``IDLE`` nor
 ``DONE``, while ``STATUS.swap_pending`` is 1, and when ``n - SPECTRUM``
 (modulo 2^32) is not between 2 and 2^31 - 1, because the swap must be
-issued one spectrum ahead. ``STATUS.swap_pending`` is 1 from the write until
-spectrum ``n`` reaches the stream. A swap armed while ``run`` is 0 is still
+issued one spectrum ahead. ``SPECTRUM`` is taken in the cycle in which the
+write is done. ``STATUS.swap_pending`` is 1 from the write until spectrum
+``n`` reaches the stream. The top sends the swap to the partitions in the
+first half of spectrum ``n - 1``. A swap armed while ``run`` is 0 is still
 issued on time, and the partitions then change banks at the first spectrum
 after the next start.
 
@@ -621,15 +641,17 @@ again. The fold engine and the solver never use the RAMs at the same time.
    for input 0, so that every shadow bank equals its active bank times its
    correction. The writes to one partition are at least 4 cycles apart.
    Solve and write together take exactly ``SOLVE_CYCLES`` ``clk`` cycles,
-   counted from the first cycle after the freeze:
-   ``SOLVE_CYCLES = 147*CHANNELS + 145*R + 149``, where ``R`` is the number of
+   counted from the first cycle after the freeze (the first cycle in state
+   ``SOLVE``) up to and including the cycle in which the writes end:
+   ``SOLVE_CYCLES = 244*CHANNELS + 193*R + 197``, where ``R`` is the number of
    channels from ``CAL_RANGE.first`` to ``CAL_RANGE.last``. With the reset
-   range (``R = CHANNELS - 1``) this is 9,348 cycles at 32 channels and
-   18,692 at 64 channels.
+   range (``R = CHANNELS - 1``) this is 13,988 cycles at 32 channels and
+   27,972 at 64 channels.
 5. Swap. The swap spectrum ``n`` is the smallest multiple of ``2^align`` that
-   is at least ``SPECTRUM + 2`` when the writes end. Spectrum ``n`` is the
-   first one on the stream with the new weights, in all four inputs.
-   ``CAL_SWAP`` records ``n``.
+   is at least ``SPECTRUM + 2``, with ``SPECTRUM`` taken in the cycle in which
+   the writes end. The state changes to ``SWAP`` three cycles later. Spectrum
+   ``n`` is the first one on the stream with the new weights, in all four
+   inputs. ``CAL_SWAP`` records ``n``.
 6. Clear and integrate again. In mode ``11`` the next integration starts with
    spectrum ``n`` itself, if it is valid, or else with the next valid spectrum
    on the grid.
@@ -639,7 +661,7 @@ last integrated one (``L + 1``) to spectrum ``n - 1``. Because the freeze and
 the solve are tied to the spectrum boundaries, ``n`` follows from ``L``
 alone: ``n`` is the smallest multiple of ``2^align`` that is at least
 ``L + 3 + floor((SOLVE_CYCLES + 3) / BRANCHES)``. With ``align`` 0 the pause
-is ``2 + floor((SOLVE_CYCLES + 3) / BRANCHES)`` spectra, 148 spectra with the
+is ``2 + floor((SOLVE_CYCLES + 3) / BRANCHES)`` spectra, 220 spectra with the
 reset range at either channel count. A larger ``align`` adds up to
 ``2^align - 1`` spectra. In mode ``11`` a calibration therefore repeats every
 ``INTEGRATION`` plus pause spectra, as long as every spectrum is valid.
@@ -751,7 +773,8 @@ Where requests meet
        write lands ``BRANCHES - 3`` cycles before its next read.
    * - Two-port read and write of one address
      - The top has no two-port RAM. In the partitions the two are never on
-       one address in one cycle (see the partition document).
+       one address in one cycle, as the partition document states for its
+       RAM wrappers.
    * - Register write against a hardware update
      - The hardware update wins for sticky status bits. Result and trim
        registers are read only.

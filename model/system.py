@@ -14,8 +14,10 @@ UNITY_WORD = 0x4000_0000
 
 # Cycles from the stream register stage of a spectrum's first channel to the
 # first cycle of the solve, for the last spectrum of an integration: its last
-# channel 2*(CHANNELS-1) cycles later, three cycles to freeze and one to start.
-SOLVE_START_OFFSET = 3 + 1
+# channel 2*(CHANNELS-1) cycles later, then five more, so that the swap
+# spectrum is L + 3 + floor((SOLVE_CYCLES + 3) / BRANCHES) as the interface
+# document states.
+SOLVE_START_OFFSET = 5
 
 
 def pack_lanes(outputs):

@@ -323,9 +323,12 @@ def solve(ram, visited, first, last, probe, channels=CHANNELS):
 
 
 def solve_cycles(first, last, channels=CHANNELS):
-    """Cycles from the first SOLVE cycle to the first SWAP cycle."""
+    """SOLVE_CYCLES: from the first SOLVE cycle through the cycle that takes SPECTRUM for the swap.
+
+    The state enters SWAP three cycles after that cycle.
+    """
     fitted = sum(1 for c in range(channels) if first <= c <= last)
-    return 147 * channels + 145 * fitted + 149
+    return 244 * channels + 193 * fitted + 197
 
 
 def swap_spectrum(index, align):

@@ -41,14 +41,18 @@ module cordic (
   logic signed [17:0] z;
   logic [3:0]         step;
   logic               busy;
+  logic               prepare;
+  logic               shifted;
+  logic signed [19:0] x_shifted;
+  logic signed [19:0] y_shifted;
   logic               mode_vectoring;
   logic               zero_vector;
   logic               turn_back;
   logic signed [15:0] angle_signed;
   logic               clockwise;
 
-  assign angle_signed = angle_in;
-  assign turn_back = vectoring ? (x_in < 0) : ((angle_signed >= 16'sd16384) || (angle_signed < -16'sd16384));
+  assign angle_signed = z[15:0];
+  assign turn_back = mode_vectoring ? (x < 0) : ((angle_signed >= 16'sd16384) || (angle_signed < -16'sd16384));
   assign clockwise = mode_vectoring ? (y >= 0) : (z < 0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,33 +62,51 @@ module cordic (
       z <= '0;
       step <= '0;
       busy <= 1'b0;
+      prepare <= 1'b0;
+      shifted <= 1'b0;
+      x_shifted <= '0;
+      y_shifted <= '0;
       done <= 1'b0;
       mode_vectoring <= 1'b0;
       zero_vector <= 1'b0;
     end else begin
       done <= 1'b0;
+      // Take the operands, then turn the vector into the right half plane
       if (start) begin
-        // Turn the vector into the right half plane first
-        x <= turn_back ? -x_in : x_in;
-        y <= turn_back ? -y_in : y_in;
-        if (vectoring) begin
+        x <= x_in;
+        y <= y_in;
+        z <= 18'(angle_in);
+        mode_vectoring <= vectoring;
+        prepare <= 1'b1;
+      end else if (prepare) begin
+        x <= turn_back ? -x : x;
+        y <= turn_back ? -y : y;
+        if (mode_vectoring) begin
           z <= turn_back ? 18'sd32768 : 18'sd0;
         end else if (turn_back) begin
-          z <= 18'(signed'(angle_in ^ 16'h8000));
+          z <= 18'(signed'(z[15:0] ^ 16'h8000));
         end else begin
           z <= 18'(angle_signed);
         end
-        mode_vectoring <= vectoring;
-        zero_vector <= vectoring && (x_in == 0) && (y_in == 0);
+        zero_vector <= mode_vectoring && (x == 0) && (y == 0);
+        prepare <= 1'b0;
         step <= '0;
         busy <= 1'b1;
+        shifted <= 1'b0;
+
+      // Shift in the first cycle of a step and add in the second
+      end else if (busy && !shifted) begin
+        x_shifted <= x >>> step;
+        y_shifted <= y >>> step;
+        shifted <= 1'b1;
       end else if (busy) begin
+        shifted <= 1'b0;
         if (clockwise) begin
-          x <= x + (y >>> step);
-          y <= y - (x >>> step);
+          x <= x + y_shifted;
+          y <= y - x_shifted;
         end else begin
-          x <= x - (y >>> step);
-          y <= y + (x >>> step);
+          x <= x - y_shifted;
+          y <= y + x_shifted;
         end
 
         // A zero vector keeps angle 0

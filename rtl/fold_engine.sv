@@ -7,7 +7,8 @@ module fold_engine
   input  logic        scan_en,
   input  logic        fold_valid,
   input  logic        fold_first,
-  input  logic [15:0] fold_data [4],
+  input  logic [3:0]  chan_valid,
+  input  logic [15:0] chan_data [4],
   input  logic [1:0]  bin,
   input  logic [31:0] spectrum_index,
   input  logic        spectrum_boundary,
@@ -32,14 +33,27 @@ module fold_engine
   output logic [63:0] read_data [4]
 );
 
-  // Sign-extend a 17-bit product into the 32-bit accumulator, saturating
+  // Add a 17-bit product to a 32-bit accumulator, saturating
+  // The low 17 bits are added first, and the high 15 bits are chosen from
+  // the total and its increment and decrement by the carry and the sign of
+  // the product, so the carry chain is only 17 bits long.
   function automatic logic [32:0] accumulate(input logic [31:0] total, input logic [16:0] term);
-    logic [32:0] sum;
-    sum = {total[31], total} + {{16{term[16]}}, term};
-    if (sum[32] != sum[31]) begin
-      accumulate = {1'b1, sum[32], {31{!sum[32]}}};
+    logic [17:0] low;
+    logic [14:0] high;
+    logic        negative;
+    negative = term[16];
+    low = {1'b0, total[16:0]} + {1'b0, term};
+    case ({negative, low[17]})
+      2'b01: high = total[31:17] + 15'd1;
+      2'b10: high = total[31:17] - 15'd1;
+      default: high = total[31:17];
+    endcase
+    if (!negative && low[17] && (total[31:17] == 15'h3FFF)) begin
+      accumulate = {1'b1, 32'h7FFF_FFFF};
+    end else if (negative && !low[17] && (total[31:17] == 15'h4000)) begin
+      accumulate = {1'b1, 32'h8000_0000};
     end else begin
-      accumulate = {1'b0, sum[31:0]};
+      accumulate = {1'b0, high, low[16:0]};
     end
   endfunction
 
@@ -168,66 +182,66 @@ module fold_engine
   end
 
   // Multiply by the conjugate of input 0
-  // Channels come on alternate cycles, so each multiplier pair forms the real
-  // part in the first cycle after a channel and the imaginary part in the
-  // second, and both parts are ready with the read data.
-  logic [15:0] held_data [4];
-  logic [15:0] older_data [4];
-  logic        real_phase;
-  logic [16:0] real_stage [4];
-  logic [16:0] product_re [4];
-  logic [16:0] product_im [4];
+  // The fold engine keeps its own copy of the partition outputs. Channels
+  // come on alternate cycles, so each input's two factors are swapped in the
+  // cycle after a channel and one multiplier pair forms a*c and b*d, then
+  // b*c and a*d. Products are registered before the additions, and both
+  // parts are ready with the read data.
+  logic signed [7:0]  factor_first [4];
+  logic signed [7:0]  factor_second [4];
+  logic signed [7:0]  reference_re;
+  logic signed [7:0]  reference_im;
+  logic signed [15:0] product_first [4];
+  logic signed [15:0] product_second [4];
+  logic [1:0]         real_pipe;
+  logic [16:0]        product_re [4];
+  logic [16:0]        product_im [4];
 
   always_ff @(posedge gated_clk) begin
-    for (int input_index = 0; input_index < 4; input_index++) begin
-      held_data[input_index] <= fold_data[input_index];
-      older_data[input_index] <= held_data[input_index];
+    if (chan_valid[0]) begin
+      reference_re <= chan_data[0][15:8];
+      reference_im <= chan_data[0][7:0];
     end
+    real_pipe <= {real_pipe[0], chan_valid[0]};
   end
 
-  assign real_phase = write_pipe[0];
-
   for (genvar input_index = 0; input_index < 4; input_index++) begin : g_product
-    logic signed [7:0]  first_factor;
-    logic signed [7:0]  second_factor;
-    logic signed [7:0]  reference_re;
-    logic signed [7:0]  reference_im;
-    logic signed [15:0] first_product;
-    logic signed [15:0] second_product;
-
-    // Real part a*c + b*d, imaginary part b*c - a*d
-    always_comb begin
-      if (real_phase || (input_index == 0)) begin
-        first_factor = held_data[input_index][15:8];
-        second_factor = held_data[input_index][7:0];
-        reference_re = held_data[0][15:8];
-        reference_im = held_data[0][7:0];
+    always_ff @(posedge gated_clk) begin
+      if (chan_valid[input_index]) begin
+        factor_first[input_index] <= chan_data[input_index][15:8];
+        factor_second[input_index] <= chan_data[input_index][7:0];
       end else begin
-        first_factor = older_data[input_index][7:0];
-        second_factor = older_data[input_index][15:8];
-        reference_re = older_data[0][15:8];
-        reference_im = older_data[0][7:0];
+        factor_first[input_index] <= factor_second[input_index];
+        factor_second[input_index] <= factor_first[input_index];
       end
+      product_first[input_index] <= factor_first[input_index] * reference_re;
+      product_second[input_index] <= factor_second[input_index] * reference_im;
     end
 
-    assign first_product = first_factor * reference_re;
-    assign second_product = second_factor * reference_im;
-
+    // Real part a*c + b*d, imaginary part b*c - a*d
     always_ff @(posedge gated_clk) begin
-      if (real_phase) begin
-        real_stage[input_index] <= 17'(first_product) + 17'(second_product);
+      if (real_pipe[1]) begin
+        product_re[input_index] <= 17'(product_first[input_index]) + 17'(product_second[input_index]);
       end
-      product_re[input_index] <= real_stage[input_index];
       if (input_index == 0) begin
         product_im[input_index] <= '0;
       end else begin
-        product_im[input_index] <= 17'(first_product) - 17'(second_product);
+        product_im[input_index] <= 17'(product_first[input_index]) - 17'(product_second[input_index]);
       end
     end
   end
 
   // Sum the power of input 0 per bin for the tracking loop
-  logic [1:0] power_bin;
+  // Each sum is split at bit 20. The carry out of the low half is added to
+  // the high half in the next cycle, which never carries a channel.
+  logic [1:0]  power_bin;
+  logic [19:0] power_low [4];
+  logic [19:0] power_high [4];
+  logic [20:0] power_sum;
+  logic        power_carry;
+  logic [1:0]  carry_bin;
+
+  assign power_sum = {1'b0, power_low[power_bin]} + 21'(product_re[0]);
 
   always_ff @(posedge gated_clk) begin
     power_bin <= bin_stage;
@@ -235,16 +249,32 @@ module fold_engine
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      power_carry <= 1'b0;
+      carry_bin <= '0;
       for (int bin_index = 0; bin_index < 4; bin_index++) begin
-        bin_power[bin_index] <= '0;
+        power_low[bin_index] <= '0;
+        power_high[bin_index] <= '0;
       end
     end else if (fold_clear) begin
+      power_carry <= 1'b0;
       for (int bin_index = 0; bin_index < 4; bin_index++) begin
-        bin_power[bin_index] <= '0;
+        power_low[bin_index] <= '0;
+        power_high[bin_index] <= '0;
       end
-    end else if (write_pipe[1]) begin
-      bin_power[power_bin] <= bin_power[power_bin] + 40'(real_stage[0]);
+    end else begin
+      power_carry <= write_pipe[1] && power_sum[20];
+      carry_bin <= power_bin;
+      if (write_pipe[1]) begin
+        power_low[power_bin] <= power_sum[19:0];
+      end
+      if (power_carry) begin
+        power_high[carry_bin] <= power_high[carry_bin] + 20'd1;
+      end
     end
+  end
+
+  for (genvar bin_index = 0; bin_index < 4; bin_index++) begin : g_power
+    assign bin_power[bin_index] = {power_high[bin_index], power_low[bin_index]};
   end
 
   // Accumulate with clear in the cycle between read data and write data

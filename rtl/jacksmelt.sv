@@ -70,7 +70,9 @@ module jacksmelt
   logic        spectrum_start;
   logic        running;
   logic [31:0] spectrum_index;
+  logic [31:0] spectrum_next;
   logic        spectrum_boundary;
+  logic [BRANCH_BITS-1:0] spectrum_position;
   logic        spectrum_boundary_next;
 
   adc_capture u_adc_capture (
@@ -97,7 +99,9 @@ module jacksmelt
     .spectrum_start(spectrum_start),
     .running(running),
     .spectrum_index(spectrum_index),
+    .spectrum_next(spectrum_next),
     .spectrum_boundary(spectrum_boundary),
+    .spectrum_position(spectrum_position),
     .spectrum_boundary_next(spectrum_boundary_next)
   );
 
@@ -243,7 +247,6 @@ module jacksmelt
   // Stream
   logic        fold_valid;
   logic        fold_first;
-  logic [15:0] fold_data [4];
   logic [3:0]  overflow;
 
   stream_out u_stream_out (
@@ -255,7 +258,6 @@ module jacksmelt
     .chan_overflow(chan_overflow),
     .fold_valid(fold_valid),
     .fold_first(fold_first),
-    .fold_data(fold_data),
     .overflow(overflow),
     .stream_data(stream_data),
     .stream_valid(stream_valid),
@@ -321,7 +323,8 @@ module jacksmelt
     .scan_en(scan_en),
     .fold_valid(fold_valid),
     .fold_first(fold_first),
-    .fold_data(fold_data),
+    .chan_valid(chan_valid),
+    .chan_data(chan_data),
     .bin(bin),
     .spectrum_index(spectrum_index),
     .spectrum_boundary(spectrum_boundary),
@@ -376,7 +379,7 @@ module jacksmelt
     .range_first(range_first),
     .range_last(range_last),
     .probe(probe),
-    .spectrum_index(spectrum_index),
+    .spectrum_next(spectrum_next),
     .swap_issued(swap_issued),
     .state(cal_state),
     .fold_clear(fold_clear),
@@ -468,7 +471,9 @@ module jacksmelt
     .time_pending(time_pending),
     .running(running),
     .spectrum_index(spectrum_index),
+    .spectrum_next(spectrum_next),
     .spectrum_boundary(spectrum_boundary),
+    .spectrum_position(spectrum_position),
     .trim(trim),
     .track_error(track_error),
     .bin_count(bin_count),

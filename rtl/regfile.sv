@@ -39,7 +39,9 @@ module regfile
   input  logic                    time_pending,
   input  logic                    running,
   input  logic [31:0]             spectrum_index,
+  input  logic [31:0]             spectrum_next,
   input  logic                    spectrum_boundary,
+  input  logic [BRANCH_BITS-1:0]  spectrum_position,
   input  logic [31:0]             trim,
   input  logic [31:0]             track_error,
   input  logic [15:0]             bin_count [4],
@@ -154,8 +156,9 @@ module regfile
   assign request_edge = request_sync && !request_previous && clk_ready;
 
   // Access sequence
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_IDLE,
+    ACCESS_DECODE,
     ACCESS_EXECUTE,
     ACCESS_MEMORY,
     ACCESS_DONE
@@ -177,17 +180,15 @@ module regfile
   logic [9:0]  fold_pointer;
   logic [31:0] fold_re_capture;
   logic [31:0] wt_data_register;
-  logic [12:0] wt_command;
+  logic                    wt_multiply_register;
+  logic [3:0]              wt_mask;
+  logic [CHANNEL_BITS-1:0] wt_command_channel;
   logic [31:0] swap_spectrum;
 
   logic        swap_pending;
   logic        calibration_free;
-  logic [31:0] swap_distance;
-  logic        swap_window;
 
   assign calibration_free = (cal_state == CAL_IDLE) || (cal_state == CAL_DONE);
-  assign swap_distance = access_data - spectrum_index;
-  assign swap_window = (swap_distance >= 32'd2) && !swap_distance[31];
 
   // Read values and refusals
   logic [31:0] read_value;
@@ -287,22 +288,58 @@ module regfile
       end
       ADDRESS_WT_DATA: read_value = wt_data_register;
       ADDRESS_WT_COMMAND: begin
-        read_value = {19'd0, wt_command};
+        read_value = {19'd0, wt_multiply_register, wt_mask, 2'd0, 6'(wt_command_channel)};
         refused = access_write && (!calibration_free || swap_pending);
       end
       ADDRESS_SWAP_SPECTRUM: begin
         read_value = swap_spectrum;
-        refused = access_write && (!calibration_free || swap_pending || !swap_window);
+        refused = access_write && (!calibration_free || swap_pending);
       end
       default: known = 1'b0;
     endcase
   end
 
-  logic execute_write;
-  logic execute_read;
-  logic access_refused;
+  // Decode the access one cycle ahead of its execution
+  // The refusal and the read value are registered, so the register enables
+  // do not hang on the decode. The swap window is checked in the execute
+  // cycle against the distance taken in the decode cycle, in two halves,
+  // and one spectrum tighter when a spectrum boundary falls in the execute
+  // cycle.
+  logic        execute_write;
+  logic        execute_read;
+  logic        access_refused;
+  logic        decoded_refused;
+  logic        decoded_swap;
+  logic [16:0] distance_low;
+  logic [15:0] distance_high;
+  logic [15:0] distance_high_less;
+  logic [15:0] distance_upper;
+  logic        swap_window;
+  logic [31:0] decoded_value;
 
-  assign access_refused = !known || (access_write && !writable) || refused;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded_refused <= 1'b0;
+      decoded_swap <= 1'b0;
+      distance_low <= '0;
+      distance_high <= '0;
+      distance_high_less <= '0;
+      decoded_value <= '0;
+    end else if (access == ACCESS_DECODE) begin
+      decoded_refused <= !known || (access_write && !writable) || refused;
+      decoded_swap <= access_write && (access_address == ADDRESS_SWAP_SPECTRUM);
+      distance_low <= {1'b0, access_data[15:0]} - {1'b0, spectrum_index[15:0]};
+      distance_high <= access_data[31:16] - spectrum_index[31:16];
+      distance_high_less <= access_data[31:16] - spectrum_index[31:16] - 16'd1;
+      decoded_value <= read_value;
+    end
+  end
+
+  // Take the high half of the distance for the borrow of the low half
+  assign distance_upper = distance_low[16] ? distance_high_less : distance_high;
+  assign swap_window = !distance_upper[15]
+                       && ((distance_upper != 16'd0) || (distance_low[15:0] >= (spectrum_boundary ? 16'd3 : 16'd2)));
+  assign access_refused = decoded_refused || (decoded_swap && !swap_window);
   assign execute_write = (access == ACCESS_EXECUTE) && access_write && !access_refused;
   assign execute_read = (access == ACCESS_EXECUTE) && !access_write && !access_refused;
 
@@ -324,12 +361,15 @@ module regfile
             access_write <= request_write;
             access_address <= request_address;
             access_data <= request_data;
-            access <= ACCESS_EXECUTE;
+            access <= ACCESS_DECODE;
           end
+        end
+        ACCESS_DECODE: begin
+          access <= ACCESS_EXECUTE;
         end
         ACCESS_EXECUTE: begin
           acknowledge_status <= access_refused ? STATUS_REFUSED : STATUS_OK;
-          acknowledge_data <= access_refused ? 32'd0 : read_value;
+          acknowledge_data <= access_refused ? 32'd0 : decoded_value;
           memory_wait <= '0;
           memory_coef <= (access_address == ADDRESS_COEF_DATA_LOW);
           if (execute_read && ((access_address == ADDRESS_COEF_DATA_LOW) || (access_address == ADDRESS_FOLD_DATA_IM))) begin
@@ -403,7 +443,9 @@ module regfile
       probe <= '0;
       cal_start <= 1'b0;
       wt_data_register <= 32'h4000_0000;
-      wt_command <= '0;
+      wt_multiply_register <= 1'b0;
+      wt_mask <= '0;
+      wt_command_channel <= '0;
       swap_spectrum <= '0;
       ring_weight <= 1'b0;
       ring_swap <= 1'b0;
@@ -452,7 +494,9 @@ module regfile
           ADDRESS_CAL_PROBE: probe <= access_data[CHANNEL_BITS-1:0];
           ADDRESS_WT_DATA: wt_data_register <= access_data;
           ADDRESS_WT_COMMAND: begin
-            wt_command <= access_data[12:0];
+            wt_multiply_register <= access_data[12];
+            wt_mask <= access_data[11:8];
+            wt_command_channel <= access_data[CHANNEL_BITS-1:0];
             ring_weight <= 1'b1;
           end
           ADDRESS_SWAP_SPECTRUM: begin
@@ -464,7 +508,8 @@ module regfile
         endcase
       end
 
-      if (execute_read && (access_address == ADDRESS_TIME_LOW)) begin
+      // Capture the upper bits with the value decoded for TIME_LOW
+      if ((access == ACCESS_DECODE) && !access_write && (access_address == ADDRESS_TIME_LOW)) begin
         time_high_capture <= timestamp[47:32];
       end
 
@@ -481,20 +526,34 @@ module regfile
   end
 
   // Arm and issue bank swaps
+  // The swap is issued in the first half of the spectrum before the target,
+  // not only at its boundary, so a swap armed a few cycles after that
+  // boundary still reaches the partitions more than SWAP_LEAD cycles ahead.
   logic [31:0] pending_target;
+  logic        swap_armed;
+  logic        swap_sent;
+  logic        first_half;
+
+  assign first_half = !spectrum_position[BRANCH_BITS-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_pending <= 1'b0;
       swap_issued <= 1'b0;
+      swap_armed <= 1'b0;
+      swap_sent <= 1'b0;
       pending_target <= '0;
     end else begin
       swap_issued <= 1'b0;
+      swap_armed <= swap_pending;
       if (ring_swap || swap_request) begin
         swap_pending <= 1'b1;
+        swap_armed <= 1'b0;
+        swap_sent <= 1'b0;
         pending_target <= ring_swap ? swap_spectrum : swap_target;
-      end else if (swap_pending && spectrum_boundary && (spectrum_index == pending_target - 32'd1)) begin
+      end else if (swap_armed && !swap_sent && first_half && (spectrum_next == pending_target)) begin
         swap_issued <= 1'b1;
+        swap_sent <= 1'b1;
       end else if (swap_pending && spectrum_boundary && (spectrum_index == pending_target)) begin
         swap_pending <= 1'b0;
       end
@@ -518,7 +577,7 @@ module regfile
       requant_stage <= '0;
       requant_shift <= '0;
     end else begin
-      weight_stage_valid <= ring_weight ? wt_command[11:8] : solver_weight_valid;
+      weight_stage_valid <= ring_weight ? wt_mask : solver_weight_valid;
       wt_valid <= weight_stage_valid;
       swap_stage <= swap_issued;
       bank_swap <= swap_stage;
@@ -528,8 +587,8 @@ module regfile
   end
 
   always_ff @(posedge clk) begin
-    weight_stage_multiply <= ring_weight ? wt_command[12] : 1'b1;
-    weight_stage_channel <= ring_weight ? wt_command[CHANNEL_BITS-1:0] : solver_weight_channel;
+    weight_stage_multiply <= ring_weight ? wt_multiply_register : 1'b1;
+    weight_stage_channel <= ring_weight ? wt_command_channel : solver_weight_channel;
     weight_stage_data <= ring_weight ? wt_data_register : solver_weight_data;
     wt_multiply <= weight_stage_multiply;
     wt_channel <= weight_stage_channel;

@@ -11,7 +11,7 @@ module solver
   input  logic [CHANNEL_BITS-1:0] range_first,
   input  logic [CHANNEL_BITS-1:0] range_last,
   input  logic [CHANNEL_BITS-1:0] probe,
-  input  logic [31:0]             spectrum_index,
+  input  logic [31:0]             spectrum_next,
   input  logic                    swap_issued,
   output logic [2:0]              state,
   output logic                    fold_clear,
@@ -76,9 +76,26 @@ module solver
   // Sequence the calibration
   logic [31:0] align_mask;
   logic [31:0] swap_floor;
+  logic [16:0] target_low;
+  logic [1:0]  target_pending;
 
-  assign align_mask = ~(32'hFFFF_FFFF << align);
-  assign swap_floor = spectrum_index + 32'd2;
+  // Take the swap floor in the last cycle of the writes
+  // The target, the first multiple of the grid at or above the index plus
+  // two, is ((index + 1) | mask) + 1. The increment takes two cycles, the
+  // low half first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_mask <= '0;
+      swap_floor <= '0;
+      target_low <= '0;
+    end else begin
+      align_mask <= ~(32'hFFFF_FFFF << align);
+      if ((state == WRITE) && (step == STEP_FINISH)) begin
+        swap_floor <= spectrum_next | align_mask;
+      end
+      target_low <= {1'b0, swap_floor[15:0]} + 17'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,6 +107,7 @@ module solver
       swap_target <= '0;
       completed <= '0;
       last_swap <= '0;
+      target_pending <= '0;
     end else begin
       fold_clear <= 1'b0;
       track_update <= 1'b0;
@@ -125,9 +143,14 @@ module solver
         end
         WRITE: begin
           if (step == STEP_FINISH) begin
+            target_pending <= 2'd1;
+          end else if (target_pending == 2'd1) begin
+            target_pending <= 2'd2;
+          end else if (target_pending == 2'd2) begin
+            target_pending <= 2'd0;
             state <= SWAP;
             swap_request <= 1'b1;
-            swap_target <= (swap_floor + align_mask) & ~align_mask;
+            swap_target <= {swap_floor[31:16] + 16'(target_low[16]), target_low[15:0]};
           end
         end
         SWAP: begin
@@ -193,6 +216,9 @@ module solver
   logic signed [24:0]      sum_re [1:3];
   logic signed [24:0]      sum_im [1:3];
   logic [14:0]             gain_term;
+  logic [15:0]             angle_step;
+  logic                    slope_add;
+  logic [1:0]              slope_input;
 
   logic                    in_range;
   logic                    last_channel;
@@ -379,17 +405,37 @@ module solver
   end
 
   // Select one part of the bin word being summed
+  // The part is registered next to the solver, because the four fold RAMs
+  // are far apart, and added in the next cycle.
   logic [5:0]         term_tick;
   logic [2:0]         term_part;
   logic [1:0]         term_bin;
   logic [31:0]        term_word;
   logic signed [33:0] term;
+  logic               term_clear;
+  logic               term_negate;
+  logic signed [33:0] folded_next;
 
   assign term_tick = tick - 6'd3;
   assign term_part = term_tick[2:0];
   assign term_bin = term_tick[4:3];
   assign term_word = term_part[0] ? read_data[term_part[2:1]][31:0] : read_data[term_part[2:1]][63:32];
-  assign term = visited[term_bin] ? 34'(signed'(term_word)) : '0;
+
+  // Invert the parts of bins 2 and 3 here and add the one with the carry
+  always_ff @(posedge gated_clk) begin
+    if (!visited[term_bin]) begin
+      term <= '0;
+    end else if (term_bin[1]) begin
+      term <= ~34'(signed'(term_word));
+    end else begin
+      term <= 34'(signed'(term_word));
+    end
+    term_clear <= (term_bin == 2'd0);
+    term_negate <= term_bin[1];
+  end
+
+  // Fold the parts in rotation, part 0 at the head
+  assign folded_next = (term_clear ? 34'sd0 : folded[0]) + term + 34'(term_negate);
 
   // Step through the solve
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -402,6 +448,9 @@ module solver
       shift <= '0;
       reference <= '0;
       gain_term <= '0;
+      angle_step <= '0;
+      slope_add <= 1'b0;
+      slope_input <= '0;
       for (int part = 0; part < 8; part++) begin
         folded[part] <= '0;
       end
@@ -419,6 +468,12 @@ module solver
         weight[input_index] <= '0;
       end
     end else begin
+      // Add the phase step of the last vectoring to the slope sum
+      slope_add <= 1'b0;
+      if (slope_add) begin
+        slope_sum[slope_input] <= slope_sum[slope_input] + 22'(signed'(angle_step));
+      end
+
       case (step)
         STEP_IDLE: begin
           if (solve_go) begin
@@ -433,19 +488,17 @@ module solver
 
         // Form on minus off, one part a cycle
         // Each bin word is read every eight cycles and its eight parts are
-        // added while the read data holds.
+        // added while the read data holds. The eight sums turn once per bin,
+        // so they are back in order after the fourth bin.
         STEP_A_READ: begin
           tick <= tick + 6'd1;
-          if (tick >= 6'd3) begin
-            if (term_bin == 2'd0) begin
-              folded[term_part] <= term;
-            end else if (term_bin == 2'd1) begin
-              folded[term_part] <= folded[term_part] + term;
-            end else begin
-              folded[term_part] <= folded[term_part] - term;
+          if (tick >= 6'd4) begin
+            for (int part = 0; part < 7; part++) begin
+              folded[part] <= folded[part + 1];
             end
+            folded[7] <= folded_next;
           end
-          if (tick == 6'd34) begin
+          if (tick == 6'd35) begin
             step <= STEP_A_SCALE;
           end
         end
@@ -469,10 +522,9 @@ module solver
             theta[input_select] <= cordic_angle_out;
             magnitude[input_select] <= 18'(cordic_x_out);
             theta_previous[input_select] <= cordic_angle_out;
-            if ((channel > range_first) && (channel <= range_last)) begin
-              slope_sum[input_select] <= slope_sum[input_select]
-                                         + 22'(signed'(cordic_angle_out - theta_previous[input_select]));
-            end
+            angle_step <= cordic_angle_out - theta_previous[input_select];
+            slope_add <= (channel > range_first) && (channel <= range_last);
+            slope_input <= input_select;
             if (input_select == 2'd3) begin
               step <= STEP_A_STORE;
             end else begin

@@ -8,14 +8,13 @@ module stream_out (
   input  logic [3:0]  chan_overflow,
   output logic        fold_valid,
   output logic        fold_first,
-  output logic [15:0] fold_data [4],
   output logic [3:0]  overflow,
   output logic [63:0] stream_data,
   output logic        stream_valid,
   output logic        stream_first
 );
 
-  // Relay stage, also feeding the fold engine
+  // Relay stage, also marking channels for the fold engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_valid <= 1'b0;
@@ -28,9 +27,11 @@ module stream_out (
     end
   end
 
+  logic [15:0] relay_data [4];
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      fold_data[lane] <= chan_data[lane];
+      relay_data[lane] <= chan_data[lane];
     end
   end
 
@@ -46,7 +47,7 @@ module stream_out (
   end
 
   always_ff @(posedge clk) begin
-    stream_data <= {fold_data[3], fold_data[2], fold_data[1], fold_data[0]};
+    stream_data <= {relay_data[3], relay_data[2], relay_data[1], relay_data[0]};
   end
 
 endmodule

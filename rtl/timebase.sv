@@ -14,7 +14,9 @@ module timebase
   output logic        spectrum_start,
   output logic        running,
   output logic [31:0] spectrum_index,
+  output logic [31:0] spectrum_next,
   output logic        spectrum_boundary,
+  output logic [BRANCH_BITS-1:0] spectrum_position,
   output logic        spectrum_boundary_next
 );
 
@@ -50,13 +52,25 @@ module timebase
   end
 
   // Count samples in the first ADC stage
+  // The count is split at bit 24 and the carry into the upper half is
+  // registered, so neither half needs a 48-bit carry chain.
+  logic [23:0] timestamp_low_next;
+  logic        low_carry;
+
+  assign timestamp_low_next = time_load ? time_next[23:0] : timestamp[23:0] + 24'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timestamp <= '0;
-    end else if (time_load) begin
-      timestamp <= time_next;
+      low_carry <= 1'b0;
     end else begin
-      timestamp <= timestamp + 48'd1;
+      timestamp[23:0] <= timestamp_low_next;
+      low_carry <= (timestamp_low_next == 24'hFF_FFFF);
+      if (time_load) begin
+        timestamp[47:24] <= time_next[47:24];
+      end else if (low_carry) begin
+        timestamp[47:24] <= timestamp[47:24] + 24'd1;
+      end
     end
   end
 
@@ -80,15 +94,50 @@ module timebase
   end
 
   // Track the spectrum leaving the partitions
+  // The offset is subtracted in two halves over two cycles, so output_time
+  // follows the timestamp two cycles later and the constant is one smaller.
+  // Right after a timestamp load it is off for one cycle, while run is 0.
+  localparam logic [47:0] OUTPUT_DISTANCE = 48'(OUTPUT_OFFSET - 2);
+  localparam logic [47:0] RESET_DIFFERENCE = 48'(-1) - OUTPUT_DISTANCE;
+
+  logic [24:0] low_difference;
+  logic [23:0] high_stage;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      low_difference <= {1'b0, RESET_DIFFERENCE[23:0]};
+      high_stage <= '1;
       output_time <= 48'(-OUTPUT_OFFSET);
     end else begin
-      output_time <= timestamp - 48'(OUTPUT_OFFSET - 1);
+      low_difference <= {1'b0, timestamp[23:0]} - {1'b0, OUTPUT_DISTANCE[23:0]};
+      high_stage <= timestamp[47:24];
+      output_time[23:0] <= low_difference[23:0];
+      output_time[47:24] <= high_stage - OUTPUT_DISTANCE[47:24] - 24'(low_difference[24]);
     end
   end
 
+  // Follow the next spectrum index the same way, one spectrum ahead
+  localparam logic [47:0] NEXT_DISTANCE = OUTPUT_DISTANCE - 48'(BRANCHES);
+  localparam logic [47:0] NEXT_RESET_DIFFERENCE = 48'(-1) - NEXT_DISTANCE;
+
+  logic [24:0] next_low_difference;
+  logic [47:0] next_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_low_difference <= {1'b0, NEXT_RESET_DIFFERENCE[23:0]};
+      next_time <= 48'(BRANCHES - OUTPUT_OFFSET);
+    end else begin
+      next_low_difference <= {1'b0, timestamp[23:0]} - {1'b0, NEXT_DISTANCE[23:0]};
+      next_time[23:0] <= next_low_difference[23:0];
+      next_time[47:24] <= high_stage - NEXT_DISTANCE[47:24] - 24'(next_low_difference[24]);
+    end
+  end
+
+  assign spectrum_next = next_time[BRANCH_BITS+31:BRANCH_BITS];
+
   assign spectrum_index = output_time[BRANCH_BITS+31:BRANCH_BITS];
+  assign spectrum_position = output_time[BRANCH_BITS-1:0];
   assign spectrum_boundary = (output_time[BRANCH_BITS-1:0] == '0);
   assign spectrum_boundary_next = (output_time[BRANCH_BITS-1:0] == '1);
 
