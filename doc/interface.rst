@@ -724,8 +724,8 @@ Reset of ``ring_clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the ring domain is in reset, no frame is accepted or forwarded.
-``ring_out_frame`` and ``ring_out_data`` go low at the first or second
-``ring_clk`` edge after ``ring_rst_n`` falls, and stay low until the release.
+``ring_out_frame`` and ``ring_out_data`` go low at the first ``ring_clk``
+edge after ``ring_rst_n`` falls, and stay low until the release.
 They are reset synchronously, so they never change between clock edges. The
 domain leaves reset at the second ``ring_clk`` edge after ``ring_rst_n``
 rises. A frame whose first byte is sampled at or before that edge is dropped

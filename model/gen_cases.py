@@ -303,7 +303,8 @@ def saturate_case(channels, folder, words):
     time = 0x0000_0100_0000 + 3
     first = time // points + case.spectra_for(4)
     align = 2
-    integration = 16
+    # An odd count in some bins, so that a bit flipped on every write shows
+    integration = 13
     landing = first + 3 + case.spectra_for(2)
     while landing % (1 << align) != 2:
         landing += 1

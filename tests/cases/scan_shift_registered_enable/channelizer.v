@@ -1,0 +1,63 @@
+// Partition stand-in whose scan enable is registered at the boundary
+module channelizer (clk, test_clk, rst_n, test_mode, scan_en, scan_in, scan_out, adc_sample, coef_word,
+    spectrum_start, run, requant_shift, wt_valid, wt_multiply, wt_channel, wt_data, bank_swap, chan_valid,
+    chan_first, chan_data, overflow);
+ input clk;
+ input test_clk;
+ input rst_n;
+ input test_mode;
+ input scan_en;
+ input [3:0] scan_in;
+ output [3:0] scan_out;
+ input [7:0] adc_sample;
+ input [47:0] coef_word;
+ input spectrum_start;
+ input run;
+ input [3:0] requant_shift;
+ input wt_valid;
+ input wt_multiply;
+ input [4:0] wt_channel;
+ input [31:0] wt_data;
+ input bank_swap;
+ output chan_valid;
+ output chan_first;
+ output [15:0] chan_data;
+ output overflow;
+
+ wire core_clk;
+ wire state_reg_3_2_q;
+ wire state_reg_3_1_q;
+ wire state_reg_3_0_q;
+ wire state_reg_2_2_q;
+ wire state_reg_2_1_q;
+ wire state_reg_2_0_q;
+ wire state_reg_1_2_q;
+ wire state_reg_1_1_q;
+ wire state_reg_1_0_q;
+ wire state_reg_0_2_q;
+ wire state_reg_0_1_q;
+ wire state_reg_0_0_q;
+ wire enable_q;
+ sg13g2_mux2_1 u_clock_mux (.A0(clk), .A1(test_clk), .S(test_mode), .X(core_clk));
+ sg13g2_dfrbpq_1 enable_reg (.D(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(enable_q));
+ sg13g2_sdfrbpq_1 state_reg_0_0 (.D(adc_sample[0]), .SCD(scan_in[0]), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_0_0_q));
+ sg13g2_sdfrbpq_1 state_reg_0_1 (.D(adc_sample[1]), .SCD(state_reg_0_0_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_0_1_q));
+ sg13g2_sdfrbpq_1 state_reg_0_2 (.D(adc_sample[2]), .SCD(state_reg_0_1_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_0_2_q));
+ assign scan_out[0] = state_reg_0_2_q;
+ sg13g2_sdfrbpq_1 state_reg_1_0 (.D(adc_sample[3]), .SCD(scan_in[1]), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_1_0_q));
+ sg13g2_sdfrbpq_1 state_reg_1_1 (.D(adc_sample[4]), .SCD(state_reg_1_0_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_1_1_q));
+ sg13g2_sdfrbpq_1 state_reg_1_2 (.D(adc_sample[5]), .SCD(state_reg_1_1_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_1_2_q));
+ assign scan_out[1] = state_reg_1_2_q;
+ sg13g2_sdfrbpq_1 state_reg_2_0 (.D(adc_sample[6]), .SCD(scan_in[2]), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_2_0_q));
+ sg13g2_sdfrbpq_1 state_reg_2_1 (.D(adc_sample[7]), .SCD(state_reg_2_0_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_2_1_q));
+ sg13g2_sdfrbpq_1 state_reg_2_2 (.D(adc_sample[0]), .SCD(state_reg_2_1_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_2_2_q));
+ assign scan_out[2] = state_reg_2_2_q;
+ sg13g2_sdfrbpq_1 state_reg_3_0 (.D(adc_sample[1]), .SCD(scan_in[3]), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_3_0_q));
+ sg13g2_sdfrbpq_1 state_reg_3_1 (.D(adc_sample[2]), .SCD(state_reg_3_0_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_3_1_q));
+ sg13g2_sdfrbpq_1 state_reg_3_2 (.D(adc_sample[3]), .SCD(state_reg_3_1_q), .SCE(enable_q), .CLK(core_clk), .RESET_B(rst_n), .Q(state_reg_3_2_q));
+ assign scan_out[3] = state_reg_3_2_q;
+ assign chan_valid = 1'b0;
+ assign chan_first = 1'b0;
+ assign chan_data = 16'd0;
+ assign overflow = 1'b0;
+endmodule
