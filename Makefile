@@ -1,0 +1,119 @@
+# Jacksmelt-CHN
+
+.DEFAULT_GOAL := all
+
+SIGNOFF ?= signoff
+CORES ?= 8
+FLOW_CORES ?= $(CORES)
+FLOW_BUILD ?= $(CURDIR)/build/flow
+CHECKS ?= build/signoff
+BENCH_CHECKS ?= lock,design,bench
+LEVELS = channelizer jacksmelt
+
+include flow/flow.mk
+
+.PHONY: all ci bench early signoff floorplan-check
+
+all: signoff
+
+# Bench and structure of the sources
+.PHONY: $(LEVELS:%=bench-%)
+bench: $(LEVELS:%=bench-%)
+
+$(LEVELS:%=bench-%): bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CORES) --only $(BENCH_CHECKS) --out $(CHECKS)/$*-bench
+
+# Constraints before routing
+.PHONY: early-channelizer early-jacksmelt
+early: early-channelizer early-jacksmelt
+
+early-channelizer: flow-channelizer-place
+	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) --early $(FLOW_BUILD)/channelizer/placed.odb \
+	  --out $(CHECKS)/channelizer-early
+
+early-jacksmelt: flow-jacksmelt-place
+	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) -D block=$(FLOW_BUILD)/channelizer \
+	  -D block_view=$(FLOW_PARTITION_VIEW) --early $(FLOW_BUILD)/jacksmelt/placed.odb \
+	  --out $(CHECKS)/jacksmelt-early
+
+# Floorplan against the plan
+.PHONY: floorplan-check-channelizer floorplan-check-jacksmelt
+floorplan-check: floorplan-check-channelizer floorplan-check-jacksmelt
+
+floorplan-check-channelizer: flow-channelizer-place
+	openroad -python -exit scripts/check_floorplan.py channelizer \
+	  $(FLOW_BUILD)/channelizer/placed.odb flow/channelizer/config.mk
+
+floorplan-check-jacksmelt: flow-jacksmelt-place
+	openroad -python -exit scripts/check_floorplan.py jacksmelt \
+	  $(FLOW_BUILD)/jacksmelt/placed.odb flow/jacksmelt/config.mk
+
+# Sign-off of every level, both workloads
+# Each level runs all of its checks, and fails at the end if any of them failed.
+.PHONY: $(LEVELS:%=signoff-%)
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-channelizer: flow-channelizer-final flow-channelizer-abstract
+	status=0; \
+	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) || status=1; \
+	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) -D load=shift -D workload=shift \
+	  --only power,ir --out $(CHECKS)/channelizer-shift || status=1; \
+	openroad -python -exit scripts/check_floorplan.py channelizer \
+	  $(FLOW_BUILD)/channelizer/placed.odb flow/channelizer/config.mk || status=1; \
+	exit $$status
+
+# The top is laid out again on the routed partition's views
+signoff-jacksmelt:
+	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=final flow-jacksmelt-final
+	status=0; \
+	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) || status=1; \
+	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) -D load=shift -D workload=shift \
+	  --only power,ir --out $(CHECKS)/jacksmelt-shift || status=1; \
+	openroad -python -exit scripts/check_floorplan.py jacksmelt \
+	  $(FLOW_BUILD)/jacksmelt/placed.odb flow/jacksmelt/config.mk || status=1; \
+	exit $$status
+
+# The other legal channel count
+# The bench and a partition synthesis run on a copy of the RTL whose package sets CHANNELS_OTHER.
+CHANNELS_OTHER = 64
+OTHER_DIR = build/channels$(CHANNELS_OTHER)
+.PHONY: channels-other
+channels-other:
+	rm -rf $(OTHER_DIR)
+	mkdir -p $(OTHER_DIR)
+	cp -r rtl $(OTHER_DIR)/rtl
+	sed -i 's/localparam int CHANNELS = [0-9]*;/localparam int CHANNELS = $(CHANNELS_OTHER);/' $(OTHER_DIR)/rtl/jacksmelt_pkg.sv
+	grep -q 'localparam int CHANNELS = $(CHANNELS_OTHER);' $(OTHER_DIR)/rtl/jacksmelt_pkg.sv
+	sed 's#"rtl/#"$(OTHER_DIR)/rtl/#' designs/jacksmelt.json > $(OTHER_DIR)/jacksmelt.json
+	sed 's#^design = .*#design = "$(OTHER_DIR)/jacksmelt.json"#' signoff/jacksmelt.toml > $(OTHER_DIR)/jacksmelt.toml
+	$(SIGNOFF) run $(OTHER_DIR)/jacksmelt.toml -j $(CORES) --only bench --out $(OTHER_DIR)/bench
+	cd $(OTHER_DIR) && yosys -q -l synth.log -p "read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib; \
+	  read_slang --top channelizer -y rtl --libext .sv rtl/jacksmelt_pkg.sv rtl/channelizer.sv; \
+	  chformal -remove; synth -top channelizer; stat"
+	grep -m1 -E '^ +[0-9]+ cells$$' $(OTHER_DIR)/synth.log | sed 's/^ */channels-other: partition at $(CHANNELS_OTHER) channels, /'
+
+# Continuous integration
+# Every step runs even after a failure, and the count goes to $(CHECKS)/ci.result.
+CI_STEPS = bench-channelizer bench-jacksmelt channels-other flow-channelizer-place early-channelizer \
+  floorplan-check-channelizer flow-jacksmelt-place early-jacksmelt floorplan-check-jacksmelt
+
+ci:
+	@mkdir -p $(CHECKS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CHECKS)/ci.result; \
+	test $$failed -eq 0

@@ -1,0 +1,63 @@
+{
+  "top": "channelizer",
+  "files": [
+    "rtl/jacksmelt_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x32.sv",
+    "rtl/pfb.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/fft_stage.sv",
+    "rtl/fft_memory_stage.sv",
+    "rtl/fft_rotator.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/fft_twiddle_rom.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/fft.sv",
+    "rtl/requantizer.sv",
+    "rtl/weight.sv",
+    "rtl/channelizer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518},
+    {"port": "test_clk", "period_ns": 50.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "jacksmelt_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sram_1p_256x48.sv",
+      "rtl/sram_1p_256x64.sv",
+      "rtl/test_clocks.sv",
+      "rtl/reset_sync.sv",
+      "rtl/adc_capture.sv",
+      "rtl/coef_store.sv",
+      "rtl/timebase.sv",
+      "rtl/fold_phase.sv",
+      "rtl/fold_engine.sv",
+      "rtl/cordic.sv",
+      "rtl/divider.sv",
+      "rtl/solver.sv",
+      "rtl/ring_if.sv",
+      "rtl/regfile.sv",
+      "rtl/stream_out.sv",
+      "rtl/jacksmelt.sv",
+      "tb/jacksmelt_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_chan0",
+    "plusargs": ["+test=workload", "+test=shift", "+test=calibration", "+test=reset_clk", "+test=reset_ring", "+test=registers", "+test=restart", "+test=saturate"]
+  },
+  "spec": "doc/partition.rst",
+  "model": "model/channelizer.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/channelizer/config.mk", "sdc": ["constraints/channelizer_flow.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,100 @@
+# Jacksmelt-CHN top level
+include = "signoff/jacksmelt.limits.toml"
+design = "designs/jacksmelt.json"
+
+[vars]
+results = "build/flow/jacksmelt/results"
+
+# Partition views: final for sign-off, place for an early run before the partition is routed
+block = "build/flow/channelizer"
+block_view = "final"
+
+# Power and drop run once for each load: -D load=shift -D workload=shift gives the random-data shift
+load = "func"
+workload = "workload"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jacksmelt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jacksmelt_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/jacksmelt_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "channelizer"
+lef = "$block/abstract_$block_view/channelizer.lef"
+gds = "$block/results/6_final.gds"
+lib = { slow = "$block/abstract_$block_view/channelizer_slow.lib", typical = "$block/abstract_$block_view/channelizer_typ.lib", fast = "$block/abstract_$block_view/channelizer_fast.lib" }
+report = "build/signoff/channelizer/report.json"
+
+# Scan ports are idle in the functional mode and keep the test-mode share of the period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after floorplanning"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port has its own two-stage synchronizer, asserted asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in test mode the tester drives the resets straight to the registers, past the bypassed synchronizers"
+
+# Reset state of the clk domain, into ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.u_second_stage"]
+reason = "the clk domain's reset clears the ring side's state synchronizer asynchronously and is released on ring_clk"
+
+# Ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "clk_ready"]
+gated_by = ["u_core_reset.u_sync.u_second_stage"]
+reason = "request and acknowledge toggle once per access, and the ready state changes once per reset, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_data", "acknowledge_status", "acknowledge_data"]
+reason = "the access and its outcome are held from before the request or acknowledge edge until the other side has taken them"
+
+[power]
+mode = "$load"
+workload = "test=$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
