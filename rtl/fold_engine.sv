@@ -5,6 +5,7 @@ module fold_engine
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        fold_valid,
   input  logic        fold_first,
   input  logic [3:0]  chan_valid,
@@ -344,12 +345,13 @@ module fold_engine
   end
 
   // Reads and writes must alternate
+  // Checked in functional mode only, because scan shifts random states through every flop.
   always_ff @(posedge clk) begin
-    if (rst_n && collect) begin
+    if (rst_n && !test_mode && collect) begin
       assert (!(fold_read && write_pipe[2]))
         else $error("fold engine read and write in one cycle");
     end
-    if (rst_n && fold_first) begin
+    if (rst_n && !test_mode && fold_first) begin
       assert (spectrum_boundary)
         else $error("chan_first off the spectrum boundary");
     end

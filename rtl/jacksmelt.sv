@@ -321,6 +321,7 @@ module jacksmelt
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .fold_valid(fold_valid),
     .fold_first(fold_first),
     .chan_valid(chan_valid),
