@@ -236,7 +236,7 @@ A frame is eight bytes on consecutive ``ring_clk`` cycles with
      - Register word address, most significant byte first
    * - 4 to 7
      - ``DATA``
-     - 32-bit data, most significant byte first
+     - 32-bit data, most significant byte first. A read ignores it.
 
 .. list-table:: Status in responses
    :header-rows: 1
@@ -695,7 +695,8 @@ Reset of ``clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``clk``-domain register returns to its reset value, so ``run`` is 0 and
-the stream stops (``stream_valid`` low), the calibration returns to ``IDLE``,
+the stream stops. ``stream_valid`` and ``stream_first`` go low as soon as
+``rst_n`` is asserted, before the next ``clk`` edge. The calibration returns to ``IDLE``,
 the trim to 0, and the timestamp counts from 0 again. The partitions sweep
 zeros through their two-port RAMs and unity into both weight banks, taking
 ``INIT_CYCLES`` (256) cycles from the release. The coefficient RAM and the

@@ -70,7 +70,8 @@ def write_stream(path, records):
     lines = []
     for record in records:
         mask = sum(1 << index for index in range(4) if record["overflow"][index])
-        lines.append(f"{(mask << 48) | record['spectrum']:016x}")
+        alternate = 1 if record.get("alternate") else 0
+        lines.append(f"{(alternate << 56) | (mask << 48) | record['spectrum']:016x}")
         lines.extend(f"{word:016x}" for word in record["words"])
     write_lines(path, lines)
 
@@ -262,6 +263,17 @@ def reset_clk_case(channels, folder, words):
     case.write(stimulus, time, first, shift_field(1))
 
 
+def alternate_record(chip, spectrum):
+    """Stream record of a valid spectrum computed with the chip's present settings."""
+    outputs = chip.outputs(spectrum)
+    return {
+        "spectrum": spectrum,
+        "words": system.pack_lanes(outputs),
+        "overflow": [any(entry[3] for entry in outputs[index]) for index in range(4)],
+        "alternate": True,
+    }
+
+
 def restart_case(channels, folder, words):
     case = Case("restart", channels, folder)
     points = case.points
@@ -273,7 +285,10 @@ def restart_case(channels, folder, words):
     stop_a = first + 3 + 4
     restart = stop_a + 8
     switch = restart + 5
-    stop_b = switch + 5
+    shift_write = switch + 1
+    shift_window = 4
+    stop_b = switch + 8
+    new_shift = 3
     stimulus_first = (first_new - 2) * points
     stimulus = noise_stimulus(channels, 13, stimulus_first, (stop_b + 2) * points - stimulus_first)
     chip = system.Chip(channels, words, stimulus.samples)
@@ -283,7 +298,17 @@ def restart_case(channels, folder, words):
     chip.start(restart, shift=1)
     case.run(chip, restart, switch - 1)
     chip.coef_set = 1
-    case.run(chip, switch, stop_b - 1)
+    case.run(chip, switch, shift_write - 1)
+    # The shift written while spectrum shift_write is on the stream may apply
+    # to any spectrum of the window, so those get a second record with it.
+    for spectrum in range(shift_write, shift_write + shift_window):
+        record = chip.step(spectrum)
+        chip.shift = new_shift
+        case.records.append(record)
+        case.records.append(alternate_record(chip, spectrum))
+        chip.shift = 1
+    chip.shift = new_shift
+    case.run(chip, shift_write + shift_window, stop_b - 1)
     chip.stop()
     chip.start(first_new, coef_set=1, shift=1)
     case.run(chip, first_new, stop_new - 1)
@@ -294,6 +319,9 @@ def restart_case(channels, folder, words):
     case.param(10, "new TIME_NEXT", time_new)
     case.param(11, "first spectrum on the new timestamp", first_new)
     case.param(12, "stop, third phase", stop_new)
+    case.param(13, "spectrum on the stream for the shift change", shift_write)
+    case.param(14, "spectra that may take either shift", shift_window)
+    case.param(15, "CONTROL with the new shift, without run", shift_field(new_shift) | 2)
     case.write(stimulus, time, first, shift_field(1))
 
 
@@ -312,8 +340,15 @@ def saturate_case(channels, folder, words):
     while start % (1 << align):
         start += 1
     last = start + integration + case.spectra_for(40, 6.0)
+    # Then constant samples, with a weight of j on channel 0 of inputs 0 and 2,
+    # so that only the imaginary part saturates there and only the real part
+    # in inputs 1 and 3.
+    dc_first = last + case.spectra_for(16, 2.0)
+    dc_last = dc_first + 3 + case.spectra_for(5)
+    dc_levels = (60, -45, 100, -90)
+    dc_weight = (0, channelizer.join_word((0, 16384)), 0b0101)
     stimulus_first = (first - 2) * points
-    length = (last - first + 3) * points
+    length = (dc_last - first + 3) * points
     rng = np.random.default_rng(14)
     ts = np.arange(stimulus_first, stimulus_first + length, dtype=np.float64)
     stimulus = Stimulus(stimulus_first, length)
@@ -322,6 +357,9 @@ def saturate_case(channels, folder, words):
     stimulus.lanes[:, 1] = quantize(60 * np.sin(2 * np.pi * tone * ts + 1.0) + 8 * rng.standard_normal(length))
     stimulus.lanes[:, 2] = quantize(3 * np.sin(2 * np.pi * tone * ts + 2.0) + 5 * rng.standard_normal(length))
     stimulus.lanes[:, 3] = np.where(np.sin(2 * np.pi * 2.1 / points * ts) >= 0, 127, -128)
+    constant = ts >= (dc_first - 3) * points
+    for index in range(4):
+        stimulus.lanes[constant, index] = dc_levels[index]
     fold_step = 1 << 30
     fold_phase = 0x1234_5678
     chip = system.Chip(channels, words, stimulus.samples)
@@ -329,6 +367,22 @@ def saturate_case(channels, folder, words):
     chip.calibrate(1, landing, align=align, integration=integration, fold_step=fold_step, fold_offset=fold_phase)
     case.run(chip, first, last)
     masks = {tuple(record["overflow"]) for record in case.records}
+    tone_records = len(case.records)
+    chip.stop()
+    chip.write_weight(dc_weight[2], dc_weight[0], dc_weight[1])
+    chip.active ^= 1
+    chip.start(dc_first, shift=0)
+    case.run(chip, dc_first, dc_last)
+    for index in range(4):
+        weights = [channelizer.split_word(word) for word in chip.banks[index][chip.active]]
+        window = [sample[index] for sample in chip.sample_window(dc_first + 3)]
+        parts = set()
+        for channel, real, imag, _ in channelizer.spectrum(window, words[:points], weights, 0):
+            parts |= {"re"} if abs(real) == 127 else set()
+            parts |= {"im"} if abs(imag) == 127 else set()
+        want = {"im"} if dc_weight[2] >> index & 1 else {"re"}
+        assert parts == want, f"input {index} saturates {parts} on constant samples, not {want}"
+    assert all(all(record["overflow"]) for record in case.records[tone_records:])
     assert len(masks) == 1, "the overflow pattern must be the same in every spectrum"
     overflow = sum(1 << index for index in range(4) if case.records[0]["overflow"][index])
     assert chip.calibration["state"] == "DONE"
@@ -355,6 +409,8 @@ def saturate_case(channels, folder, words):
     case.param(15, "TRACK_ERROR", to32(chip.track_error))
     case.param(16, "fold_saturated per input", 0)
     case.param(17, "fold words to read", len(entries))
+    case.param(18, "first spectrum started on constant samples", dc_first)
+    case.param(19, "weight word for inputs 0 and 2, channel 0", dc_weight[1])
     for number, (address, value) in enumerate(entries):
         case.param(20 + 2 * number, f"FOLD_ADDRESS {number}", address)
         case.param(21 + 2 * number, f"fold word {number} (re, im)", value)
@@ -368,7 +424,9 @@ def calibration_case(channels, folder, words, name):
     points = case.points
     time = 0x0000_0200_0000 + 45
     first = time // points + case.spectra_for(9)
-    align = 3
+    # The calibration run swaps on any spectrum (align 0), so its swap spectrum
+    # follows the solve time to the cycle, not only to the grid.
+    align = 3 if workload else 0
     grid = 1 << align
     integration = 32 if workload else 64
     fit_first, fit_last = (3, channels // 2) if workload else (1, channels - 2)

@@ -1,0 +1,52 @@
+// Partition stand-in with four short chains
+module channelizer (clk, test_clk, rst_n, test_mode, scan_en, scan_in, scan_out, adc_sample, coef_word,
+    spectrum_start, run, requant_shift, wt_valid, wt_multiply, wt_channel, wt_data, bank_swap, chan_valid,
+    chan_first, chan_data, overflow);
+ input clk;
+ input test_clk;
+ input rst_n;
+ input test_mode;
+ input scan_en;
+ input [3:0] scan_in;
+ output [3:0] scan_out;
+ input [7:0] adc_sample;
+ input [47:0] coef_word;
+ input spectrum_start;
+ input run;
+ input [3:0] requant_shift;
+ input wt_valid;
+ input wt_multiply;
+ input [4:0] wt_channel;
+ input [31:0] wt_data;
+ input bank_swap;
+ output chan_valid;
+ output chan_first;
+ output [15:0] chan_data;
+ output overflow;
+ wire core_clk;
+ sg13g2_mux2_1 u_clock_mux (.A0(clk), .A1(test_clk), .S(test_mode), .X(core_clk));
+ wire tap_reg_0_0_q;
+ sg13g2_sdfrbpq_1 tap_reg_0_0 (.D(adc_sample[0]), .SCD(scan_in[0]), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_0_0_q));
+ wire tap_reg_0_1_q;
+ sg13g2_sdfrbpq_1 tap_reg_0_1 (.D(adc_sample[1]), .SCD(tap_reg_0_0_q), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_0_1_q));
+ assign scan_out[0] = tap_reg_0_1_q;
+ wire tap_reg_1_0_q;
+ sg13g2_sdfrbpq_1 tap_reg_1_0 (.D(adc_sample[2]), .SCD(scan_in[1]), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_1_0_q));
+ wire tap_reg_1_1_q;
+ sg13g2_sdfrbpq_1 tap_reg_1_1 (.D(adc_sample[3]), .SCD(tap_reg_1_0_q), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_1_1_q));
+ assign scan_out[1] = tap_reg_1_1_q;
+ wire tap_reg_2_0_q;
+ sg13g2_sdfrbpq_1 tap_reg_2_0 (.D(adc_sample[4]), .SCD(scan_in[2]), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_2_0_q));
+ wire tap_reg_2_1_q;
+ sg13g2_sdfrbpq_1 tap_reg_2_1 (.D(adc_sample[5]), .SCD(tap_reg_2_0_q), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_2_1_q));
+ assign scan_out[2] = tap_reg_2_1_q;
+ wire tap_reg_3_0_q;
+ sg13g2_sdfrbpq_1 tap_reg_3_0 (.D(adc_sample[6]), .SCD(scan_in[3]), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_3_0_q));
+ wire tap_reg_3_1_q;
+ sg13g2_sdfrbpq_1 tap_reg_3_1 (.D(adc_sample[7]), .SCD(tap_reg_3_0_q), .SCE(scan_en), .CLK(core_clk), .RESET_B(rst_n), .Q(tap_reg_3_1_q));
+ assign scan_out[3] = tap_reg_3_1_q;
+ assign chan_valid = tap_reg_0_1_q;
+ assign chan_first = tap_reg_1_1_q;
+ assign chan_data = {8{tap_reg_2_1_q, tap_reg_3_1_q}};
+ assign overflow = tap_reg_0_0_q;
+endmodule
