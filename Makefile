@@ -7,7 +7,7 @@ CORES ?= 8
 FLOW_CORES ?= $(CORES)
 FLOW_BUILD ?= $(CURDIR)/build/flow
 CHECKS ?= build/signoff
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 LEVELS = channelizer jacksmelt
 
 include flow/flow.mk

@@ -1,0 +1,12 @@
+# Placed timing and utilization
+
+set report $::env(REPORTS_DIR)/3_5_place_dp_timing.rpt
+report_design_area > $report
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 3 >> $report
+puts [exec head -5 $report]

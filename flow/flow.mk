@@ -1,0 +1,134 @@
+# Physical design flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_REPO := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(FLOW_REPO)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+
+# Partition abstract read by the top: place or final
+FLOW_PARTITION_VIEW ?= place
+
+# Implementation constraints
+flow_sdc = $(FLOW_REPO)/constraints/$(1)_flow.sdc
+
+# Partition views for the top
+flow_view_dir = $(FLOW_BUILD)/channelizer/abstract_$(FLOW_PARTITION_VIEW)
+FLOW_PARTITION_FILES = $(foreach f,channelizer.lef channelizer_slow.lib channelizer_fast.lib \
+  channelizer_typ.lib,$(flow_view_dir)/$(f))
+
+flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir)
+
+# ORFS steps of one level: $(1) level, $(2) steps, $(3) more variables
+flow_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+  -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+  LOG_DIR=$(FLOW_BUILD)/$(1)/logs REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects NUM_CORES=$(FLOW_CORES) \
+  FLOW_SDC=$(call flow_sdc,$(1)) $(flow_vars_$(1)) $(3) $(2)
+
+# Inputs of each stage besides the previous stage
+flow_rtl_channelizer = $(shell $(FLOW_DIR)/common/rtl_closure.sh $(FLOW_REPO)/rtl channelizer)
+flow_rtl_jacksmelt = $(shell $(FLOW_DIR)/common/rtl_closure.sh $(FLOW_REPO)/rtl jacksmelt channelizer) \
+  $(FLOW_PARTITION_FILES)
+flow_inputs_synth = $(FLOW_DIR)/common/common.mk $(FLOW_DIR)/$(1)/config.mk \
+  $(call flow_sdc,$(1)) $(flow_rtl_$(1))
+flow_stage_inputs = $(sort $(wildcard $(FLOW_DIR)/common/$(2)_*.tcl $(FLOW_DIR)/$(1)/$(2)*.tcl))
+flow_inputs_floorplan = $(call flow_stage_inputs,$(1),floorplan)
+flow_inputs_place = $(call flow_stage_inputs,$(1),place)
+flow_inputs_detail = $(call flow_stage_inputs,$(1),detail)
+flow_inputs_cts = $(call flow_stage_inputs,$(1),cts)
+flow_inputs_route = $(call flow_stage_inputs,$(1),route)
+flow_inputs_final = $(call flow_stage_inputs,$(1),final)
+flow_inputs_abstract-place = $(FLOW_DIR)/common/abstract.tcl
+flow_inputs_abstract = $(FLOW_DIR)/common/abstract.tcl
+
+# ORFS steps of each stage
+flow_steps_synth = do-yosys-canonicalize do-yosys do-1_synth
+flow_steps_floorplan = do-floorplan
+flow_steps_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+flow_steps_detail = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+flow_steps_cts = do-cts
+flow_steps_route = do-route
+flow_steps_final = do-finish do-gds
+
+# Stage order
+flow_previous_floorplan = synth
+flow_previous_place = floorplan
+flow_previous_detail = place
+flow_previous_cts = detail
+flow_previous_route = cts
+flow_previous_final = route
+flow_previous_abstract-place = detail
+flow_previous_abstract = final
+
+.PHONY: flow-always
+flow-always:
+
+# Stamp holding the hash of a stage's inputs, rewritten only when it changes:
+# $(1) level, $(2) stage
+define flow_stamp_rule
+$(FLOW_BUILD)/$(1)/stamps/$(2).hash: flow-always \
+  $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).hash)
+	@mkdir -p $$(dir $$@)
+	@( $(if $(flow_previous_$(2)),cat $(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).hash 2>/dev/null;) \
+	  cd $(FLOW_REPO) && sha256sum $$(patsubst $(FLOW_REPO)/%,%,$$(call flow_inputs_$(2),$(1))) ) \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; \
+	  else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
+endef
+
+# One ORFS stage: $(1) level, $(2) stage
+define flow_stage_rule
+$(call flow_stamp_rule,$(1),$(2))
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).hash \
+  $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).done)
+	@echo "flow: $(1) $(2)"
+	$$(call flow_orfs,$(1),$(flow_steps_$(2)))
+	$(call flow_after_$(2),$(1))
+	@cp $$< $$@
+
+.PHONY: flow-$(1)-$(2)
+flow-$(1)-$(2): $(FLOW_BUILD)/$(1)/stamps/$(2).done
+endef
+
+# Placed database and scan chains where the checks look for them
+flow_after_place = cp $(FLOW_BUILD)/$(1)/results/3_3_place_gp.odb $(FLOW_BUILD)/$(1)/placed.odb && \
+  cp $(FLOW_BUILD)/$(1)/results/scan_chains.json $(FLOW_BUILD)/$(1)/scan_chains.json
+
+# Abstract views, one openroad session per corner: $(1) level, $(2) stage,
+# $(3) source stage, $(4) view
+define flow_abstract_rule
+$(call flow_stamp_rule,$(1),$(2))
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).hash \
+  $(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).done
+	@echo "flow: $(1) $(2)"
+	@mkdir -p $(FLOW_BUILD)/$(1)/abstract_$(4)
+	for corner in fast typ slow; do \
+	  $$(call flow_orfs,$(1),run,CORNERS=$$$$corner ABSTRACT_SOURCE=$(3) \
+	    ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract_$(4) \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=$(2)_$$$$corner) || exit 1; \
+	done
+	@cp $$< $$@
+
+.PHONY: flow-$(1)-$(2)
+flow-$(1)-$(2): $(FLOW_BUILD)/$(1)/stamps/$(2).done
+endef
+
+$(foreach level,channelizer jacksmelt,$(foreach stage,synth floorplan place detail cts route final,\
+  $(eval $(call flow_stage_rule,$(level),$(stage)))))
+$(eval $(call flow_abstract_rule,channelizer,abstract-place,3_place,place))
+$(eval $(call flow_abstract_rule,channelizer,abstract,6_final,final))
+
+# The top reads the partition's views
+$(FLOW_BUILD)/jacksmelt/stamps/synth.hash: \
+  $(FLOW_BUILD)/channelizer/stamps/abstract$(if $(filter place,$(FLOW_PARTITION_VIEW)),-place).done
+
+# Layout picture of a placed level
+.PHONY: flow-channelizer-picture flow-jacksmelt-picture
+flow-channelizer-picture flow-jacksmelt-picture: flow-%-picture: flow-%-place
+	cd $(FLOW_BUILD)/$* && QT_QPA_PLATFORM=offscreen PICTURE=$(FLOW_BUILD)/$*/$*_placed.png \
+	  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit \
+	  $(FLOW_DIR)/common/picture.tcl

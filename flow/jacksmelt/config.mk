@@ -1,0 +1,76 @@
+# Jacksmelt top level
+
+export DESIGN_NAME = jacksmelt
+export DESIGN_NICKNAME = jacksmelt
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+LEVEL_DIR := $(FLOW_DIR)/jacksmelt
+
+# Partition views, placement-stage or final
+PARTITION_VIEWS ?= $(REPO_DIR)/build/flow/channelizer/abstract_place
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/channelizer.lef
+export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/channelizer_slow.lib
+export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/channelizer_fast.lib
+export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/channelizer_typ.lib
+
+# Sources and constraints
+# The partition is a hardened block, read as its Liberty cell
+export VERILOG_FILES := $(shell $(FLOW_DIR)/common/rtl_closure.sh $(REPO_DIR)/rtl jacksmelt channelizer)
+export FLOW_SDC ?= $(REPO_DIR)/constraints/jacksmelt_flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+# Floorplan: 3340.80 x 2498.58 um, whole sites across and whole rows up,
+# with 20.16 um and 18.90 um margins
+export DIE_AREA = 0 0 3340.80 2498.58
+export CORE_AREA = 20.16 18.90 3320.64 2479.68
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan_keepout.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan_macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/floorplan_pins.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/floorplan_rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/floorplan_grid.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/floorplan_taps.tcl
+export MACRO_HALO = 12
+export MACRO_ORIENTATIONS = R0 MX MY
+
+# Plan figures
+export KEEP_OUT = 400
+export PARTITION_MASTER = channelizer
+export PARTITION_CHANNEL = 80
+export PARTITION_EAST_GAP = 40
+export PARTITION_SOUTH_GAP = 20
+export FOLD_RAM_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist
+export FOLD_RAM_GAP = 100
+export COEF_RAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
+export COEF_RAM_LIFT = 150
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_global.tcl
+export PARTITION_DIODE = sg13g2_antennanp
+
+# Scan, group 0
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = 4
+export SCAN_EXCLUDE = u_test_clocks.*
+
+# Pins by edge
+export PINS_ADC = adc_lane*
+export PINS_CLOCK = clk
+export PINS_STREAM = stream_*
+export PINS_WEST = rst_n pps ring_*
+export PINS_EAST = tck test_mode scan_*
+export CLOCK_PIN_OFFSET = 40
+export WEST_PIN_OFFSET = 100
+
+# Grid straps, and the wide TopMetal1 pairs that the taps feed
+export TOP_STRAP_WIDTH = 10.0
+export TOP_STRAP_PITCH = 100.0
+export TOP_STRAP_SPACING = 40.0
+export CHANNEL_STRAP_WIDTH = 30.0
+export MARGIN_STRAP_WIDTH = 12.0
+export TRUNK_SPACING = 4.0
