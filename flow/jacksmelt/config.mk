@@ -47,6 +47,9 @@ export COEF_RAM_LIFT = 150
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_nets.tcl
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_global.tcl
 export PARTITION_DIODE = sg13g2_antennanp

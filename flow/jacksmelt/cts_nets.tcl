@@ -1,0 +1,27 @@
+# Clock nets for the tree builder
+
+# Name every net that clocks a register or a macro. The tree builder crashes
+# (signal 11 in cloneClockGaters) when it walks the ring_clk tree through the
+# ring interface's clock gate on its own, and builds it when the nets are listed.
+set clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] && ![$master isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isClocked] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net ne "" && [llength [$net getITerms]] > 2 } {
+      lappend clock_nets $net
+    }
+  }
+}
+set clock_nets [lmap net [lsort -unique $clock_nets] { $net getName }]
+puts "Clock nets: [llength $clock_nets]"
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $clock_nets]
