@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # The root clock mux passes one clock or the other, never both.
-set_clock_groups -physically_exclusive -group clk -group test_clk
+set_clock_groups -logically_exclusive -group clk -group test_clk
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -30,10 +30,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Clock muxes
 # test_mode and scan_en are left free, so the root muxes pass a functional or a test clock and the group muxes
-# pass tck or a shift clock, never both at once.
-set_clock_groups -physically_exclusive -group {clk ring_clk} -group [concat tck $shift_clocks]
+# pass tck or a shift clock, never both at once. The groups are logically exclusive: after the tree is built,
+# OpenSTA went on timing shift_clk0 against clk under -physically_exclusive (-10.1 ns on fold-engine paths).
+set_clock_groups -logically_exclusive -group {clk ring_clk} -group [concat tck $shift_clocks]
 if {[llength $shift_clocks]} {
-    set_clock_groups -physically_exclusive -group tck -group $shift_clocks
+    set_clock_groups -logically_exclusive -group tck -group $shift_clocks
 }
 
 # On-chip variation

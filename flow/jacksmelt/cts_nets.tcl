@@ -3,6 +3,10 @@
 # Name every net that clocks a register or a macro. The tree builder crashes
 # (signal 11 in cloneClockGaters) when it walks the ring_clk tree through the
 # ring interface's clock gate on its own, and builds it when the nets are listed.
+# Move clock inverters to their registers first, as the flow does next, so
+# that the nets named here still exist when the tree is built.
+repair_clock_inverters
+
 set clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -14,9 +18,15 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if { $net ne "" && [llength [$net getITerms]] > 2 } {
-      lappend clock_nets $net
+    if { $net eq "" || [llength [$net getITerms]] <= 2 } {
+      continue
     }
+    # Inverted branches belong to the tree of the net ahead of the inverter
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [string match *inv* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lappend clock_nets $net
   }
 }
 set clock_nets [lmap net [lsort -unique $clock_nets] { $net getName }]
