@@ -56,6 +56,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-channelizer: flow-channelizer-final flow-channelizer-abstract
@@ -77,6 +78,37 @@ signoff-jacksmelt:
 	openroad -python -exit scripts/check_floorplan.py jacksmelt \
 	  $(FLOW_BUILD)/jacksmelt/placed.odb flow/jacksmelt/config.mk || status=1; \
 	exit $$status
+
+# Own checks: what sign-off does not measure
+# Each needs the levels' sign-off runs (netlists, parasitics, IR figures) and fails on a missing input.
+.PHONY: own-checks reset-x scan-shift-channelizer scan-shift-jacksmelt chains flat-timing shift-phases ir-sum
+own-checks:
+	@status=0; \
+	for check in reset-x scan-shift-channelizer scan-shift-jacksmelt chains flat-timing shift-phases ir-sum; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+reset-x:
+	python3 scripts/reset_x.py
+
+scan-shift-channelizer:
+	python3 scripts/scan_shift.py channelizer
+
+scan-shift-jacksmelt:
+	python3 scripts/scan_shift.py jacksmelt
+
+chains:
+	python3 scripts/chains.py
+
+flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+shift-phases:
+	sta -no_init -no_splash -exit scripts/shift_phases.tcl
+
+ir-sum:
+	python3 scripts/ir_sum.py
 
 # The other legal channel count
 # The bench and a partition synthesis run on a copy of the RTL whose package sets CHANNELS_OTHER.
@@ -101,7 +133,7 @@ channels-other:
 
 # Continuous integration
 # Every step runs even after a failure, and the count goes to $(CHECKS)/ci.result.
-CI_STEPS = bench-channelizer bench-jacksmelt channels-other flow-channelizer-place early-channelizer \
+CI_STEPS = bench-channelizer bench-jacksmelt channels-other reset-x flow-channelizer-place early-channelizer \
   floorplan-check-channelizer flow-jacksmelt-place early-jacksmelt floorplan-check-jacksmelt
 
 ci:

@@ -71,11 +71,12 @@ define flow_stamp_rule
 $(FLOW_BUILD)/$(1)/stamps/$(2).hash: flow-always \
   $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).hash)
 	@mkdir -p $$(dir $$@)
-	@( $(if $(flow_previous_$(2)),cat $(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).hash 2>/dev/null;) \
+	@new=$$@.$$$$$$$$; \
+	( $(if $(flow_previous_$(2)),cat $(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).hash 2>/dev/null;) \
 	  cd $(FLOW_REPO) && sha256sum $$(patsubst $(FLOW_REPO)/%,%,$$(call flow_inputs_$(2),$(1))) ) \
-	  | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; \
-	  else mv $$@.new $$@; echo "flow: $(1) $(2) inputs changed"; fi
+	  | sha256sum > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; \
+	else mv $$$$new $$@; echo "flow: $(1) $(2) inputs changed"; fi
 endef
 
 # One ORFS stage: $(1) level, $(2) stage

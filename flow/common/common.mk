@@ -33,6 +33,7 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_scan.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_ORIENTATIONS = R0 MX
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/floorplan_parasitics.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_global.tcl
@@ -50,11 +51,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.06
+export HOLD_SLACK_MARGIN = 0.12
 export TNS_END_PERCENT = 100
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Reports
@@ -64,4 +66,4 @@ export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl
 # Scan stitching
 export SCAN_BAND = 40
 export SCAN_NO_END = *u_first_stage
-export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_BUFFER = sg13g2_buf_2

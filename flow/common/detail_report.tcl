@@ -1,7 +1,10 @@
 # Placed timing and utilization
 
+# The detailed placement step reads the platform's parasitics, so read ours again
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_5_place_dp_timing.rpt
-report_design_area > $report
+close [open $report w]
 report_worst_slack -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
