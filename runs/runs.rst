@@ -1,0 +1,220 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last. Flow runs
+were made with OpenROAD-flow-scripts 26Q2 and the project's hooks at 8
+threads unless noted, sign-off runs with ``signoff`` 1.6d. Setup slack is at
+the slow corner (1.08 V, 125 C) and hold slack at the worst corner. Flow
+figures before routing use placement parasitics, figures from sign-off use
+its own extraction. Area is cells and macros, in square micrometres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 9 9 9 9 8 14
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - chan-place-1
+     - channelizer
+     - global place
+     - -0.393
+     - -2.044
+     - -0.641
+     - not routed
+     - not run
+     - 909,650 (57.2%)
+   * - chan-booth
+     - channelizer
+     - global place
+     - -1.992
+     - -45.039
+     - -0.631
+     - not routed
+     - not run
+     - 838,785 (58.8%)
+   * - chan-place-2
+     - channelizer
+     - detail place
+     - +0.256
+     - 0
+     - -0.645
+     - not routed
+     - not run
+     - 797,887 (52.1%)
+   * - chan-place-3
+     - channelizer
+     - global place
+     - +0.338
+     - 0
+     - -0.646
+     - not routed
+     - not run
+     - 689,155 (52.1%)
+   * - top-place-1
+     - jacksmelt
+     - global place
+     - -31.275
+     - -18,727
+     - -31.950
+     - not routed
+     - not run
+     - 6,612,338 (81.4%)
+   * - top-place-2
+     - jacksmelt
+     - detail place
+     - -4.620
+     - -1,950.964
+     - -0.882
+     - not routed
+     - not run
+     - 6,514,627 (80%)
+   * - chan-cts-1
+     - channelizer
+     - clock tree
+     - +0.068
+     - 0
+     - +0.061
+     - not routed
+     - not run
+     - 
+   * - signoff-chan-1
+     - channelizer
+     - sign-off
+     - -1.250
+     - -4.723
+     - -0.095
+     - 0
+     - 0
+     - 733,388 (55.5%)
+   * - chan-route-4
+     - channelizer
+     - routed
+     - -0.194
+     - -0.614
+     - +0.026
+     - 0
+     - 0
+     - 688,986 (52.1% at global placement)
+   * - signoff-chan-2
+     - channelizer
+     - sign-off
+     - -0.482
+     - -2.414
+     - +0.034
+     - 0
+     - 0
+     - 736,823 (55.7%)
+   * - top-place-3
+     - jacksmelt
+     - detail place
+     - -0.057
+     - -0.057
+     - before the tree
+     - not routed
+     - not run
+     - 6,508,872 (80.1%)
+   * - top-cts-1
+     - jacksmelt
+     - clock tree
+     - -2.65
+     - 
+     - -1.61
+     - not routed
+     - not run
+     - 
+   * - top-route-1
+     - jacksmelt
+     - global route
+     - 
+     - 
+     - 
+     - did not converge
+     - not run
+     - 
+   * - top-place-4
+     - jacksmelt
+     - detail place
+     - -0.825
+     - -15.023
+     - before the tree
+     - not routed
+     - not run
+     - 6,527,092 (80.3%)
+   * - top-cts-2
+     - jacksmelt
+     - clock tree
+     - -1.57
+     - 
+     - -1.14
+     - not routed
+     - not run
+     - 
+   * - top-route-2, top-route-3
+     - jacksmelt
+     - global route
+     - 
+     - 
+     - 
+     - did not converge
+     - not run
+     - 
+
+Hold before the clock tree (pre-CTS) is not meaningful and is given only as
+the flow printed it. The top's utilization counts the four partitions as
+macros.
+
+Mutant runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - All modules (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - mutants-top
+     - jacksmelt
+     - 23 of 30
+     - 15 of 20
+   * - mutants-top2
+     - jacksmelt
+     - 26 of 30
+     - 15 of 20
+   * - mutants-chan
+     - channelizer
+     - passed
+     - 13 of 20
+   * - mutants-channelizer-2
+     - channelizer
+     - 30 of 30
+     - 16 of 20
+   * - mutants-jacksmelt-2
+     - jacksmelt
+     - 27 of 30
+     - 17 of 20
+
+Records
+-------
+
+Each run that decided something has a record in this folder: the first and
+second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
+partition routes (chan-route-1 to chan-route-4) and the top's placement,
+clock tree and global routing (top-place-3 to top-route-3). The placed top is
+pictured in ``jacksmelt_placed.png`` and the routed partition in
+``channelizer_routed.png``.
+
+CI run
+------
+
+``bash .ci/run`` on a clean clone of commit 6dd66ea, with 6 cores on a
+loaded machine, passed all nine steps (bench with coverage and mutants at
+both levels, the 64-channel run, the partition's flow through global
+placement, early sign-off and floorplan checks at both levels) in 1,350 s.
