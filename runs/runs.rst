@@ -208,7 +208,7 @@ Each run that decided something has a record in this folder: the first and
 second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
 partition routes (chan-route-1 to chan-route-4) and the top's placement,
 clock tree and global routing (top-place-3 to top-route-3). The placed top is
-pictured in ``jacksmelt_placed.png`` and the routed partition in
+pictured in ``jacksmelt_placed.png`` (top-place-3), the placed partition in ``channelizer_placed.png`` (chan-place-3 flow settings, rerun with chan-route-4) and the routed partition in
 ``channelizer_routed.png``.
 
 CI run
