@@ -28,8 +28,9 @@ proc level_spef {level corner} {
     global root
     set variable "FLAT_[string toupper $level]_SPEF"
     if {[info exists ::env($variable)]} { return [string map [list CORNER $corner] $::env($variable)] }
-    set signed_off "$root/build/signoff/$level/parasitics/$corner.spef"
-    if {[file exists $signed_off]} { return $signed_off }
+    if {[file exists "$root/build/signoff/$level/layout/final.v"]} {
+        return "$root/build/signoff/$level/parasitics/$corner.spef"
+    }
     return "$root/build/flow/$level/results/6_final.spef"
 }
 
@@ -69,7 +70,7 @@ if {![info exists ::env(FLAT_MODE)]} {
             set log "$out/${mode}_$corner.log"
             file delete -force $log.status
             say "starting $mode at $corner, log in $log"
-            exec sh -c "sta -no_init -no_splash -exit [info script] > $log 2>&1; echo \$? > $log.status" &
+            exec sh -c "sta -no_init -no_splash -exit [file normalize [info script]] > $log 2>&1; echo \$? > $log.status" &
             lappend running [list $mode $corner]
         }
         after 2000
@@ -82,12 +83,17 @@ if {![info exists ::env(FLAT_MODE)]} {
             set handle [open $log.status]
             set status [string trim [read $handle]]
             close $handle
-            if {$status ne "0"} { set failed 1; say "the session for $mode at $corner failed, status $status" }
             set handle [open $log]
-            foreach line [split [read $handle] \n] {
+            set lines [split [string trim [read $handle]] \n]
+            close $handle
+            if {$status ne "0"} {
+                set failed 1
+                say "the session for $mode at $corner failed, status $status:"
+                puts [join [lrange $lines end-4 end] \n]
+            }
+            foreach line $lines {
                 if {[regexp {^(RESULT|BUDGET|ANNOTATION|FAIL)} $line]} { lappend results $line }
             }
-            close $handle
             say "finished $mode at $corner"
         }
     }

@@ -111,6 +111,7 @@ module scan_shift_tb;
   int   errors = 0;
   int   reported = 0;
 
+  // Count an error and print the first few
   function automatic void fail(input string text);
     errors++;
     if (reported < REPORT_LIMIT) begin

@@ -16,6 +16,7 @@ proc say {text} {
 }
 
 # Find a level's netlist and parasitics
+# Sign-off's own export of a whole run comes first, then the flow's final results.
 proc level_netlist {level} {
     global root
     set variable "FLAT_[string toupper $level]_NETLIST"
@@ -29,8 +30,9 @@ proc level_spef {level corner} {
     global root
     set variable "FLAT_[string toupper $level]_SPEF"
     if {[info exists ::env($variable)]} { return [string map [list CORNER $corner] $::env($variable)] }
-    set signed_off "$root/build/signoff/$level/parasitics/$corner.spef"
-    if {[file exists $signed_off]} { return $signed_off }
+    if {[file exists "$root/build/signoff/$level/layout/final.v"]} {
+        return "$root/build/signoff/$level/parasitics/$corner.spef"
+    }
     return "$root/build/flow/$level/results/6_final.spef"
 }
 
@@ -54,15 +56,18 @@ if {![info exists ::env(FLAT_CORNER)]} {
         set ::env(FLAT_CORNER) $corner
         set log "$out/$corner.log"
         say "measuring at $corner, log in $log"
-        if {[catch {exec sta -no_init -no_splash -exit [info script] > $log 2>@1}]} {
-            set failed 1
-            say "the session at $corner failed"
-        }
+        set crashed [catch {exec sta -no_init -no_splash -exit [file normalize [info script]] > $log 2>@1}]
         set handle [open $log]
-        foreach line [split [read $handle] \n] {
+        set lines [split [string trim [read $handle]] \n]
+        close $handle
+        if {$crashed} {
+            set failed 1
+            say "the session at $corner failed:"
+            puts [join [lrange $lines end-4 end] \n]
+        }
+        foreach line $lines {
             if {[regexp {^(GROUP|APART|SCAN_EN|FAIL)} $line]} { lappend results $line }
         }
-        close $handle
     }
 
     # Sum up

@@ -98,3 +98,10 @@ mode = "$load"
 workload = "test=$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Four-state reset simulation on an RTL whose stream_valid keeps its value in reset
+[[fault]]
+name = "unreset_stream_valid"
+patch = "tests/cases/reset_x_unreset_valid.patch"
+command = "python3 scripts/reset_x.py"
+says = "RESET X FAIL"
