@@ -5,7 +5,7 @@ Design Review
 The plan of Jacksmelt-CHN was reviewed before design work by working concrete cases through it.
 Every fault that was shown with a failing case is listed below with its fix and the test or run
 that covers it. Findings R1 to R15 come from the first review of the plan and S1 to S4 from the
-second. The bench runs are described in the specification, section Verification plan.
+second, and S5 from the first global routing of the top. The bench runs are described in the specification, section Verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,10 @@ second. The bench runs are described in the specification, section Verification 
      - The ``clk`` domain counts as in reset until the 256-cycle sweep has ended, so earlier
        accesses are refused with the error status.
      - ``+test=reset_clk`` (weight writes from the first ring cycle after release)
+   * - S5
+     - The top's own cells came out near 23,000 (12,000 planned), and global routing of the top
+       overflowed in the 98 um band of fold logic under the fold RAMs and in the west column, in
+       three runs with two settings of the layer adjustments.
+     - Serious
+     - The die is derived from a 242 um band and the 4:3 outline: 3,520.32 um by 2,642.22 um.
+     - Runs top-route-1 to top-route-4, floorplan check (die size)

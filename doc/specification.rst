@@ -473,63 +473,54 @@ Floorplan
 Die outline
 -----------
 
-The die is 3,340.80 um by 2,498.58 um (6,960 sites by 661 rows), with core margins of 20.16 um and
-18.90 um. Its width is set by the fold RAM row along the north edge, where the four fold RAMs stand
-as two abutting pairs either side of a gap at the die centre. The stream pins leave through that
-gap.
+The die is 3,520.32 um by 2,642.22 um (7,334 sites by 699 rows, a ratio of 1.332), with core
+margins of 20.16 um and 18.90 um. Its height is set by the fold logic, which needs a band of about
+240 um between the partition cluster and the fold RAMs along the north edge, and its width by the
+4:3 outline. The four fold RAMs stand as two abutting pairs either side of a gap at the die centre,
+and the stream pins leave through that gap.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Width (um)
-   * - Four fold RAMs, 4 x 784.48
-     - 3,137.92
-   * - Stream gap at the die centre (66 pins two tracks apart, and their routes to ``stream_out``)
-     - 100
-   * - End margins for the TopMetal1 straps, 2 x 51.44
-     - 102.88
-   * - Die width
-     - 3,340.80
-
-The height follows from the 4:3 outline, 3,340.80 x 3/4 = 2,505.6 um, rounded down to whole rows
-(a ratio of 1.337). A 400 um square keep-out at the south-west corner is left for the sample-clock
-PLL. It holds no cell, macro, wire or grid strap, and no supply tap lies in it.
-
-The four partitions form a 2x2 cluster in the south-east. ``u_chan0`` (south-west) and ``u_chan2``
-(north-west) are placed in R0, ``u_chan1`` (south-east) and ``u_chan3`` (north-east) in MY, so every
-partition's north-edge pins gather at the centre channel. The channels are 79.68 um wide (166
-tracks) and 79.38 um high (21 rows), so that mirrored copies keep their pins on the tracks. With
-the partition of run chan-place-3 (1,283.04 um by 1,069.74 um, see Partition outline), the
-arithmetic is as follows.
+A first die of 3,340.80 um by 2,498.58 um was as wide as the fold RAM row needs (4 x 784.48 um of
+RAMs, a 100 um gap and 2 x 51.44 um of strap margins). It left a band of only 98.28 um under the
+fold RAMs and a west column of 614.40 um, and global routing of the top overflowed there in three
+runs (top-route-1 to top-route-3). The die was then derived again from the band.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size (um)
-   * - Cluster width, 2 x 1,283.04 + 79.68
-     - 2,645.76
-   * - Cluster height, 2 x 1,069.74 + 79.38
-     - 2,218.86
-   * - Cluster west edge, 3,320.64 - 40 - 2,645.76 snapped down to a site
-     - 634.56
-   * - West column, from the core edge at 20.16 to the cluster
-     - 614.40
    * - Cluster south edge, 22.68 um (6 rows) above the core edge at 18.90
      - 41.58
-   * - Band under the fold RAMs, from the cluster top at 2,260.44 to the RAMs at 2,358.72
-     - 98.28
+   * - Cluster height, 2 x 1,069.74 + 79.38
+     - 2,218.86
+   * - Band under the fold RAMs
+     - 241.92
+   * - Fold RAM row and north margin (118.78 + 21.08)
+     - 139.86
+   * - Die height, rounded to whole rows
+     - 2,642.22
+   * - Die width, 4/3 of the height rounded to whole sites
+     - 3,520.32
+   * - Cluster width, 2 x 1,283.04 + 79.68
+     - 2,645.76
+   * - Cluster west edge, 3,500.16 - 40 - 2,645.76 snapped down to a site
+     - 814.08
+   * - West column, from the core edge at 20.16 to the cluster
+     - 793.92
+
+A 400 um square keep-out at the south-west corner is left for the sample-clock PLL. It holds no
+cell, macro, wire or grid strap, and no supply tap lies in it.
+
+The four partitions form a 2x2 cluster in the south-east. ``u_chan0`` (south-west) and ``u_chan2``
+(north-west) are placed in R0, ``u_chan1`` (south-east) and ``u_chan3`` (north-east) in MY, so every
+partition's north-edge pins gather at the centre channel. The channels are 79.68 um wide (166
+tracks) and 79.38 um high (21 rows), so that mirrored copies keep their pins on the tracks. The
+partition is that of run chan-place-3 (1,283.04 um by 1,069.74 um, see Partition outline).
 
 The west column holds ``ring_if``, ``regfile``, ``timebase``, ``fold_phase``, ``solver`` and the
-coefficient RAM (596.48 um wide, in R0, 150 um above the keep-out). The 40 um east margin holds
-the scan port registers, and the band under the fold RAMs holds the fold logic, with the fold RAMs
-in R0 and their pins facing down toward it.
-
-These margins are small. The coefficient RAM leaves 614.40 - 596.48 = 17.92 um in the west column,
-so a partition that grows by more than 8.96 um in width no longer fits, and every micron that it
-gains in height comes out of the 98 um band. A larger partition needs a larger die, derived again at
-4:3 and held by the floorplan check.
+coefficient RAM (596.48 um wide, in R0, 150 um above the keep-out), with 197.44 um to spare beside
+the RAM. The 40 um east margin holds the scan port registers, and the band under the fold RAMs holds
+the fold logic, with the fold RAMs in R0 and their pins facing down toward it.
 
 .. list-table:: Top pin sides
    :header-rows: 1
@@ -629,7 +620,7 @@ The floorplan check holds the placed design and the flow's settings to these tar
      - R0 or MX with pins north or south, in data-flow order, history RAM within 80 um of the
        south-west core corner
    * - Top die
-     - 3,340 um by 2,500 um, each within 20 um
+     - 3,520 um by 2,640 um, each within 20 um
    * - Keep-out
      - 400 um square at the south-west corner with no cell, macro, wire or pin
    * - Channels between partitions

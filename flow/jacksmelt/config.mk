@@ -20,10 +20,13 @@ export VERILOG_FILES := $(shell $(FLOW_DIR)/common/rtl_closure.sh $(REPO_DIR)/rt
 export FLOW_SDC ?= $(REPO_DIR)/constraints/jacksmelt_flow.sdc
 export SDC_FILE = $(FLOW_SDC)
 
-# Floorplan: 3340.80 x 2498.58 um, whole sites across and whole rows up,
-# with 20.16 um and 18.90 um margins
-export DIE_AREA = 0 0 3340.80 2498.58
-export CORE_AREA = 20.16 18.90 3320.64 2479.68
+# Floorplan: 3520.32 x 2642.22 um (4:3), whole sites across and whole rows up,
+# with 20.16 um and 18.90 um margins. The die is 180 um wider and 144 um taller
+# than first planned, because global routing overflowed in the 98 um band of
+# fold logic under the fold RAMs (runs top-route-1 to top-route-3); with a
+# 242 um band it converged (run top-route-4).
+export DIE_AREA = 0 0 3520.32 2642.22
+export CORE_AREA = 20.16 18.90 3500.16 2623.32
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan_keepout.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan_macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/floorplan_pins.tcl
