@@ -165,6 +165,24 @@ its own extraction. Area is cells and macros, in square micrometres.
      - did not converge
      - not run
      - 
+   * - top-place-5
+     - jacksmelt
+     - detail place
+     - -0.517
+     - -3.239
+     - before the tree
+     - not routed
+     - not run
+     - 6,498,677 (71.7%, new die)
+   * - top-route-4
+     - jacksmelt
+     - global route
+     - -2.377
+     - 
+     - -1.67
+     - 0
+     - not run
+     - 
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -207,7 +225,7 @@ Records
 Each run that decided something has a record in this folder: the first and
 second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
 partition routes (chan-route-1 to chan-route-4) and the top's placement,
-clock tree and global routing (top-place-3 to top-route-3). The placed top is
+clock tree and global routing (top-place-3 to top-route-4). The placed top is
 pictured in ``jacksmelt_placed.png`` (top-place-3), the placed partition in ``channelizer_placed.png`` (chan-place-3 flow settings, rerun with chan-route-4) and the routed partition in
 ``channelizer_routed.png``.
 

@@ -1,4 +1,4 @@
-Runs top-place-3 to top-route-3: the top level
+Runs top-place-3 to top-route-4: the top level
 ==============================================
 
 The top was taken through placement and the clock tree twice: on the
@@ -6,8 +6,11 @@ partition's placement-stage views (top-place-3, top-cts-1, top-route-1, 8
 threads) and on the views of the routed partition of run chan-route-2, which
 has the outline and pins of chan-route-4 (top-place-4, top-cts-2,
 top-route-2, top-route-3, 4 threads). Global routing did not converge in
-either, so the top has no routed database, GDS or sign-off run in this
-session.
+either. On a die derived again from the fold-logic band (3,520.32 um by
+2,642.22 um) the top was placed, given its tree and globally routed without
+overflow (top-place-5, top-cts-3, top-route-4, 6 threads); its detailed
+routing was not run, so the top has no routed database, GDS or sign-off run
+in this session.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +66,17 @@ session.
      - 
      - overflow after 64 extra iterations, stopped
 
+   * - top-place-5
+     - detail placement, new die
+     - -0.517 / -3.239
+     - before the tree
+     - 71.7% cells and macros over the core
+   * - top-route-4
+     - global routing, new die
+     - -2.377 after the repair (35 endpoints)
+     - -1.67, hold repair still running when stopped
+     - no overflow after 9 extra iterations
+
 The utilization counts the four partitions as macros.
 
 Clock tree
@@ -104,3 +118,22 @@ cells with 1.0 ns of slew. The floorplan has no margin for the top's
 22,772 own cells (12,000 planned) beside the partitions of run chan-place-3.
 A taller band under the fold RAMs, which means a larger die derived again at
 4:3, is the next step; it was not run.
+
+New die
+-------
+
+With the band under the fold RAMs at 241.92 um and the west column at
+793.92 um, global routing ended without overflow::
+
+   [INFO GRT-0096] Final congestion report:
+   Metal2          504601        128040           25.37%             0 /  0 /  0
+   Metal3          688455        192472           27.96%             0 /  0 /  0
+   Total          2647983        449079           16.96%             0 /  0 /  0
+
+The repair after global routing left setup at -2.377 ns on 35 endpoints, the
+worst into the enable of group 0's shift-clock gate, and hold at -1.67 ns,
+mostly at registers of ``stream_out`` that capture the partitions' outputs.
+Both come from the clock tree: the listed-net tree leaves the gated and
+ungated branches and the partitions' insertion delay unbalanced. Balancing
+the tree (own trunk, or delay on the fast branches) is the next step, ahead
+of detailed routing.
