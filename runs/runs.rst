@@ -237,4 +237,6 @@ loaded machine, passed all nine steps (bench with coverage and mutants at
 both levels, the 64-channel run, the partition's flow through global
 placement, early sign-off and floorplan checks at both levels) in 1,350 s.
 A second run on commit c2068a6, with the reset check added and 8 cores,
-passed all ten steps in 908 s.
+passed all ten steps in 908 s, and a third on commit 4c28aa9, with the die
+derived again, in 867 s. Later commits of this session change documents and
+records only.
