@@ -48,7 +48,9 @@ export COEF_RAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 export COEF_RAM_LIFT = 150
 
 # Placement
-export PLACE_DENSITY = 0.62
+# A higher target than the partition's keeps the fold logic near its RAMs on
+# the larger die: detail placement went from -1.231 ns at 0.62 to -0.156 ns.
+export PLACE_DENSITY = 0.72
 
 # Clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_nets.tcl
