@@ -174,6 +174,24 @@ its own extraction. Area is cells and macros, in square micrometres.
      - not routed
      - not run
      - 6,498,677 (71.7%, new die)
+   * - top-place-6
+     - jacksmelt
+     - detail place
+     - -1.231
+     - -31.164
+     - before the tree
+     - not routed
+     - not run
+     - new die, density 0.62
+   * - top-place-7
+     - jacksmelt
+     - detail place
+     - -0.156
+     - -0.793
+     - before the tree
+     - not routed
+     - not run
+     - new die, density 0.72
    * - top-route-4
      - jacksmelt
      - global route
@@ -225,7 +243,7 @@ Records
 Each run that decided something has a record in this folder: the first and
 second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
 partition routes (chan-route-1 to chan-route-4) and the top's placement,
-clock tree and global routing (top-place-3 to top-route-4). The placed top is
+clock tree and global routing (top-place-3 to top-place-7). The placed top is
 pictured in ``jacksmelt_placed.png`` (top-place-3), the placed partition in ``channelizer_placed.png`` (chan-place-3 flow settings, rerun with chan-route-4) and the routed partition in
 ``channelizer_routed.png``.
 

@@ -1,4 +1,4 @@
-Runs top-place-3 to top-route-4: the top level
+Runs top-place-3 to top-place-7: the top level
 ==============================================
 
 The top was taken through placement and the clock tree twice: on the
@@ -71,6 +71,16 @@ in this session.
      - -0.517 / -3.239
      - before the tree
      - 71.7% cells and macros over the core
+   * - top-place-6
+     - detail placement, new die, placement-stage partition views, density 0.62
+     - -1.231 / -31.164
+     - before the tree
+     - the one-cycle fold accumulate path, logic spread away from its RAM
+   * - top-place-7
+     - detail placement, the same at density 0.72
+     - -0.156 / -0.793
+     - before the tree
+     - within 5% of the period
    * - top-route-4
      - global routing, new die
      - -2.377 after the repair (35 endpoints)
