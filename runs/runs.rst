@@ -192,6 +192,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      - not routed
      - not run
      - new die, density 0.72
+   * - top-route-5
+     - jacksmelt
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - new die, density 0.72
    * - top-route-4
      - jacksmelt
      - global route
@@ -243,7 +252,7 @@ Records
 Each run that decided something has a record in this folder: the first and
 second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
 partition routes (chan-route-1 to chan-route-4) and the top's placement,
-clock tree and global routing (top-place-3 to top-place-7). The placed top is
+clock tree and global routing (top-place-3 to top-route-5). The placed top is
 pictured in ``jacksmelt_placed.png`` (top-place-3), the placed partition in ``channelizer_placed.png`` (chan-place-3 flow settings, rerun with chan-route-4) and the routed partition in
 ``channelizer_routed.png``.
 

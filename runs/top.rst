@@ -1,4 +1,4 @@
-Runs top-place-3 to top-place-7: the top level
+Runs top-place-3 to top-route-5: the top level
 ==============================================
 
 The top was taken through placement and the clock tree twice: on the
@@ -81,6 +81,11 @@ in this session.
      - -0.156 / -0.793
      - before the tree
      - within 5% of the period
+   * - top-route-5
+     - global routing of top-place-7 after its tree
+     - 
+     - 
+     - no overflow after 27 extra iterations; the repair after it was not run to its end
    * - top-route-4
      - global routing, new die
      - -2.377 after the repair (35 endpoints)
