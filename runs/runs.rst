@@ -265,5 +265,6 @@ both levels, the 64-channel run, the partition's flow through global
 placement, early sign-off and floorplan checks at both levels) in 1,350 s.
 A second run on commit c2068a6, with the reset check added and 8 cores,
 passed all ten steps in 908 s, and a third on commit 4c28aa9, with the die
-derived again, in 867 s. Later commits of this session change documents and
-records only.
+derived again, in 867 s, and a fourth on commit 13b7cf6, with the top's
+placement density at 0.72, in 993 s. Later commits of this session change
+documents and records only.
