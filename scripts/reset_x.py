@@ -6,7 +6,8 @@ import os
 import re
 import subprocess
 import sys
-import time
+
+from simulation import simulate
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -84,19 +85,9 @@ if build.returncode != 0:
 
 # Run
 say(f"simulating, log in {out}/run.log")
-started = time.time()
-verdict = None
-with open(f"{out}/run.log", "w") as log:
-    simulation = subprocess.Popen(["stdbuf", "-oL", "vvp", "-n", f"{out}/bench.vvp", f"+seed={arguments.seed}"],
-                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    for line in simulation.stdout:
-        log.write(line)
-        print(line, end="", flush=True)
-        if line.startswith("RESET X "):
-            verdict = line.strip()
-    simulation.wait()
-say(f"simulated in {time.time() - started:.0f} s")
-if simulation.returncode != 0 or verdict is None:
+seconds, returncode, verdict = simulate(out, arguments.seed, "RESET X ")
+say(f"simulated in {seconds:.0f} s")
+if returncode != 0 or verdict is None:
     stop("the simulation ended without a verdict")
 if not verdict.startswith("RESET X PASS"):
     stop(verdict)

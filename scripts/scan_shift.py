@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+from simulation import simulate
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 CELL_MODELS = f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
@@ -215,19 +217,9 @@ say(f"compiled in {time.time() - started:.0f} s")
 
 # Run it
 say(f"simulating, log in {out}/run.log")
-started = time.time()
-verdict = None
-with open(f"{out}/run.log", "w") as log:
-    simulation = subprocess.Popen(["stdbuf", "-oL", "vvp", "-n", f"{out}/bench.vvp", f"+seed={arguments.seed}"],
-                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    for line in simulation.stdout:
-        log.write(line)
-        print(line, end="", flush=True)
-        if line.startswith("SCAN SHIFT "):
-            verdict = line.strip()
-    simulation.wait()
-say(f"simulated in {time.time() - started:.0f} s")
-if simulation.returncode != 0 or verdict is None:
+seconds, returncode, verdict = simulate(out, arguments.seed, "SCAN SHIFT ")
+say(f"simulated in {seconds:.0f} s")
+if returncode != 0 or verdict is None:
     stop("the simulation ended without a verdict")
 if not verdict.startswith("SCAN SHIFT PASS"):
     stop(verdict)
