@@ -352,6 +352,40 @@ In shift, each group's clock must arrive at least 8 ns from any other group's at
 and the skew within a group must stay under 0.6 ns. The nominal 10 ns spacing leaves 2 ns for the
 difference in insertion delay between group trees.
 
+Clock trees
+-----------
+
+The top's trees are built in four steps. The first three are separate calls of the tree
+builder, because it cannot build the ring clock in the same call as the sample clock, and the
+fourth balances the test paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tree
+     - How it is balanced
+   * - 1
+     - ``ring_clk`` from the ring clock mux, with the ring interface's gated branch
+     - by the tree builder, gated and free branches together
+   * - 2
+     - ``tck`` as far as the shift gates, the clock muxes and the divider flops
+     - one short net, with no balancing against the trees behind the muxes
+   * - 3
+     - ``clk`` from the core clock mux, with the gated branches of the fold engine, the solver
+       and the RAM wrappers, and the partitions' ``clk`` pins
+     - by the tree builder, with each partition's insertion delay taken from its timing view
+   * - 4
+     - heads of the ring tree and of each partition's ``test_clk``
+     - delay cells, so that in capture every branch reaches its registers with the core tree's
+       mean latency at the slow corner
+
+Step 4 matters only in test mode. In capture, ``tck`` reaches the core registers through the deep
+core tree, but the ring registers and the partitions through short paths, and without the delay
+cells every path between those branches and the core would miss hold by about 2.5 ns at the slow
+corner. The partition's insertion delay for that step is measured in functional mode, as the
+difference between the core tree's mean latency and the latency at the partition's ``clk`` pin.
+
 Port timing
 -----------
 

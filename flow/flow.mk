@@ -17,7 +17,7 @@ flow_view_dir = $(FLOW_BUILD)/channelizer/abstract_$(FLOW_PARTITION_VIEW)
 FLOW_PARTITION_FILES = $(foreach f,channelizer.lef channelizer_slow.lib channelizer_fast.lib \
   channelizer_typ.lib,$(flow_view_dir)/$(f))
 
-flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir)
+flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir) PARTITION_GDS=$(FLOW_BUILD)/channelizer/results/6_final.gds
 
 # ORFS steps of one level: $(1) level, $(2) steps, $(3) more variables
 flow_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
@@ -39,7 +39,8 @@ flow_inputs_place = $(call flow_stage_inputs,$(1),place)
 flow_inputs_detail = $(call flow_stage_inputs,$(1),detail)
 flow_inputs_cts = $(call flow_stage_inputs,$(1),cts)
 flow_inputs_route = $(call flow_stage_inputs,$(1),route)
-flow_inputs_final = $(call flow_stage_inputs,$(1),final)
+flow_inputs_final = $(call flow_stage_inputs,$(1),final) \
+  $(if $(filter jacksmelt,$(1)),$(FLOW_BUILD)/channelizer/results/6_final.gds)
 flow_inputs_abstract-place = $(FLOW_DIR)/common/abstract.tcl
 flow_inputs_abstract = $(FLOW_DIR)/common/abstract.tcl
 
@@ -86,6 +87,7 @@ $(call flow_stamp_rule,$(1),$(2))
 $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).hash \
   $(if $(flow_previous_$(2)),$(FLOW_BUILD)/$(1)/stamps/$(flow_previous_$(2)).done)
 	@echo "flow: $(1) $(2)"
+	$(call flow_before_$(2),$(1))
 	$$(call flow_orfs,$(1),$(flow_steps_$(2)))
 	$(call flow_after_$(2),$(1))
 	@cp $$< $$@
@@ -93,6 +95,14 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).hash \
 .PHONY: flow-$(1)-$(2)
 flow-$(1)-$(2): $(FLOW_BUILD)/$(1)/stamps/$(2).done
 endef
+
+# Ring and test clock trees of the top, each in a session of its own; the
+# run target reports no failure, so each output is checked
+flow_side_tree = rm -f $(FLOW_BUILD)/$(1)/results/$(3) && \
+  $(call flow_orfs,$(1),run,CTS_SIDE=$(2) RUN_SCRIPT=$(FLOW_DIR)/$(1)/cts_side.tcl \
+    RUN_LOG_NAME_STEM=4_0_$(2)) && test -s $(FLOW_BUILD)/$(1)/results/$(3)
+flow_before_cts = $(if $(filter jacksmelt,$(1)),$(call flow_side_tree,$(1),ring,4_0_ring.odb) && \
+  $(call flow_side_tree,$(1),test,3_place.odb))
 
 # Placed database and scan chains where the checks look for them
 flow_after_place = cp $(FLOW_BUILD)/$(1)/results/3_3_place_gp.odb $(FLOW_BUILD)/$(1)/placed.odb && \

@@ -13,6 +13,9 @@ export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/channelizer.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/channelizer_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/channelizer_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/channelizer_typ.lib
+# The routed partition's layout, for the merge of the top's GDS
+PARTITION_GDS ?= $(REPO_DIR)/build/flow/channelizer/results/6_final.gds
+export ADDITIONAL_GDS += $(PARTITION_GDS)
 
 # Sources and constraints
 # The partition is a hardened block, read as its Liberty cell
@@ -54,6 +57,7 @@ export PLACE_DENSITY = 0.72
 
 # Clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_nets.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_global.tcl
