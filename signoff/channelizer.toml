@@ -69,6 +69,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after floorplanning"
 
+# Counter bit merged by synthesis
+[[retimed]]
+registers = ["u_fft.g_stage[2].position*"]
+reason = "the low bits of this counter equal those of the stage-4 twiddle lookahead counter, so synthesis merges the flops, and one merged flop keeps the name of bit 3 of this counter, which the RTL never reads"
+
 [power]
 mode = "$load"
 workload = "test=$workload"

@@ -2,6 +2,10 @@
 include = "signoff/jacksmelt.limits.toml"
 design = "designs/jacksmelt.json"
 
+# The top holds four partitions and seven times their area, so every tool gets
+# four times its usual time-out
+patience = 4
+
 [vars]
 results = "build/flow/jacksmelt/results"
 
