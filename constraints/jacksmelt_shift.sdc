@@ -39,8 +39,16 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Scan ports, 20 ns of the 50 ns cycle against their own group's shift clock
+# Where a partition is read as its timing view, its registers are hidden, so its group's ports
+# count from the group's clock at the partition's test clock pin. Flat, they count from the mean
+# arrival at the partition's registers.
 for {set group 0} {$group < 5} {incr group} {
-    set shift_clock [at_mean_arrival shift_clk$group]
+    set partition [format u_chan%d [expr {$group - 1}]]
+    if {$group > 0 && ![get_property [get_cells $partition] is_hierarchical]} {
+        set shift_clock [list -clock shift_clk$group -reference_pin [get_pins $partition/test_clk]]
+    } else {
+        set shift_clock [at_mean_arrival shift_clk$group]
+    }
     set scan_inputs {}
     set scan_outputs {}
     for {set bit [expr {4 * $group}]} {$bit < 4 * $group + 4} {incr bit} {
