@@ -59,7 +59,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-channelizer: flow-channelizer-final flow-channelizer-abstract
+signoff-channelizer: flow-channelizer-eco flow-channelizer-abstract flow-channelizer-abstract-eco
 	status=0; \
 	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) || status=1; \
 	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) -D load=shift -D workload=shift \
@@ -70,7 +70,7 @@ signoff-channelizer: flow-channelizer-final flow-channelizer-abstract
 
 # The top is laid out again on the routed partition's views
 signoff-jacksmelt:
-	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=final flow-jacksmelt-final
+	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=final flow-jacksmelt-eco flow-channelizer-abstract-eco
 	status=0; \
 	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) || status=1; \
 	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) -D load=shift -D workload=shift \
@@ -81,10 +81,10 @@ signoff-jacksmelt:
 
 # Own checks: what sign-off does not measure
 # Each needs the levels' sign-off runs (netlists, parasitics, IR figures) and fails on a missing input.
-.PHONY: own-checks reset-x scan-shift-channelizer scan-shift-jacksmelt chains flat-timing shift-phases ir-sum
+.PHONY: own-checks reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum
 own-checks:
 	@status=0; \
-	for check in reset-x scan-shift-channelizer scan-shift-jacksmelt chains flat-timing shift-phases ir-sum; do \
+	for check in reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
 	done; \
 	exit $$status
@@ -97,6 +97,9 @@ scan-shift-channelizer:
 
 scan-shift-jacksmelt:
 	python3 scripts/scan_shift.py jacksmelt
+
+scan-inputs:
+	python3 scripts/scan_inputs.py
 
 chains:
 	python3 scripts/chains.py

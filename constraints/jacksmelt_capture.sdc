@@ -34,3 +34,10 @@ set_input_delay {*}$test_clock -min 0.0 $inputs
 set outputs [get_ports {stream_* ring_out_* scan_out*}]
 set_output_delay {*}$test_clock -max 4.0 $outputs
 set_output_delay {*}$test_clock -min 0.0 $outputs
+
+# Partition scan inputs
+# scan_en is held low here, so a partition's scan inputs reach only the scan data pins of flops
+# that select their functional data. The partition's timing view is written with scan_en free
+# and keeps those arcs, which this exception removes. make scan-inputs proves it on the
+# partition's netlist.
+set_false_path -setup -from [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]

@@ -417,8 +417,11 @@ Port timing
      - ``tck``
      - 40% of the period (4.0 ns)
 
-Budgets count from the mean clock arrival at the port registers. In shift the other ports are
-timed against ``shift_clk0``, because only group 0 registers sit behind them. In ``func`` the ports
+Budgets count from the mean clock arrival at the port registers. The registers behind the scan
+ports of groups 1 to 4 sit inside a partition, which sign-off at the top reads as its timing view,
+so those ports count from the group's clock at the partition's ``test_clk`` pin instead, and from
+the mean arrival at the partition's registers when the hierarchy is timed flat. In shift the other
+ports are timed against ``shift_clk0``, because only group 0 registers sit behind them. In ``func`` the ports
 ``rst_n`` and ``ring_rst_n`` are asynchronous and carry a bounded delay to their synchronizers. In
 capture the synchronizers are bypassed, and the two ports are timed like data.
 

@@ -17,7 +17,7 @@ flow_view_dir = $(FLOW_BUILD)/channelizer/abstract_$(FLOW_PARTITION_VIEW)
 FLOW_PARTITION_FILES = $(foreach f,channelizer.lef channelizer_slow.lib channelizer_fast.lib \
   channelizer_typ.lib,$(flow_view_dir)/$(f))
 
-flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir) PARTITION_GDS=$(FLOW_BUILD)/channelizer/results/6_final.gds
+flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir) PARTITION_GDS=$(FLOW_BUILD)/channelizer/eco/results/6_final.gds
 
 # ORFS steps of one level: $(1) level, $(2) steps, $(3) more variables
 flow_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
@@ -40,7 +40,7 @@ flow_inputs_detail = $(call flow_stage_inputs,$(1),detail)
 flow_inputs_cts = $(call flow_stage_inputs,$(1),cts)
 flow_inputs_route = $(call flow_stage_inputs,$(1),route)
 flow_inputs_final = $(call flow_stage_inputs,$(1),final) \
-  $(if $(filter jacksmelt,$(1)),$(FLOW_BUILD)/channelizer/results/6_final.gds)
+  $(if $(filter jacksmelt,$(1)),$(FLOW_BUILD)/channelizer/eco/results/6_final.gds)
 flow_inputs_abstract-place = $(FLOW_DIR)/common/abstract.tcl
 flow_inputs_abstract = $(FLOW_DIR)/common/abstract.tcl
 
@@ -109,7 +109,7 @@ flow_after_place = cp $(FLOW_BUILD)/$(1)/results/3_3_place_gp.odb $(FLOW_BUILD)/
   cp $(FLOW_BUILD)/$(1)/results/scan_chains.json $(FLOW_BUILD)/$(1)/scan_chains.json
 
 # Abstract views, one openroad session per corner: $(1) level, $(2) stage,
-# $(3) source stage, $(4) view
+# $(3) source stage, $(4) view, $(5) more variables
 define flow_abstract_rule
 $(call flow_stamp_rule,$(1),$(2))
 
@@ -120,7 +120,7 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).hash \
 	for corner in fast typ slow; do \
 	  $$(call flow_orfs,$(1),run,CORNERS=$$$$corner ABSTRACT_SOURCE=$(3) \
 	    ABSTRACT_DIR=$(FLOW_BUILD)/$(1)/abstract_$(4) \
-	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=$(2)_$$$$corner) || exit 1; \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=$(2)_$$$$corner $(5)) || exit 1; \
 	done
 	@cp $$< $$@
 
@@ -137,9 +137,53 @@ $(eval $(call flow_abstract_rule,channelizer,abstract,6_final,final))
 $(FLOW_BUILD)/jacksmelt/stamps/synth.hash: \
   $(FLOW_BUILD)/channelizer/stamps/abstract$(if $(filter place,$(FLOW_PARTITION_VIEW)),-place).done
 
+# The top's layout holds the partition's layout after its ECO
+$(FLOW_BUILD)/jacksmelt/stamps/final.hash: $(FLOW_BUILD)/channelizer/stamps/eco.done
+
 # Layout picture of a placed level
 .PHONY: flow-channelizer-picture flow-jacksmelt-picture
 flow-channelizer-picture flow-jacksmelt-picture: flow-%-picture: flow-%-place
 	cd $(FLOW_BUILD)/$* && QT_QPA_PLATFORM=offscreen PICTURE=$(FLOW_BUILD)/$*/$*_placed.png \
 	  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit \
 	  $(FLOW_DIR)/common/picture.tcl
+
+# Timing ECO on the routed database: sign-off parasitics of the routed layout,
+# the level's own changes in flow/LEVEL/eco*.tcl, then the final report and GDS
+FLOW_SIGNOFF ?= signoff
+flow_eco_dir = $(FLOW_BUILD)/$(1)/eco
+flow_eco_base = $(call flow_eco_dir,$(1))/base
+flow_eco_spef = $(call flow_eco_base,$(1))/parasitics
+flow_eco_edits = $(sort $(wildcard $(FLOW_DIR)/$(1)/eco*.tcl))
+flow_inputs_eco = $(FLOW_DIR)/common/eco.tcl $(call flow_eco_edits,$(1))
+flow_previous_eco = final
+flow_vars_eco = WORK_HOME=$(call flow_eco_dir,$(1)) RESULTS_DIR=$(call flow_eco_dir,$(1))/results \
+  LOG_DIR=$(call flow_eco_dir,$(1))/logs REPORTS_DIR=$(call flow_eco_dir,$(1))/reports \
+  OBJECTS_DIR=$(call flow_eco_dir,$(1))/objects FLOW_VARIANT=eco \
+  RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+  ECO_SOURCE_DIR=$(FLOW_BUILD)/$(1)/results ECO_EDITS="$(call flow_eco_edits,$(1))" \
+  ECO_SPEF="slow $(call flow_eco_spef,$(1))/slow_1p08V_125C.spef fast $(call flow_eco_spef,$(1))/fast_1p32V_m40C.spef"
+
+define flow_eco_rule
+$(call flow_stamp_rule,$(1),eco)
+
+$(FLOW_BUILD)/$(1)/stamps/eco.done: $(FLOW_BUILD)/$(1)/stamps/eco.hash \
+  $(FLOW_BUILD)/$(1)/stamps/final.done
+	@echo "flow: $(1) eco"
+	rm -rf $(call flow_eco_dir,$(1))
+	cd $(FLOW_REPO) && $(FLOW_SIGNOFF) run signoff/$(1).toml -j $(FLOW_CORES) --only parasitics \
+	  -D results=$(FLOW_BUILD)/$(1)/results --out $(call flow_eco_base,$(1))
+	$$(call flow_orfs,$(1),run do-6_report do-gds,$(call flow_vars_eco,$(1)))
+	@cp $$< $$@
+
+.PHONY: flow-$(1)-eco
+flow-$(1)-eco: $(FLOW_BUILD)/$(1)/stamps/eco.done
+endef
+
+$(eval $(call flow_eco_rule,channelizer))
+$(eval $(call flow_eco_rule,jacksmelt))
+
+# Partition views after the ECO, which sign-off at the top reads
+flow_previous_abstract-eco = eco
+flow_inputs_abstract-eco = $(FLOW_DIR)/common/abstract.tcl
+$(eval $(call flow_abstract_rule,channelizer,abstract-eco,6_final,eco,\
+  RESULTS_DIR=$(FLOW_BUILD)/channelizer/eco/results LOG_DIR=$(FLOW_BUILD)/channelizer/eco/logs))

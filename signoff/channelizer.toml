@@ -3,7 +3,8 @@ include = "signoff/channelizer.limits.toml"
 design = "designs/channelizer.json"
 
 [vars]
-results = "build/flow/channelizer/results"
+# The timing ECO on the routed database gives the layout of record
+results = "build/flow/channelizer/eco/results"
 
 # Power and drop run once for each load: -D load=shift -D workload=shift gives the random-data shift
 load = "func"
@@ -13,6 +14,12 @@ workload = "workload"
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# The ECO keeps the routed design's logic, pins and outline
+[frozen]
+start = "build/flow/channelizer/results/6_final.odb"
+keep = ["logic", "pins", "outline"]
+reason = "the timing ECO only resizes cells and adds buffers and delay cells to the routed database"
 
 [[mode]]
 name = "func"

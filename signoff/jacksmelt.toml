@@ -7,11 +7,13 @@ design = "designs/jacksmelt.json"
 patience = 4
 
 [vars]
-results = "build/flow/jacksmelt/results"
+# The timing ECO on the routed database gives the layout of record
+results = "build/flow/jacksmelt/eco/results"
 
-# Partition views: final for sign-off, place for an early run before the partition is routed
+# Partition views: eco (written from the partition after its timing ECO) for sign-off, place for
+# an early run before the partition is routed
 block = "build/flow/channelizer"
-block_view = "final"
+block_view = "eco"
 
 # Power and drop run once for each load: -D load=shift -D workload=shift gives the random-data shift
 load = "func"
@@ -21,6 +23,12 @@ workload = "workload"
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# The ECO keeps the routed design's logic, pins and outline
+[frozen]
+start = "build/flow/jacksmelt/results/6_final.odb"
+keep = ["logic", "pins", "outline"]
+reason = "the timing ECO only resizes cells and adds buffers and delay cells to the routed database"
 
 [[mode]]
 name = "func"
@@ -49,7 +57,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "channelizer"
 lef = "$block/abstract_$block_view/channelizer.lef"
-gds = "$block/results/6_final.gds"
+gds = "$block/eco/results/6_final.gds"
 lib = { slow = "$block/abstract_$block_view/channelizer_slow.lib", typical = "$block/abstract_$block_view/channelizer_typ.lib", fast = "$block/abstract_$block_view/channelizer_fast.lib" }
 report = "build/signoff/channelizer/report.json"
 

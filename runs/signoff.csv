@@ -1,0 +1,17 @@
+name,figure,value
+channelizer,bench_cycles,52301
+channelizer,bench_cycles_per_channel,2
+channelizer,bench_power_from_ns,168005
+channelizer,bench_power_to_ns,268084
+channelizer,cell_area_um2,495106
+channelizer,core_area_um2,1.32231e+06
+channelizer,die_area_um2,1.37252e+06
+channelizer,excepted_endpoints,0
+channelizer,exceptions,7
+channelizer,hold_slack_ns,0.032092
+channelizer,period_ns,7.518
+channelizer,power_mw,75.1267
+channelizer,setup_slack_ns,0.14508
+channelizer,synth_cells,34527
+channelizer,timed_endpoints,16269
+channelizer,wire_length_um,1.24952e+06
