@@ -105,6 +105,14 @@ scheme = "qualified"
 from = ["request_write", "request_address", "request_data", "acknowledge_status", "acknowledge_data"]
 reason = "the access and its outcome are held from before the request or acknowledge edge until the other side has taken them"
 
+# Partition scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_en is held low in these modes, so each partition scan input reaches only scan data pins that their flops do not select (make scan-inputs traces them in the partition's netlist); the modes' constraints exclude their setup arcs"
+
 [power]
 mode = "$load"
 workload = "test=$workload"
