@@ -210,6 +210,87 @@ its own extraction. Area is cells and macros, in square micrometres.
      - 0
      - not run
      - 
+   * - eco-3
+     - channelizer
+     - ECO on chan-route-4
+     - +0.145
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 13 cells resized, 36 moved, 4 delay gates
+   * - signoff-chan-3
+     - channelizer
+     - whole sign-off of eco-3
+     - +0.145
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks
+   * - top-route-6
+     - jacksmelt
+     - final report (RCX)
+     - -1.005
+     - -16.418
+     - -0.560
+     - 0
+     - 0 (router)
+     - 684,078 (cells), on chan-route-4's views
+   * - signoff-top-1
+     - jacksmelt
+     - whole sign-off of top-route-6
+     - -1.479
+     - -31.47
+     - -5.476
+     - 0
+     - 0
+     - 25 checks passed
+   * - eco-top-1
+     - jacksmelt
+     - ECO on top-route-6
+     - -1.160 (flow)
+     - -7.512 (flow)
+     - -0.208 (flow)
+     - 0
+     - 0 (router)
+     - 346 instances changed
+   * - signoff-top-3
+     - jacksmelt
+     - whole sign-off of eco-top-1
+     - -0.295
+     - 
+     - -0.389
+     - 0
+     - 0
+     - 26 checks passed
+   * - eco-top-2
+     - jacksmelt
+     - second ECO on top-route-6, withdrawn
+     - -0.427 (flow)
+     - -1.735 (flow)
+     - -0.211 (flow)
+     - 0
+     - 0 (router)
+     - 648 instances changed
+   * - signoff-top-4
+     - jacksmelt
+     - sign-off of eco-top-2, stopped after timing
+     - -0.454
+     - -4.572
+     - -0.377
+     - 0
+     - not run
+     - worse than signoff-top-3
+   * - signoff-top-5
+     - jacksmelt
+     - whole sign-off of eco-top-1, configuration of record
+     - -0.295
+     - 
+     - -0.389
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 passed
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -251,10 +332,15 @@ Records
 
 Each run that decided something has a record in this folder: the first and
 second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
-partition routes (chan-route-1 to chan-route-4) and the top's placement,
-clock tree and global routing (top-place-3 to top-route-5). The placed top is
-pictured in ``jacksmelt_placed.png`` (top-place-3), the placed partition in ``channelizer_placed.png`` (chan-place-3 flow settings, rerun with chan-route-4) and the routed partition in
-``channelizer_routed.png``.
+partition routes (chan-route-1 to chan-route-4), the partition's ECO and its
+sign-off (eco-chan, covering eco-1 to eco-4 and signoff-chan-3), and the top's
+placement, clock tree, routing, ECO and sign-off runs (top-place-3 to
+signoff-top-4, in ``top.rst``). The placed top is pictured in
+``jacksmelt_placed.png`` (top-place-3), the routed top in
+``jacksmelt_routed.png`` (top-route-6), the placed partition in
+``channelizer_placed.png`` (chan-place-3 flow settings, rerun with
+chan-route-4) and the routed partition in ``channelizer_routed.png``.
+Excerpts of the own checks' reports are in ``checks.rst``.
 
 CI run
 ------
@@ -266,5 +352,6 @@ placement, early sign-off and floorplan checks at both levels) in 1,350 s.
 A second run on commit c2068a6, with the reset check added and 8 cores,
 passed all ten steps in 908 s, and a third on commit 4c28aa9, with the die
 derived again, in 867 s, and a fourth on commit 13b7cf6, with the top's
-placement density at 0.72, in 993 s. Later commits of this session change
-documents and records only.
+placement density at 0.72, in 993 s. A fifth, on commit 1febbe6 with the
+top's ECO stage, the new constraints and the bench's test-mode assertion
+switch, passed all ten steps in 1,033 s at 5 cores with an empty HOME.

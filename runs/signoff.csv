@@ -15,3 +15,20 @@ channelizer,setup_slack_ns,0.14508
 channelizer,synth_cells,34527
 channelizer,timed_endpoints,16269
 channelizer,wire_length_um,1.24952e+06
+jacksmelt,bench_cycles,52301
+jacksmelt,bench_cycles_per_channel,2
+jacksmelt,bench_power_from_ns,168005
+jacksmelt,bench_power_to_ns,268084
+jacksmelt,cell_area_um2,684078
+jacksmelt,core_area_um2,9.06338e+06
+jacksmelt,die_area_um2,9.30146e+06
+jacksmelt,excepted_endpoints,234
+jacksmelt,exceptions,18
+jacksmelt,hold_slack_ns,-0.38901
+jacksmelt,max_delays_ns,7.5
+jacksmelt,period_ns,7.518
+jacksmelt,power_mw,378.716
+jacksmelt,setup_slack_ns,-0.294896
+jacksmelt,synth_cells,36185
+jacksmelt,timed_endpoints,36225
+jacksmelt,wire_length_um,3.39535e+06
