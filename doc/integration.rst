@@ -61,6 +61,13 @@ partition, so the hierarchy is also timed flat from both levels' netlists and pa
 specification, section Verification plan). A change to the partition needs its views rebuilt
 before the top is timed again.
 
+Both levels close timing with an ECO on their routed database (``make flow-LEVEL-eco``), and the
+results under ``build/flow/LEVEL/eco`` are the views of record. The partition's views for
+sign-off at the top are written from its ECO database (``abstract_eco``). The top itself was laid
+out on the views written before the partition's ECO (``abstract_final``), whose obstructions start
+1.775 um inside the west edge instead of 0.815 um, so the top must be laid out again on the new
+views before it can be signed off.
+
 ``u_chan1`` and ``u_chan3`` are mirrored (MY). Their north-edge pins therefore face the centre
 channel from the east, and their south-edge pins lie mirrored along the south edge.
 
