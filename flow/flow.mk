@@ -17,7 +17,10 @@ flow_view_dir = $(FLOW_BUILD)/channelizer/abstract_$(FLOW_PARTITION_VIEW)
 FLOW_PARTITION_FILES = $(foreach f,channelizer.lef channelizer_slow.lib channelizer_fast.lib \
   channelizer_typ.lib,$(flow_view_dir)/$(f))
 
-flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir) PARTITION_GDS=$(FLOW_BUILD)/channelizer/eco/results/6_final.gds
+# Partition layout that the top's GDS merges
+flow_partition_gds = $(FLOW_BUILD)/channelizer/eco/results/6_final.gds
+
+flow_vars_jacksmelt = PARTITION_VIEWS=$(flow_view_dir) PARTITION_GDS=$(flow_partition_gds)
 
 # ORFS steps of one level: $(1) level, $(2) steps, $(3) more variables
 flow_orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
@@ -40,7 +43,7 @@ flow_inputs_detail = $(call flow_stage_inputs,$(1),detail)
 flow_inputs_cts = $(call flow_stage_inputs,$(1),cts)
 flow_inputs_route = $(call flow_stage_inputs,$(1),route)
 flow_inputs_final = $(call flow_stage_inputs,$(1),final) \
-  $(if $(filter jacksmelt,$(1)),$(FLOW_BUILD)/channelizer/eco/results/6_final.gds)
+  $(if $(filter jacksmelt,$(1)),$(flow_partition_gds))
 flow_inputs_abstract-place = $(FLOW_DIR)/common/abstract.tcl
 flow_inputs_abstract = $(FLOW_DIR)/common/abstract.tcl
 

@@ -13,8 +13,8 @@ export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/channelizer.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/channelizer_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/channelizer_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PARTITION_VIEWS)/channelizer_typ.lib
-# The routed partition's layout, for the merge of the top's GDS
-PARTITION_GDS ?= $(REPO_DIR)/build/flow/channelizer/results/6_final.gds
+# The partition's layout after its ECO, for the merge of the top's GDS
+PARTITION_GDS ?= $(REPO_DIR)/build/flow/channelizer/eco/results/6_final.gds
 export ADDITIONAL_GDS += $(PARTITION_GDS)
 
 # Sources and constraints
