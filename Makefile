@@ -11,10 +11,41 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 LEVELS = channelizer jacksmelt
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all ci bench early signoff floorplan-check
 
 all: signoff
+
+# Static drop of each grid after placement
+# The flow's own analysis, with each level's cells carrying the power that its last
+# sign-off measured (signoff-chan-3: 75.1 mW in the partition; signoff-top-5: 78.2 mW
+# in the top's own cells, 6.6 mW in each partition under the shift load of
+# channelizer-shift), judged against each level's share of the drop.
+GRID_DROP = build/scripts/grid_drop
+.PHONY: grid-drop grid-drop-channelizer grid-drop-jacksmelt grid-drop-jacksmelt-shift
+grid-drop: grid-drop-channelizer grid-drop-jacksmelt grid-drop-jacksmelt-shift
+
+grid-drop-channelizer: flow-channelizer-detail
+	GRID_LEVEL=channelizer GRID_DB=$(FLOW_BUILD)/channelizer/results/3_place.odb \
+	  GRID_OUT=$(GRID_DROP)/channelizer GRID_OWN_MW=75.1 GRID_LIMIT_PCT=0.3 \
+	  openroad -no_init -no_splash -threads $(CORES) -exit scripts/grid_drop.tcl
+
+# The top is placed on the partition's views after its ECO, as for its sign-off:
+# $(1) output folder, $(2) own power, $(3) power of each partition
+define grid_drop_top
+	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=eco flow-jacksmelt-detail
+	GRID_LEVEL=jacksmelt GRID_DB=$(FLOW_BUILD)/jacksmelt/results/3_place.odb \
+	  GRID_PARTITION_LIB=$(FLOW_BUILD)/channelizer/abstract_eco/channelizer_typ.lib \
+	  GRID_OUT=$(GRID_DROP)/$(1) GRID_OWN_MW=$(2) GRID_PARTITION_MW=$(3) GRID_LIMIT_PCT=1.3 \
+	  openroad -no_init -no_splash -threads $(CORES) -exit scripts/grid_drop.tcl
+endef
+
+grid-drop-jacksmelt:
+	$(call grid_drop_top,jacksmelt,78.2,75.1)
+
+grid-drop-jacksmelt-shift:
+	$(call grid_drop_top,jacksmelt-shift,13.6,6.6)
 
 # Bench and structure of the sources
 .PHONY: $(LEVELS:%=bench-%)
@@ -68,12 +99,14 @@ signoff-channelizer: flow-channelizer-eco flow-channelizer-abstract flow-channel
 	  $(FLOW_BUILD)/channelizer/placed.odb flow/channelizer/config.mk || status=1; \
 	exit $$status
 
-# The top is laid out again on the routed partition's views
+# The top is laid out again on the partition's views after its ECO
 signoff-jacksmelt:
-	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=final flow-jacksmelt-eco flow-channelizer-abstract-eco
+	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=eco flow-jacksmelt-eco
 	status=0; \
 	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) || status=1; \
-	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) -D load=shift -D workload=shift \
+	python3 scripts/shift_load_config.py --report $(CHECKS)/channelizer-shift/report.json \
+	  --out $(CHECKS)/jacksmelt_shift.toml && \
+	$(SIGNOFF) run $(CHECKS)/jacksmelt_shift.toml -j $(CORES) -D load=shift -D workload=shift \
 	  --only power,ir --out $(CHECKS)/jacksmelt-shift || status=1; \
 	openroad -python -exit scripts/check_floorplan.py jacksmelt \
 	  $(FLOW_BUILD)/jacksmelt/placed.odb flow/jacksmelt/config.mk || status=1; \

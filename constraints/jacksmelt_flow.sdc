@@ -74,6 +74,16 @@ set_input_delay {*}$test_clock -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$test_clock -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$test_clock -min 0.0 [get_ports scan_out*]
 
+# Data ports in capture
+# The tester holds every other port to 40% of the test clock period as well. The ring flops sit on their own
+# branch of the test clock, so their input hold in capture is repaired only if the flow times it.
+set data_inputs [get_ports {adc_lane* pps ring_in_data* ring_in_frame}]
+set_input_delay {*}$test_clock -max 4.0 -add_delay $data_inputs
+set_input_delay {*}$test_clock -min 0.0 -add_delay $data_inputs
+set data_outputs [get_ports {stream_* ring_out_*}]
+set_output_delay {*}$test_clock -max 4.0 -add_delay $data_outputs
+set_output_delay {*}$test_clock -min 0.0 -add_delay $data_outputs
+
 # Test controls
 # test_mode and scan_en are left free, so that shift paths get hold repair.
 # scan_en changes only while tck is low, a whole 50 ns tester cycle before the next rising edge.
@@ -87,8 +97,11 @@ set_input_delay {*}$test_clock -max 4.0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 
 # Reset ports
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# In test mode the synchronizers are bypassed and the tester drives both resets like data, so they get the
+# capture budget here. Recovery at every flop and partition and removal at the synchronizers are then repaired
+# against the test clock. This also covers the functional bound of 7.5 ns to the synchronizers.
+set_input_delay {*}$test_clock -max 4.0 [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$test_clock -min 0.0 [get_ports {rst_n ring_rst_n}]
 
 # Ring handshake and reset state
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -5,7 +5,8 @@ Design Review
 The plan of Jacksmelt-CHN was reviewed before design work by working concrete cases through it.
 Every fault that was shown with a failing case is listed below with its fix and the test or run
 that covers it. Findings R1 to R15 come from the first review of the plan and S1 to S4 from the
-second, and S5 from the first global routing of the top. The bench runs are described in the specification, section Verification plan.
+second, and S5 from the first global routing of the top. G1 to G6 come from the review of the
+grid that was amended after the first routed top read 2.86% of static drop. The bench runs are described in the specification, section Verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +153,52 @@ second, and S5 from the first global routing of the top. The bench runs are desc
        accesses are refused with the error status.
      - ``+test=reset_clk`` (weight writes from the first ring cycle after release)
    * - S5
-     - The top's own cells came out near 23,000 (12,000 planned), and global routing of the top
+     - The top's own cells came out at 27,936 (12,000 planned), and global routing of the top
        overflowed in the 98 um band of fold logic under the fold RAMs and in the west column, in
        three runs with two settings of the layer adjustments.
      - Serious
      - The die is derived from a 242 um band and the 4:3 outline: 3,520.32 um by 2,642.22 um.
      - Runs top-route-1 to top-route-4, floorplan check (die size)
+   * - G1
+     - Quarter-width partition straps recover about 0.7 of the 1.56 points needed, and the north
+       band over the fold RAMs keeps 10% TopMetal1 per rail, so the amended grid still reads
+       about 1.6% against 1.3%.
+     - Serious
+     - TopMetal1 fills the north band as well as the channels, the margins and the west column
+       (30 um straps at 100 um per rail). The specification, section Power grid, gives each share
+       of the drop.
+     - ``make grid-drop`` after detail placement, the top's IR check at both loads
+   * - G2
+     - Straps wider than 30 um break the slit rule, and TopMetal2 at a third per rail with bands
+       nears its 70% density limit.
+     - Serious
+     - No strap, band or trunk is wider than 30 um: bands are two 20 um straps. The specification
+       carries each top metal's density.
+     - DRC of both levels, floorplan check (strap widths and densities)
+   * - G3
+     - With both rails' bands at each edge, one rail's taps pass under the other's band with no
+       budget, about 0.17% for each tap.
+     - Serious
+     - VSS's band lies outside at the south edge and VDD's outside at the north edge. The inner
+       rail's taps sit on an 8 um strap at the core edge, and their current crosses under the
+       outer band on the rail's 30 um TopMetal1 strap.
+     - The top's IR check, worst point per rail
+   * - G4
+     - At floorplan the top's own cells draw nothing, so up to 78 mW of the load is missing.
+     - Serious
+     - The grid is analysed after detail placement, with the top's measured power spread over its
+       cells and each partition at its own measured power.
+     - ``make grid-drop``
+   * - G5
+     - Wider top straps with full via arrays block the west column's Metal2 and Metal4 tracks.
+     - Serious
+     - The straps are drawn at their old width, so that each via stack down to Metal1 keeps its
+       cuts and pitch, and are widened after the grid is built.
+     - The top's global routing overflow and congestion
+   * - G6
+     - The partition's supply pins are its TopMetal1 straps, which widen, so its abstract and the
+       top's vias onto it change.
+     - Minor
+     - The partition's outline, signal pins and logic stay, and the top is laid out on the new
+       abstract.
+     - The top's macros check

@@ -2,110 +2,219 @@
 Integration Notes
 =================
 
-Jacksmelt-CHN is delivered as a routed top level, ``jacksmelt``, that holds four placed copies of
-one hardened partition, ``channelizer``. You place the top as a block inside the chip's pad ring,
-with the sample-clock PLL in its south-west keep-out, the ADC converters against its south edge and
-the link serializer beyond its north edge. The design itself is described in the specification
-(Jacksmelt-CHN Specification), and its ports and registers in the interface document
-(Jacksmelt-CHN interface).
+Jacksmelt-CHN is delivered as one routed block, the top level ``jacksmelt``, which holds four
+placed copies of the hardened partition ``channelizer``. You place it inside the chip's pad ring
+with the sample-clock PLL in its south-west keep-out, the four ADC converters against its south
+edge and the link serializer beyond its north edge. The register ring enters and leaves on the
+west edge, and the tester reaches the scan ports on the east edge. What the ports and registers
+do is given in the interface document (Jacksmelt-CHN interface), and the design itself in the
+specification (Jacksmelt-CHN Specification).
 
-Hand-off
-========
+The block is not signed off yet. Its open results are listed below under Known misses, and every
+figure in these notes names the run that produced it.
 
-The Makefile builds every view from a clean checkout. Each timing view is written in a session
-with one corner loaded, so that a fast view never carries the slow clock-to-output.
+Outline and keep-out
+====================
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Top (``jacksmelt``)
-     - Partition (``channelizer``)
-   * - GDS
-     - routed top with the four instances merged
-     - routed partition
-   * - LEF
-     - abstract of the top for the chip
-     - abstract used by the top
-   * - Liberty
-     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
-     - the same three corners
-   * - Netlist
-     - final Verilog, partitions as instances
-     - final Verilog with scan
-   * - SPEF
-     - one per corner
-     - one per corner
-   * - SDC
-     - ``func``, ``shift``, ``capture``
-     - ``func``, ``shift``, ``capture``
-   * - Chain definitions
-     - all 20 chains at the top's scan ports
-     -
+   * - Item
+     - Value
+   * - Outline
+     - 3,520.32 um by 2,642.22 um (ratio 1.332)
+   * - Core margins
+     - 20.16 um east and west, 18.90 um north and south
+   * - Keep-out
+     - 400 um square at the south-west corner
+   * - Signal layers
+     - Metal1 to Metal5
+   * - Grid layers
+     - TopMetal1 and TopMetal2 at the top, Metal5 and TopMetal1 inside the partitions
 
-The GDS includes the layout of the SRAM macros. For the netlists and timing views, you take the
-macros' LEF and Liberty from the IHP SG13G2 kit.
+The keep-out holds no cell, macro, pin, wire or grid shape of the block. You may place the PLL
+there and route its signals and supplies through it. Everywhere else the block uses every layer
+up to TopMetal2, so the chip must route nothing over it. The top's abstract obstructs all of
+these layers over the outline and leaves the keep-out open.
 
-Partition abstract
-==================
+Pins
+====
 
-The partition abstract is what the top is placed, routed and timed against. Its LEF gives the
-outline, the signal pins (``adc_sample`` on the south edge, every other pin on the north edge), an
-obstruction over Metal1 to Metal5, and the supply pins on TopMetal1. The top joins those pins from
-its TopMetal2 straps and routes no signal over an instance. Its Liberty views hold the
-partition's port timing at each corner, including the clock latency from its ``clk`` and
-``test_clk`` pins to its registers.
-
-The top is timed against the partition's Liberty views, which leave out the paths inside the
-partition, so the hierarchy is also timed flat from both levels' netlists and parasitics (the
-specification, section Verification plan). A change to the partition needs its views rebuilt
-before the top is timed again.
-
-Both levels close timing with an ECO on their routed database (``make flow-LEVEL-eco``), and the
-results under ``build/flow/LEVEL/eco`` are the views of record. The partition's views for
-sign-off at the top are written from its ECO database (``abstract_eco``). The top itself was laid
-out on the views written before the partition's ECO (``abstract_final``), whose obstructions start
-1.775 um inside the west edge instead of 0.815 um, so the top must be laid out again on the new
-views before it can be signed off.
-
-``u_chan1`` and ``u_chan3`` are mirrored (MY). Their north-edge pins therefore face the centre
-channel from the east, and their south-edge pins lie mirrored along the south edge.
-
-Pin sides
-=========
-
-The pin sides are fixed in the specification, section Floorplan. What lies beyond each edge is
-listed here, because the port budgets assume it.
+Every signal pin lies on its planned edge. The positions below are those of the layout of record
+(run eco-top-1) and are measured from the block's south-west corner. The exact shapes are in the
+top's LEF view.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Interface
+     - Layer
+     - Position (um)
      - Beyond the edge
    * - South
-     - ``adc_lane0`` to ``adc_lane3``, ``clk``
-     - the four converters, abutting (3.0 ns budget), and the PLL output just east of the keep-out
+     - ``clk``
+     - Metal4
+     - x = 440.16, just east of the keep-out
+     - the PLL
+   * - South
+     - ADC lanes
+     - Metal4
+     - x = 2,122.56 to 2,152.32, at the foot of the centre channel
+     - the four converters, abutting
    * - North
-     - ``stream_data``, ``stream_valid``, ``stream_first``
-     - the serializer, across the die (3.75 ns budget)
+     - Stream
+     - Metal4
+     - x = 1,729.44 to 1,791.84, at the die centre
+     - the serializer, across the die
    * - West
-     - ``rst_n``, ``pps``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - Ring, PPS and resets
+     - Metal3
+     - y = 499.80 to 517.44, above the keep-out
      - the board ring and the PPS input
    * - East
-     - ``tck``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Test
+     - Metal3
+     - y = 1,134.00 to 1,169.28, between the partition rows
      - the tester
 
-The 400 um square keep-out at the south-west corner holds no cell, macro, wire or grid strap of the
-top. You may route the PLL and its supplies there.
+Sample interface (south)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Position x (um)
+   * - ``clk``
+     - in
+     - 1
+     - 440.16
+   * - ``adc_lane3``
+     - in
+     - 8
+     - 2,122.56 to 2,129.28
+   * - ``adc_lane2``
+     - in
+     - 8
+     - 2,130.24 to 2,136.96
+   * - ``adc_lane1``
+     - in
+     - 8
+     - 2,137.92 to 2,144.64
+   * - ``adc_lane0``
+     - in
+     - 8
+     - 2,145.60 to 2,152.32
+
+Stream interface (north)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Position x (um)
+   * - ``stream_valid``
+     - out
+     - 1
+     - 1,729.44
+   * - ``stream_first``
+     - out
+     - 1
+     - 1,730.40
+   * - ``stream_data``
+     - out
+     - 64
+     - 1,731.36 to 1,791.84
+
+Ring, PPS and reset interface (west)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Position y (um)
+   * - ``pps``
+     - in
+     - 1
+     - 499.80
+   * - ``ring_clk``
+     - in
+     - 1
+     - 500.64
+   * - ``ring_in_data``
+     - in
+     - 8
+     - 501.48 to 507.36
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - 508.20
+   * - ``ring_out_data``
+     - out
+     - 8
+     - 509.04 to 514.92
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - 515.76
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - 516.60
+   * - ``rst_n``
+     - in
+     - 1
+     - 517.44
+
+Test interface (east)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Position y (um)
+   * - ``test_mode``
+     - in
+     - 1
+     - 1,134.00
+   * - ``tck``
+     - in
+     - 1
+     - 1,134.84
+   * - ``scan_out``
+     - out
+     - 20
+     - 1,135.68 to 1,151.64
+   * - ``scan_in``
+     - in
+     - 20
+     - 1,152.48 to 1,168.44
+   * - ``scan_en``
+     - in
+     - 1
+     - 1,169.28
 
 Power
 =====
 
-Each rail enters the top at six TopMetal2 taps, three on the north edge and three on the south,
-clear of the keep-out. You must connect every tap to the pad ring at the supply voltage. The
-static drop of 2% at 1.25 times the heavier load is counted from the taps inward and is shared
-between the levels.
+Each rail (VDD and VSS) enters the block at six taps on TopMetal2, three on the north edge and
+three on the south edge, all clear of the keep-out. You must connect every tap to the pad ring.
+The static drop is analysed with every tap held at the supply voltage.
+
+The requirement allows a static drop of 2% per rail at 1.25 times the heavier of the functional
+and shift loads. The two levels of the block share all of it, because their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -119,99 +228,255 @@ between the levels.
    * - Partition, supply pins to cells
      - 0.375%
      - 0.3%
+   * - Pad ring, package and board
+     - none
+     - none
 
-The drop in the pad ring, the package and the board is outside this budget and is yours to
-budget. The figures measured for each level and workload are recorded in runs/.
+No share is left for the pad ring. The drop between the chip's supply and each tap must therefore
+be budgeted by the chip on top of the block's 2%.
+
+The grid of both levels is being rebuilt with wider vertical straps and TopMetal2 bands along the
+north and south edges, so the figures below, which describe the present layout, will change. The
+number of taps and their edges stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Present figure
+     - Run
+   * - Tap positions, each rail
+     - x = 590 to 790 (west column), 2,090 to 2,140 (centre channel) and 3,466 to 3,490
+       (east margin), on both edges
+     - eco-top-1
+   * - Tap size
+     - 10 um to 12 um wide, 5 um to 10 um deep
+     - eco-top-1
+   * - Functional load
+     - 378.7 mW at the typical corner, 316 mA per rail at 1.2 V
+     - signoff-top-5
+   * - Static drop, top, functional load
+     - 2.860% on VDD, 2.822% on VSS (limit 1.3%)
+     - signoff-top-5
+   * - Static drop, partition, functional and shift load
+     - 0.172% and 0.023% (limit 0.3%)
+     - signoff-chan-3 and its shift-load run
+
+The split of the current between the six taps of a rail was not measured.
 
 Clocks
 ======
-
-The port budgets count from the mean arrival of the clock at the port registers, not from the
-clock pin. To time the converters, the serializer and the ring against the chip's own clock pins,
-you add the top's insertion delay from each clock port to those registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Latency to budget
-     - Where the figure comes from
+     - Port
+     - Period
+     - Used in
+   * - Sample clock
+     - ``clk``
+     - 7.518 ns (133 MHz), 50% duty
+     - functional mode
+   * - Ring clock
+     - ``ring_clk``
+     - 50 ns (20 MHz), 50% duty
+     - functional mode
+   * - Test clock
+     - ``tck``
+     - 10 ns (100 MHz), high for the first 5 ns
+     - shift and capture
+
+The three clocks are asynchronous to each other. The only paths between ``clk`` and ``ring_clk``
+inside the block are the ring interface's request and acknowledge handshake and the
+synchronizer that carries the ``clk`` domain's reset state into the ring domain. The request,
+the acknowledge and the reset state each pass two-stage synchronizers, and the access data is
+held until the other side has taken it. The PLL must deliver ``clk`` with a period of at least
+7.518 ns. In both test modes ``clk`` and ``ring_clk`` must be stopped, and the top's registers run
+on group 0's test clock instead.
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside the block on two
+edges of their own clock. In functional mode the path from each reset port to its synchronizer is
+bounded to 7.5 ns instead of timed to a clock.
+
+The port budgets count from the mean arrival of the clock at the port registers, not from the
+clock pin. To time the converters, the serializer and the ring against the chip's clock pins,
+you add the block's insertion delay from each clock port to those registers, which the top's
+Liberty views give for each corner.
+
+Port budgets
+============
+
+Each figure is the part of the period that the logic outside the block may use, before an input
+reaches the block or after an output leaves it. Minimum delays are 0 ns throughout.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+   * - ``adc_lane0`` to ``adc_lane3``
+     - ``clk``
+     - 3.0 ns of 7.518 ns
+   * - ``pps``
+     - ``clk``
+     - 3.4 ns of 7.518 ns
+   * - ``stream_data``, ``stream_valid``, ``stream_first``
+     - ``clk``
+     - 3.75 ns of 7.518 ns
+   * - ``ring_in_data``, ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``
+     - ``ring_clk``
+     - 22 ns of 50 ns
+   * - ``scan_in``, ``scan_out`` (idle)
+     - ``clk``
+     - 3.0 ns of 7.518 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous, at most 7.5 ns to the synchronizer
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+   * - ``scan_in[4g+3:4g]``, ``scan_out[4g+3:4g]``
+     - ``shift_clk<g>``, own group's phase
+     - 20 ns of 50 ns
+   * - ADC lanes, ``pps``, ring data and frame, stream
+     - ``shift_clk0``
+     - 20 ns of 50 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - held high
+
+.. list-table:: Capture mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+   * - every data port, ``scan_in``, ``scan_out``, ``rst_n`` and ``ring_rst_n``
+     - ``tck``
+     - 4.0 ns of 10 ns
+
+In capture both reset synchronizers are bypassed, so the resets are timed like data. The timing
+of the test ports, the shift phases and the sequence for the test floor are given in the scan
+test document (Jacksmelt-CHN Scan Test).
+
+Partition abstract
+==================
+
+The partition abstract is what the top is placed, routed and timed against. It is needed only
+if you time or check the top with its partitions as black boxes.
+
+The LEF view gives the outline (1,283.04 um by 1,069.74 um), 134 signal pins on Metal4 (8 on the
+south edge and 126 on the north edge, all between x = 1,121.66 and 1,253.18 um), obstructions
+over Metal1 to TopMetal1, and the supply pins, which are the partition's TopMetal1 straps. The
+top feeds those straps from its TopMetal2 straps and routes no signal over an instance.
+``u_chan0`` and ``u_chan2`` are placed in R0 and ``u_chan1`` and ``u_chan3`` in MY, so every
+instance's pins face the centre channel.
+
+The Liberty views give each pin's setup and hold, each output's delay from ``clk`` and from
+``test_clk``, and the insertion delay from those two pins to the partition's registers. Every
+partition port is registered at its boundary except the clocks, ``rst_n``, ``test_mode`` and
+``scan_en``. The cycle latencies from ``spectrum_start`` to ``chan_first`` and of the weight and
+swap controls are given in the partition document (Channelizer partition, section Latencies).
+
+.. list-table:: Partition insertion delay (views written from run eco-3)
+   :header-rows: 1
+
+   * - Pin
+     - Slow corner
+     - Fast corner
    * - ``clk``
-     - ``clk`` pin to the ADC port registers and to the stream port registers
-     - the top's routed run, slow and fast corners (see runs/)
-   * - ``clk`` inside the partition
-     - partition ``clk`` pin to its registers
-     - the partition's Liberty views
-   * - ``ring_clk``
-     - ``ring_clk`` pin to the ring port registers
-     - the top's routed run (see runs/)
-   * - ``tck``
-     - ``tck`` pin to the registers of each scan group, in shift and in capture
-     - the shift phase script on the routed top (see runs/)
+     - 1.82 to 2.36 ns
+     - 0.82 to 1.07 ns
+   * - ``test_clk``
+     - 1.87 to 2.41 ns
+     - 0.87 to 1.11 ns
 
-The PLL must deliver ``clk`` with a period of at least 7.518 ns. ``ring_clk`` and ``tck`` are
-asynchronous to ``clk`` and to each other.
+The partition is being laid out again with the wider grid. Its outline, signal pins and logic
+stay as they are, while its supply straps widen and its insertion delays will change.
 
-Scan chain definitions
-======================
+Timing views
+============
 
-The chain definition file lists the 20 chains at the top's ports. It is plain text with one chain
-a line, columns separated by spaces, and comment lines starting with ``#``.
+Each level has one Liberty view for each corner: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+fast (1.32 V, -40 C). Each is written with only its own corner loaded, from the layout of record
+annotated with the extracted parasitics of that corner, so a fast view never carries the slow
+clock-to-output.
+
+A view contains the setup and hold of every input, the delay of every output from its clock, the
+insertion delay of every clock (as minimum and maximum clock tree paths) and the pin
+capacitances. It is written with a source latency of zero, so you add the latency from your clock
+source to each clock pin.
+
+A view leaves out every path between registers inside the block, the partitions included, and
+holds no power figures. Those paths are signed off inside the block, and the hierarchy is also
+timed flat from both levels' netlists and parasitics. The power of each level is given in the runs
+table (Runs).
+
+Known misses
+============
+
+Each miss stands with its figure in the pending list of the sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Column
-     - Content
-   * - ``chain``
-     - chain name, ``c<group>_<index>`` with index 0 to 3
-   * - ``group``
-     - scan group, 0 for the top and 1 to 4 for ``u_chan0`` to ``u_chan3``
-   * - ``scan_in``
-     - top port that feeds the chain, ``scan_in[4g+i]``
-   * - ``scan_out``
-     - top port that the chain drives, ``scan_out[4g+i]``
-   * - ``length``
-     - number of scan flops in the chain
-   * - ``clock``
-     - shift clock of the group, ``shift_clk<g>``
-   * - ``rise_ns``
-     - rising edge of that clock within the 50 ns tester cycle, 10 x g
+   * - Miss
+     - Figure
+     - Run
+   * - Static drop of the top
+     - 2.860% on VDD and 2.822% on VSS against 1.3% with the functional load, worst in the middle of
+       ``u_chan3``. 2.540% and 2.520% with the shift load, which still counts each partition at
+       its functional power.
+     - signoff-top-5 and its shift-load run
+   * - Drop of both levels together
+     - the top's functional drop alone exceeds the 2% budget
+     - IR sum script
+   * - Setup and hold of the top
+     - In func, setup -0.125 ns into the fold engine's clock gate enable (2 endpoints). In
+       capture, hold -0.389 ns from ``u_chan2/chan_data[4]`` into five stream registers, setup
+       -0.295 ns from ``rst_n`` to ``u_chan3/rst_n``, and removal -0.071 ns (slow) to -0.092 ns
+       (fast) at the ring reset synchronizer.
+     - signoff-top-5
+   * - Capacitance
+     - 624.6 fF on ``u_regfile.wt_data[5]`` and 619.4 fF on ``wt_channel[1]`` against 600 fF
+     - signoff-top-5
+   * - Clock slew
+     - 310.9 ps against 150 ps at the typical corner on 7 fold RAM wrapper registers
+     - signoff-top-5
+   * - Partition view
+     - the partition's view after its ECO has obstructions from 0.815 um of its west edge, where
+       the view the top was laid out with had them from 1.775 um. No top wire crosses them, but
+       the top must be laid out again on the new view.
+     - signoff-top-5
+   * - Flat timing of the hierarchy
+     - setup -0.205 ns (func) and -0.194 ns (capture), hold -0.347 ns (capture), slow corner, with
+       1,993 drivers unannotated
+     - flat-timing script, on signoff-top-3 and signoff-chan-3
+   * - Skew of scan group 0 in shift
+     - 1.014 ns at the slow corner against 0.6 ns, every pair of groups at least 8.5 ns apart
+     - shift-phases script, on signoff-top-3
 
-A line looks like this (the length here only shows the format)::
+The layouts of signoff-top-3 and signoff-top-5 are the same (run eco-top-1). The drop is the
+largest miss, and the rebuilt grid is meant to close it.
 
-   # chain  group  scan_in      scan_out      length  clock       rise_ns
-   c1_2     1      scan_in[6]   scan_out[6]   1000    shift_clk1  10
+Rebuilding the views
+====================
 
-The file is generated by ``scripts/chains.py`` (``make chains``) from the netlists of both
-levels, after it has checked the balance and group rules of every chain. The file in this hand-off
-(``doc/jacksmelt.chains``) was generated from the routed partition and from the top after its clock
-tree, because the top is not routed yet. The chains are stitched at placement and the later stages
-do not change them, but the file must be generated again from the final top netlist. The order of the
-flops in each chain is taken from the final netlist, by tracing from the scan-in port with
-``test_mode`` and ``scan_en`` high. The SRAM macros are on no chain, and their clocks are
-gated off while ``scan_en`` is high, so pattern generation should treat them as black boxes.
+``make views`` writes every view of both levels under ``build/views``: GDS with the partitions and
+SRAM layouts merged, the LEF abstracts, Liberty at the three corners, the final netlists, SPEF for
+each corner, and one standalone SDC for each mode (``func``, ``shift`` and ``capture``). It reads
+the layouts of record, which are the results of each level's timing ECO (``make
+flow-channelizer-eco`` and ``make flow-jacksmelt-eco``, under ``build/flow/LEVEL/eco``). The file
+of each view is listed in the hand-off views document (Jacksmelt-CHN Hand-off Views).
 
-Test-floor sequence
-===================
-
-A tester cycle is 50 ns and holds five ``tck`` pulses (period 10 ns, high for the first 5 ns).
-Group g is clocked by the pulse that rises at 10 x g ns. Every chain shifts by one bit in each
-tester cycle, so a load takes as many cycles as the longest chain in the definition file.
-
-#. Hold ``tck`` low, drive ``rst_n`` and ``ring_rst_n`` high, and raise ``test_mode``. The reset
-   synchronizers are bypassed from then on, and the shift-clock divider is at phase 0.
-#. With ``tck`` low, raise ``scan_en`` and wait one tester cycle before the first ``tck`` pulse.
-#. Shift. Change ``scan_in[4g+3:4g]`` 20 ns after the rising edge of group g, and strobe
-   ``scan_out[4g+3:4g]`` between 30 ns after that edge and the group's next edge. Do not stop
-   ``tck`` in the middle of a tester cycle.
-#. After the last tester cycle of the load, with ``tck`` low, lower ``scan_en`` and wait one
-   tester cycle. Apply the primary inputs of the pattern and strobe the primary outputs.
-#. Capture. Give one ``tck`` pulse with ``scan_en`` low. Every group receives it at once. Its
-   falling edge leaves the divider at phase 0.
-#. With ``tck`` low, raise ``scan_en``, wait one tester cycle, and unload the response while the
-   next pattern is loaded (step 3).
-
-``scan_en`` must change only while ``tck`` is low, because the group clock muxes switch on it. The
-port timing that the tester must meet in each mode is given in the specification, section Port
-timing.
+A change to the partition needs its views written again before the top is laid out or timed
+again. ``make signoff`` rebuilds both levels from a clean checkout and runs the sign-off and the
+project's own checks. ``make chains`` writes the chain definition file again from the final
+netlists, as described in the scan test document (Jacksmelt-CHN Scan Test, section Chain
+definition file).

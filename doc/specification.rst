@@ -42,7 +42,7 @@ holds the four instances, the coefficient store, the calibration units and the p
      - ``jacksmelt``
      - 1
      - 12,000 own cells
-     - about 34,500 without synthesis buffers (run top-place-1)
+     - 27,936 own cells (see Cell count of the top)
    * - Partition
      - ``channelizer``
      - ``u_chan0`` to ``u_chan3`` (input 0 to 3)
@@ -57,6 +57,114 @@ count lies nearest 19,000, which is 32. Both levels came out above their estimat
 floorplan below is derived from the synthesized partition rather than from the estimate. A
 spectrum always takes ``2*CHANNELS`` cycles, and every width that depends on the channel count
 follows ``$clog2(CHANNELS)``.
+
+Cell count of the top
+---------------------
+
+The top's cells are counted in its synthesized netlist, which the flow made from the frozen RTL.
+The flow's first synthesis of the top gave the same netlist, bit for bit, as the one under the
+layout of record. Every instance of a kit standard cell counts, flops and clock gates included,
+except the 8,247 buffers that synthesis adds for fanout and the two tie cells. The flow removes
+those buffers at floorplan and rebuilds what placement needs. The partitions and the SRAM macros
+are not counted. This is the count that the sign-off size check makes. Sign-off also records the
+same netlist as 36,185 synthesized cells (``synth_cells``), buffers and ties included, but does
+not judge that figure.
+
+Synthesis flattens the top, so only flops, clock gates and clock muxes keep their unit in their
+names. The script ``scripts/cell_count.py`` gives every other cell to the unit whose registers,
+macro inputs or output ports its output reaches. A cell that reaches several units goes to the
+unit whose registers feed it, and the 31 cells that neither rule places are counted as shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 9 55
+
+   * - Unit
+     - Cells
+     - Flops
+     - Buffers
+     - What sets its size
+   * - ``u_solver``
+     - 10,029
+     - 1,450
+     - 3,480
+     - The shared CORDIC and divider, eight 34-bit fold sums, and the delay, phase, gain and
+       weight results of inputs 1 to 3
+   * - ``u_fold_engine``
+     - 9,118
+     - 1,144
+     - 2,404
+     - For each input, two 8-bit multipliers against input 0, two saturating 32-bit
+       accumulators and the bin powers, and the registers of the four fold RAM wrappers
+   * - ``u_regfile``
+     - 4,232
+     - 738
+     - 1,199
+     - The control and status registers with their 32-bit read multiplexer, and the coefficient
+       and weight access paths
+   * - ``u_fold_phase``
+     - 2,593
+     - 436
+     - 718
+     - The phase accumulator with its sequential 32-bit multiplier, and the clamped tracking
+       loop
+   * - ``u_timebase``
+     - 705
+     - 182
+     - 216
+     - The 48-bit timestamp, its load at ``pps``, and the spectrum counters
+   * - ``u_ring_if``
+     - 596
+     - 143
+     - 209
+     - Frame reception, forwarding and responses, and the handshake into ``clk``
+   * - ``u_coef_store``
+     - 237
+     - 214
+     - 3
+     - The coefficient RAM wrapper and the broadcast registers
+   * - ``u_adc_capture``
+     - 225
+     - 225
+     - 0
+     - The port and delivery registers of the four lanes
+   * - ``u_stream_out``
+     - 138
+     - 136
+     - 0
+     - The stream registers at the north pins
+   * - ``u_test_clocks``
+     - 27
+     - 5
+     - 1
+     - The phase register, five shift gates and seven clock muxes
+   * - ``u_core_reset``, ``u_ring_reset``
+     - 5
+     - 4
+     - 0
+     - Two synchronizers and their test-mode bypass
+   * - shared
+     - 31
+     - 0
+     - 17
+     - Logic that serves the register file, the solver and the fold engine together, the
+       inverted ``scan_en`` for the RAM clock gates, the ``test_mode`` buffer, and the buffers
+       of the tied-off ``scan_out[3:0]``
+   * - Total
+     - 27,936
+     - 4,677
+     - 8,247
+     -
+
+The plan gave the top 12,000 cells as a whole, with no figure for each unit, so no unit has a
+plan of its own to be measured against. The count exceeds the whole by 15,936 cells. The solver
+and the fold engine hold 19,147 of them, and the last column gives what sets the size of each
+unit.
+
+The size check allows 1.5 times the planned cells of the locked limits, which give the top
+24,000, so the limit is 36,000 cells and the margin 8,064 (run signoff-top-5). Measured against
+the specification's 12,000, the same bar would be 18,000 cells and would be missed, and this
+difference stands in the pending list of the sign-off.
 
 Data flow
 =========
@@ -465,7 +573,7 @@ Scan is inserted by the flow, so the RTL declares the scan ports with the output
 partition, ``scan_en`` is buffered to the scan flops, ``test_mode`` drives the root clock mux and
 ``rst_n`` goes to the flops unregistered, because a register on any of them would shift, capture
 or reset on the wrong edge. The chains found in the final netlists are listed in the chain
-definition file of the hand-off (see the integration notes, section Scan chain definitions).
+definition file of the hand-off (see Jacksmelt-CHN Scan Test, section Chain definition file).
 
 Resets
 ======
@@ -677,14 +785,41 @@ The floorplan check holds the placed design and the flow's settings to these tar
 Power grid and IR drop
 ======================
 
-The partitions carry their grid on Metal5 and TopMetal1, with their supply pins on TopMetal1
-straps 3 um wide at a 60 um pitch. The top carries its grid on TopMetal1 and TopMetal2, in straps
-10 um wide at a 100 um pitch, and joins each partition from TopMetal2. At both levels Metal5
-straps cross the SRAMs' Metal4 supply pins, and the cell rails on Metal1 are fed from TopMetal1.
+The partitions carry their grid on Metal5 and TopMetal1, with their supply pins on the TopMetal1
+straps. The top carries its grid on TopMetal1 and TopMetal2 and joins each partition from
+TopMetal2. At both levels Metal5 straps cross the SRAMs' Metal4 supply pins, and the cell rails
+on Metal1 are fed from TopMetal1 through via stacks.
 
-Each rail enters at six TopMetal2 taps 20 um wide, three on the outermost strap of the north
-edge and three on that of the south edge. They stand at 17%, 50% and 83% of the strap east of
-the keep-out.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - TopMetal2, east to west
+     - none
+     - 30 um straps at a 100 um pitch per rail, and a band of two 20 um straps for each rail
+       along the north and south edges
+   * - TopMetal1, north to south
+     - 15 um straps at a 60 um pitch per rail (25% of the width each)
+     - 30 um straps at a 100 um pitch per rail outside the partitions, plus one VDD strap at the
+       west edge, one beside the cluster's west edge and one in the east margin
+   * - Via stacks to Metal1
+     - as for a 3 um strap: 7 cuts on Via1 to Via4, 3 on TopVia1
+     - as for a 10 um strap: 24 cuts on Via1 to Via4, 11 on TopVia1
+
+The TopMetal1 straps are drawn at their old widths (3 um and 10 um) and widened after the grid
+is built. Each via stack down to Metal1 therefore keeps its old cuts and pitch, and blocks no
+more Metal2 to Metal5 tracks than before. A widened strap stops 2 um (partition) or 3 um (top)
+short of every other strap and of the partitions, so no metal grows past the kit's 30 um slit
+width.
+
+Each rail enters at six taps 70 um wide, the width of a supply pad's connection, three on the
+north edge and three on the south: one in the west column, one over the centre channel and
+one in the east margin. VSS's band lies outside at the south edge and VDD's outside at the
+north edge. Each rail's taps on its outer edge sit on its band. Its other three sit on an 8 um
+strap at the core edge, and their current crosses under the other rail's band on the rail's
+30 um TopMetal1 strap.
 
 The static drop must stay within 2% per rail at 1.25 times the heavier of two loads: the
 functional workload (tone-laden noise, fold and solver running) and random-data shift. The drops
@@ -711,16 +846,59 @@ of the two levels add, so the limit is shared out between them.
      - 19.2 mV
 
 A static drop scales linearly with current, so a share at 1.25 times the load is met by 1/1.25 of
-it at the simulated load. The top carries the larger share because TopMetal2 runs east to west
-while the taps are on the north and south edges. Its vertical current runs on the TopMetal1 straps in
-the channels, the margins and the west column, over up to half the die height (1,250 um), so those
-straps carry most of the top's drop. The partition is fed by the top's
-TopMetal2 straps, which cross it directly above its own TopMetal1 straps (60 um pitch), so its
-current runs only a short way along the cell rails.
+it at the simulated load.
+
+The first routed top read 2.86% on VDD against its 1.3% (run signoff-top-5), with 3 um partition
+straps and 10 um top straps. Its vertical current ran on the partitions' TopMetal1 straps, 5% of
+the width per rail, over three quarters of the die. The grid above is derived from the top's
+1.3% (15.6 mV) with the kit's sheet resistances (TopMetal1 0.021 ohm, TopMetal2 0.0145 ohm a
+square) and the measured currents at the functional load: 62.6 mA for each partition
+(signoff-chan-3) and 65.2 mA for the top's own cells (signoff-top-5), 315.6 mA per rail in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the drop
+     - Model
+     - mV
+     - Of 1.3%
+   * - Band from each tap
+     - 52.6 mA per tap, half each way along 40 um of TopMetal2 for 515 um, taken off evenly
+     - 2.5
+     - 0.21%
+   * - Tap crossing
+     - 52.6 mA along 55 um of a 30 um TopMetal1 strap under the other rail's band
+     - 2.0
+     - 0.17%
+   * - North to south
+     - partition load of 45.6 mA/mm2 on TopMetal1 at 25% per rail (0.084 ohm a square), fed
+       from both edges 2,604 um apart
+     - 3.3
+     - 0.27%
+   * - Cell rails and via stacks
+     - rails fed every 100 um (top) or 60 um (partition), an allowance for dense clock buffers
+     - 1.0
+     - 0.08%
+   * - Sum
+     -
+     - 8.8
+     - 0.73%
+
+The 6.8 mV left covers loads that are not even: the fold logic under the fold RAMs, the west
+column and the channel mouths draw more per area than the average. TopMetal1 covers 48% of the
+partition and 50% of the die at the top, and TopMetal2 57% of the top (floorplan check), against the
+kit's global limits of 25% and 70%.
+
+The grid is checked with the flow's own static drop analysis after detail placement, before any
+routing (``make grid-drop``). It spreads each level's measured power over its cells by area,
+keeps each SRAM at its Liberty power, gives each partition its own measured power, and feeds
+each rail at the level's supply pins.
 
 Each level's IR check runs once with the functional load, the power window of ``+test=workload``,
-and once with the shift load of ``+test=shift``, at the typical corner. The IR sum script adds the
-worst figure of each level and holds the sum to 1.6%.
+and once with the shift load of ``+test=shift``, at the typical corner. In the top's shift-load
+run each partition draws the power of its own shift-load run, not of its functional run: make
+writes that figure into a sign-off configuration of its own (``scripts/shift_load_config.py``).
+The IR sum script adds the worst figure of each level and holds the sum to 1.6%.
 
 Timing budgets
 ==============

@@ -6,7 +6,8 @@ FLOW_BUILD ?= $(FLOW_REPO)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 
-# Partition abstract read by the top: place or final
+# Partition abstract read by the top: place (before routing), final (routed) or
+# eco (after the partition's ECO, the view of record)
 FLOW_PARTITION_VIEW ?= place
 
 # Implementation constraints
@@ -137,8 +138,11 @@ $(eval $(call flow_abstract_rule,channelizer,abstract-place,3_place,place))
 $(eval $(call flow_abstract_rule,channelizer,abstract,6_final,final))
 
 # The top reads the partition's views
+flow_view_stamp_place = abstract-place
+flow_view_stamp_final = abstract
+flow_view_stamp_eco = abstract-eco
 $(FLOW_BUILD)/jacksmelt/stamps/synth.hash: \
-  $(FLOW_BUILD)/channelizer/stamps/abstract$(if $(filter place,$(FLOW_PARTITION_VIEW)),-place).done
+  $(FLOW_BUILD)/channelizer/stamps/$(flow_view_stamp_$(FLOW_PARTITION_VIEW)).done
 
 # The top's layout holds the partition's layout after its ECO
 $(FLOW_BUILD)/jacksmelt/stamps/final.hash: $(FLOW_BUILD)/channelizer/stamps/eco.done
@@ -190,3 +194,6 @@ flow_previous_abstract-eco = eco
 flow_inputs_abstract-eco = $(FLOW_DIR)/common/abstract.tcl
 $(eval $(call flow_abstract_rule,channelizer,abstract-eco,6_final,eco,\
   RESULTS_DIR=$(FLOW_BUILD)/channelizer/eco/results LOG_DIR=$(FLOW_BUILD)/channelizer/eco/logs))
+
+# The top's ECO stage extracts the top with the partition's views after its ECO
+$(FLOW_BUILD)/jacksmelt/stamps/eco.hash: $(FLOW_BUILD)/channelizer/stamps/abstract-eco.done

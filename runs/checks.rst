@@ -35,25 +35,170 @@ at the far end of the core tree.
 Flat timing
 -----------
 
-``make flat-timing`` reads both netlists with every partition copy annotated,
-and times each mode and corner in a session of its own.
+``make flat-timing`` reads the final netlists of both levels as one design.
+Each of ``u_chan0`` to ``u_chan3`` gets the partition's netlist and its SPEF
+through ``read_spef -path``, and each mode and corner is timed in a session of
+its own. The figures below come from the exports of signoff-top-5 and
+signoff-chan-3. You can point the script at other files with the variables
+``FLAT_JACKSMELT_NETLIST``, ``FLAT_CHANNELIZER_NETLIST``,
+``FLAT_JACKSMELT_SPEF`` and ``FLAT_CHANNELIZER_SPEF`` (a SPEF path contains
+the word ``CORNER``), and move its output with ``FLAT_OUT``.
 
-::
+.. list-table::
+   :header-rows: 1
 
-   mode     corner            setup WNS  setup TNS   hold WNS   hold TNS
-   shift    slow_1p08V_125C       2.975      0.000      0.206      0.000
-   func     slow_1p08V_125C      -0.205     -0.330      0.094      0.000
-   func     fast_1p32V_m40C       2.870      0.000      0.032      0.000
-   shift    fast_1p32V_m40C       4.520      0.000      0.047      0.000
-   capture  slow_1p08V_125C      -0.194     -4.288     -0.347     -1.486
-   capture  fast_1p32V_m40C       3.582      0.000     -0.078     -0.155
-   ANNOTATION func slow_1p08V_125C Found 1993 unannotated drivers.
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Failing setup endpoints
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+     - Failing hold endpoints
+   * - func
+     - slow_1p08V_125C
+     - -0.205
+     - -0.330
+     - 2
+     - 0.094
+     - 0.000
+     - 0
+   * - func
+     - fast_1p32V_m40C
+     - 2.870
+     - 0.000
+     - 0
+     - 0.032
+     - 0.000
+     - 0
+   * - shift
+     - slow_1p08V_125C
+     - 2.975
+     - 0.000
+     - 0
+     - 0.206
+     - 0.000
+     - 0
+   * - shift
+     - fast_1p32V_m40C
+     - 4.520
+     - 0.000
+     - 0
+     - 0.047
+     - 0.000
+     - 0
+   * - capture
+     - slow_1p08V_125C
+     - -0.194
+     - -4.288
+     - 30
+     - -0.347
+     - -1.486
+     - 9
+   * - capture
+     - fast_1p32V_m40C
+     - 3.582
+     - 0.000
+     - 0
+     - -0.078
+     - -0.155
+     - 2
 
-The flat misses are those of the top's sign-off run, seen through the
-partition's netlist instead of its view. 1,993 drivers carry no parasitics in
-these sessions, so the figures are estimates. Every partition port keeps the
-budget of its timing view (worst 3.731 ns of 4.0 ns outside, 2.166 ns of
-2.5 ns inside, slow corner).
+In func, the worst path starts at ``u_chan0/u_weight.chan_valid`` and ends at
+``u_fold_engine.reference_re[4]``. It passes two hold delay cells at the top
+(1.23 ns), and its launch clock arrives 1.20 ns after the capture clock. The
+second endpoint is the fold engine's clock gate enable (-0.125 ns), which is
+also the top's own func miss. In capture, the setup misses are recovery checks
+from ``rst_n`` into 30 registers of ``u_chan3`` (worst -0.194 ns). The hold
+misses are the removal checks at the ring reset synchronizer (-0.347 ns at
+slow, -0.078 ns at fast) and at the core reset synchronizer (-0.151 ns), and
+hold paths into ``u_adc_capture.lane_pipe`` from ``scan_in[0]`` (-0.146 ns) and
+``adc_lane1[3]`` (-0.116 ns), and from ``u_chan2`` into three stream relay
+registers (-0.126 ns).
+
+The partition pins keep the budgets of the timing view inside (worst
+2.192 ns of 2.5 ns, ``u_chan0/wt_data[8]``, slow corner). Outside, every pin
+keeps its 4.0 ns except ``u_chan0/chan_valid``, at 5.046 ns on the func path
+above. The next worst is 3.900 ns at ``u_chan1/wt_data[30]``. Both the budget
+and the slacks make the script fail.
+
+Annotation
+~~~~~~~~~~
+
+Before any timing, each session asks sta for the drivers without parasitics
+(``report_parasitic_annotation -report_unannotated``). The session stops, and
+the script fails, on any driver that has a load but no parasitics, on any
+driver whose parasitics miss some of its loads, on a line of that report it
+cannot read, and on any warning while the netlists and SPEF files are read
+(a SPEF name that sta cannot find is only a warning). A driver with nothing
+else on its net is counted apart, because the extractor writes no net for it.
+
+An earlier record of this check found 1,993 drivers unannotated and called
+its slacks estimates. These are exactly the drivers without a load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drivers without a load
+     - Top
+     - Each partition copy
+   * - Outputs of the clock trees' dummy loads (``clkload*``, ``ring_clkload*``)
+     - 493
+     - 303
+   * - Unused SRAM read data (history RAM ``A_DOUT`` and ``B_DOUT[31:24]``, delay RAM of FFT stage 1 ``A_DOUT``)
+     - 0
+     - 72
+
+That is 493 + 4 x 375 = 1,993. Every net that joins a driver to a load has
+parasitics at both corners. No names had to be mapped, because sta reads the
+SPEF of both levels without a warning, and it joins the two pieces of a net
+that crosses a partition pin. For example, the weight bit on ``net23860`` that
+feeds ``u_chan2`` and ``u_chan3`` carries 206 fF of wire, of which 167 fF
+come from the top's SPEF and 19.6 fF from each copy. Without the partition
+SPEF, 323 drivers come out partly annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per session
+     - Earlier record
+     - Now
+   * - Drivers without parasitics, with a load
+     - not counted (1,993 reported in all)
+     - 0
+   * - Drivers partly annotated
+     - 0
+     - 0
+   * - Drivers without a load
+     - not counted
+     - 1,993
+   * - Slacks
+     - called estimates
+     - as in the table above, unchanged
+   * - Failing endpoints, summary file
+     - not reported
+     - reported
+
+The script writes ``summary.json`` beside its logs
+(``build/scripts/flat_timing/jacksmelt``). It holds the verdict, the
+checksum of every input, the annotation counts, WNS, TNS and failing
+endpoints for each mode and corner, and the partition budgets.
+
+The script failed as it must on a bad input. ``tclsh
+tests/cases/flat_timing_missing_net.tcl`` removes from the top's SPEF of
+each corner the first net that reaches ``u_chan0`` (``net23861``) and runs the
+check on the result::
+
+   ANNOTATION func slow_1p08V_125C loadless 1993 missing 0 partial 1
+   FAIL func slow_1p08V_125C: loads missing from the parasitics of wire23862/X
+   flat_timing: FAIL: 0 of 6 sessions reported timing
+   flat_timing_missing_net: PASS: the check failed, and each of its 6 sessions found the net net23861 unannotated
+
+Removing one net from the partition's SPEF instead stops every session on a
+driver without parasitics in each copy (``no parasitics on
+u_chan0/_54596_/Y`` and the same in the other three), and renaming one net of
+the top's SPEF stops every session on sta's warning that the net is not
+found.
 
 Scan and reset
 --------------
@@ -75,3 +220,101 @@ partition four of 662 or 663). ``make scan-inputs`` proves that each
 partition scan input reaches only scan data pins selected by ``scan_en``,
 and failed as it must on a copy of the netlist with one of them moved to a
 data pin.
+
+Floorplan check
+---------------
+
+Grid rules
+~~~~~~~~~~
+
+The floorplan check also holds each level's supply grid to the kit's rules for
+the top metals and to the plan's shares. Every figure is read from the database
+and the level's flow settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Partition
+     - Top
+   * - Slits: merged supply metal on TopMetal1 and TopMetal2 at most 30 um wide
+     - 15.00 um
+     - 47.00 um on TopMetal1 (fails), 30.00 um on TopMetal2
+   * - Density of TopMetal1, own layer at least 25%, every layer at most 70%
+     - 47.6%
+     - 49.2%, with the partitions' TopMetal1 pins
+   * - Density of TopMetal2
+     - 0.0%
+     - 55.9%
+   * - Partition TopMetal1 pins, at least a fifth of the core width per rail
+     - 24.5% VDD, 24.9% VSS
+     -
+   * - Taps: three north and three south per rail on TopMetal2, at least
+       ``TAP_WIDTH`` wide, outside the keep-out
+     -
+     - 3 and 3 per rail, 70.0 um
+   * - Band order: VDD's outermost TopMetal2 strap above the other VSS shapes
+       at the north edge, VSS's below the other VDD shapes at the south edge
+     -
+     - 26.0 um and 26.0 um clear
+   * - TopMetal2 across straps between the bands, at least a quarter per rail
+     -
+     - 29.7% VDD, 29.5% VSS
+   * - Cut columns of every grid via from Via1 to TopVia1 outside the macros,
+       at most those of a stack on a strap of the drawn width
+     - 7 (Via1 to Via4) and 3 (TopVia1), as on a 3 um strap
+     - 39 and 18 against 24 and 11 on a 10 um strap (fails)
+
+The partition figures come from the floorplan of the widened partition grid
+(``build/exp/grid/ptest2.odb``), the top figures from the top's global
+placement on that grid (``build/exp/topgrid``, result ``3_3_place_gp.odb``).
+The script was run directly on these databases with each level's
+``config.mk``, not through the make targets, which would lay the levels out
+again::
+
+   PASS  grid/slits/TopMetal1: VDD at most 15.00 um wide (at x 47.6, y 11.1), VSS at most 15.00 um wide (at x 17.6, y 11.1); slits needed above 30 um
+   PASS  grid/straps/VDD: TopMetal1 pins cover 24.5% of the core width over its height, at least 20%
+   PASS  grid/via_stacks: 22950 vias from Metal1 to TopMetal1 outside the macros (1958 over macros left out), 0 with more cut columns than the stack of a 3.0 um strap (STRAP_DRAWN_WIDTH)
+   FAIL  grid/slits/TopMetal1: VDD at most 47.00 um wide (at x 1707.0, y 2486.6), VSS at most 30.00 um wide (at x 47.0, y 403.8); slits needed above 30 um
+   PASS  grid/taps/VDD: 3 north and 3 south, planned 3 each on TopMetal2, at least 70.0 um wide, outside the 400 um keep-out
+   PASS  grid/bands/north: VDD's outermost strap starts at y 2567.32 um, the other VSS shapes end by y 2541.32 um, VSS's tap strap starts at y 2613.32 um
+   PASS  grid/across/VDD: TopMetal2 covers 29.7% of the height from y 124.9 to 2504.9 um over the core width, at least 25%
+   FAIL  grid/via_stacks: 39611 vias from Metal1 to TopMetal1 outside the macros (4344 over macros left out), 1725 with more cut columns than the stack of a 10.0 um strap (TOP_STRAP_DRAWN_WIDTH), such as via5_6_16000_440_1_18_840_840 with 18 at x 3482.16, y 2623.32
+
+The top fails two rules. Over the gap between the fold RAM pairs a short VDD
+strap (x 1726.1 to 1754.0 um, from y 2486.6 um) is widened into the pattern's
+VDD strap beside it (x 1707.0 to 1727.0 um), so the metal is 47 um wide there
+and needs slits. The widening stops at the other rail's shapes and at blocks,
+not at its own rail's. The VDD strap in the east margin is drawn at
+``MARGIN_STRAP_WIDTH`` (16 um) rather than at the drawn width, so its 345 via
+stacks have 39 columns on Via1 to Via4 and 18 on TopVia1, against 24 and 11.
+
+Faults
+~~~~~~
+
+``openroad -python -exit tests/cases/floorplan_grid_faults.py`` spoils copies
+of the two databases above, or the top's settings, and runs the check on each
+(run with ``FLOORPLAN_CHANNELIZER_DB``, ``FLOORPLAN_JACKSMELT_DB`` and
+``FLOORPLAN_FAULTS_OUT=build/exp/fpcheck/faults``). Each rule failed as it
+must::
+
+   wide_strap: FAIL  grid/slits/TopMetal1: VDD at most 40.00 um wide (at x 35.1, y 11.1), ...
+   narrow_straps: FAIL  grid/density/TopMetal1: 9.6% of the die, between 25 and 70%
+   narrow_straps: FAIL  grid/straps/VDD: TopMetal1 pins cover 5.0% of the core width over its height, at least 20%
+   wide_via: FAIL  grid/via_stacks: ... 1 with more cut columns than the stack of a 3.0 um strap (STRAP_DRAWN_WIDTH), such as via1_2_doubled with 14 at x 1225.08, y 1054.62
+   metal_sheet: FAIL  grid/density/TopMetal2: 80.8% of the die, between 25 and 70%
+   missing_tap: FAIL  grid/taps/VDD: 2 north and 3 south, planned 3 each on TopMetal2, ...
+   tap_in_keep_out: FAIL  grid/taps/VSS: ... south tap at x 100.0 um lies in the keep-out
+   tap_width: FAIL  grid/taps/VSS: ... at least 80.0 um wide, ...; north tap at x 3397.0 um is 70.0 um wide; ...
+   swapped_bands: FAIL  grid/bands/north: VDD's outermost strap starts at y 2521.32 um, the other VSS shapes end by y 2587.32 um, ...
+   sparse_across: FAIL  grid/across/VDD: TopMetal2 covers 14.9% of the height from y 124.9 to 2504.9 um over the core width, at least 25%
+   floorplan_grid_faults: PASS: the check failed on each of 12 rules
+
+The faults are a VDD strap widened to 40 um, the widened partition straps and
+their pin boxes removed, a Via1 array of twice the columns added to one stack,
+one VDD TopMetal2 sheet over the middle 80% of the core, a VDD tap removed, a
+VSS tap moved into the keep-out, ``TAP_WIDTH`` raised to 80 um, the rails of
+the north band straps swapped under the outermost strap, and every second row
+of VDD across straps removed. The top's placed database of record
+(``build/flow/jacksmelt/placed.odb``) still carries the earlier grid, and fails
+the density, tap, across and via rules.

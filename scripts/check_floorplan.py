@@ -33,6 +33,20 @@ FORBIDDEN_GRID_LAYERS = {
     "jacksmelt": set(),
 }
 
+# Supply grid
+# Kit rules for the top metals, then plan shares
+SLIT_WIDTH_UM = 30.0
+DENSITY_MAX_PCT = 70.0
+DENSITY_MIN_PCT = 25.0
+TOP_METALS = ("TopMetal1", "TopMetal2")
+PARTITION_STRAP_SHARE = 0.20
+TOP_ACROSS_SHARE = 0.25
+TAPS_PER_EDGE = 3
+STACK_BOTTOM = "Metal1"
+STACK_TOP = "TopMetal1"
+DRAWN_WIDTH_SETTING = {"channelizer": "STRAP_DRAWN_WIDTH", "jacksmelt": "TOP_STRAP_DRAWN_WIDTH"}
+GRID_SETTINGS = ["STRAP_DRAWN_WIDTH", "TOP_STRAP_DRAWN_WIDTH", "TOP_ACROSS_WIDTH", "TAP_WIDTH", "KEEP_OUT"]
+
 # Scan chains
 CHAINS_PER_GROUP = 4
 CHAIN_BALANCE = 0.95
@@ -295,6 +309,291 @@ def check_layers(level, settings):
     report("layers/grid", not missing and not extra, f"grid on {', '.join(sorted(grid)) or 'no layer'}; planned {', '.join(sorted(GRID_LAYERS[level]))}")
 
 
+def figure(settings, name):
+    """A number from the flow's settings, or None with a failure."""
+    try:
+        return float(settings.get(name, ""))
+    except ValueError:
+        report(f"settings/{name}", False, f"{name} is not a number in the flow's settings: '{settings.get(name, '')}'")
+        return None
+
+
+def supply_nets():
+    return sorted((net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")), key=lambda net: net.getName())
+
+
+def supply_shapes(net, layer_name):
+    """The net's special wires on one layer, vias left out, in database units."""
+    return [(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            for swire in net.getSWires() for shape in swire.getWires()
+            if not shape.isVia() and shape.getTechLayer().getName() == layer_name]
+
+
+def partition_pins(layer_name):
+    """The supply pins of every partition on one layer, placed in the top's frame."""
+    found = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != PARTITION_MASTER:
+            continue
+        transform = inst.getTransform()
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                for shape in mpin.getGeometry():
+                    if shape.getTechLayer() is None or shape.getTechLayer().getName() != layer_name:
+                        continue
+                    low, high = odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())
+                    transform.apply(low)
+                    transform.apply(high)
+                    found.append((min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y())))
+    return found
+
+
+def clip(rects, region):
+    clipped = [(max(rect[0], region[0]), max(rect[1], region[1]), min(rect[2], region[2]), min(rect[3], region[3])) for rect in rects]
+    return [rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]
+
+
+def merge(rects):
+    """The union of rectangles as slabs between x edges, each with its merged y spans."""
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    slabs = []
+    for left, right in zip(edges, edges[1:]):
+        joined = []
+        for bottom, top in sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right):
+            if joined and bottom <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], top)
+            else:
+                joined.append([bottom, top])
+        if joined:
+            slabs.append((left, right, joined))
+    return slabs
+
+
+def merged_area(slabs):
+    return sum((right - left) * sum(top - bottom for bottom, top in spans) for left, right, spans in slabs)
+
+
+def common_spans(first, second):
+    found, one, two = [], 0, 0
+    while one < len(first) and two < len(second):
+        bottom, top = max(first[one][0], second[two][0]), min(first[one][1], second[two][1])
+        if bottom < top:
+            found.append([bottom, top])
+        if first[one][1] < second[two][1]:
+            one += 1
+        else:
+            two += 1
+    return found
+
+
+def widest(slabs):
+    """Side and corner of the largest square inside the merged metal, its width as the slit rule sees it."""
+    best, corner = 0, None
+    for first, (left, _, spans) in enumerate(slabs):
+        for index in range(first, len(slabs)):
+            if index > first:
+                if slabs[index][0] != slabs[index - 1][1]:
+                    break
+                spans = common_spans(spans, slabs[index][2])
+                if not spans:
+                    break
+            reach = slabs[index][1] - left
+            tallest = max(spans, key=lambda span: span[1] - span[0])
+            side = min(reach, tallest[1] - tallest[0])
+            if side > best:
+                best, corner = side, (left, tallest[0])
+            if tallest[1] - tallest[0] <= reach:
+                break
+    return best, corner
+
+
+def check_slits():
+    limit = round(SLIT_WIDTH_UM * block.getDbUnitsPerMicron())
+    for layer_name in TOP_METALS:
+        figures, good = [], True
+        for net in supply_nets():
+            side, corner = widest(merge(supply_shapes(net, layer_name)))
+            if corner is None:
+                figures.append(f"no {net.getName()} metal")
+                continue
+            good = good and side <= limit
+            figures.append(f"{net.getName()} at most {microns(side):.2f} um wide (at x {microns(corner[0]):.1f}, y {microns(corner[1]):.1f})")
+        report(f"grid/slits/{layer_name}", good, f"{', '.join(figures)}; slits needed above {SLIT_WIDTH_UM:.0f} um")
+
+
+def check_density(level, die):
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    for layer_name in TOP_METALS:
+        own = [rect for net in supply_nets() for rect in supply_shapes(net, layer_name)]
+        pins = partition_pins(layer_name) if level == "jacksmelt" else []
+        share = 100 * microns(microns(merged_area(merge(own + pins)))) / die_area
+        owned = layer_name in GRID_LAYERS[level]
+        bounds = f"between {DENSITY_MIN_PCT:.0f} and {DENSITY_MAX_PCT:.0f}%" if owned else f"at most {DENSITY_MAX_PCT:.0f}%"
+        sources = f"{len(own)} grid shapes" + (f" and {len(pins)} partition pin shapes" if level == "jacksmelt" else "")
+        print(f"{layer_name}: supply metal covers {share:.1f}% of the die ({sources}, overlaps counted once)")
+        report(f"grid/density/{layer_name}", share <= DENSITY_MAX_PCT and (share >= DENSITY_MIN_PCT or not owned),
+               f"{share:.1f}% of the die, {bounds}")
+
+
+def rail_pins(net, layer_name=None):
+    bterms = [bterm for bterm in block.getBTerms() if bterm.getNet() is not None and bterm.getNet().getName() == net.getName()]
+    return [(shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            for bterm in bterms for bpin in bterm.getBPins() for shape in bpin.getBoxes()
+            if layer_name is None or shape.getTechLayer().getName() == layer_name]
+
+
+def check_partition_straps(core_box):
+    core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
+    nets = supply_nets()
+    report("grid/straps/rails", len(nets) == 2, f"{len(nets)} supply nets: {', '.join(net.getName() for net in nets)}")
+    for net in nets:
+        pins = clip([box for _, box in rail_pins(net, STACK_TOP)], core_box)
+        share = merged_area(merge(pins)) / core_area
+        report(f"grid/straps/{net.getName()}", share >= PARTITION_STRAP_SHARE,
+               f"{STACK_TOP} pins cover {100 * share:.1f}% of the core width over its height, at least {100 * PARTITION_STRAP_SHARE:.0f}%")
+
+
+def check_taps(die_box, core_box, settings):
+    tap_width, keep_out, across_width = (figure(settings, name) for name in ("TAP_WIDTH", "KEEP_OUT", "TOP_ACROSS_WIDTH"))
+    if None in (tap_width, keep_out, across_width):
+        return
+    dbu = block.getDbUnitsPerMicron()
+    nets = {net.getName(): net for net in supply_nets()}
+    if sorted(nets) != ["VDD", "VSS"]:
+        report("grid/taps/rails", False, f"supply nets {', '.join(sorted(nets))}, planned VDD and VSS")
+        return
+    keep_box = (die_box[0], die_box[1], die_box[0] + round(keep_out * dbu), die_box[1] + round(keep_out * dbu))
+
+    # Taps by edge
+    for name, net in nets.items():
+        sides, faults = {"north": 0, "south": 0}, []
+        for layer_name, box in rail_pins(net):
+            side = "north" if die_box[3] - box[3] < box[1] - die_box[1] else "south"
+            sides[side] += 1
+            where = f"{side} tap at x {microns(box[0]):.1f} um"
+            if layer_name != TOP_METALS[1]:
+                faults.append(f"{where} is on {layer_name}")
+            if box[2] - box[0] < round(tap_width * dbu):
+                faults.append(f"{where} is {microns(box[2] - box[0]):.1f} um wide")
+            if overlaps(box, keep_box):
+                faults.append(f"{where} lies in the keep-out")
+        report(f"grid/taps/{name}", sides == {"north": TAPS_PER_EDGE, "south": TAPS_PER_EDGE} and not faults,
+               f"{sides['north']} north and {sides['south']} south, planned {TAPS_PER_EDGE} each on {TOP_METALS[1]}, "
+               f"at least {tap_width:.1f} um wide, outside the {keep_out:.0f} um keep-out" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+
+    # Band order at each edge
+    # Each rail's taps sit on its outermost TopMetal2 strap. At one edge that strap is
+    # the narrow one at the core edge, outside the other rail's band, so the outer strap
+    # of the other rail is left out of the comparison.
+    straps = {name: supply_shapes(net, TOP_METALS[1]) for name, net in nets.items()}
+    if not straps["VDD"] or not straps["VSS"]:
+        report("grid/bands", False, f"{len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS shapes on {TOP_METALS[1]}")
+        return
+    north = {name: max(shapes, key=lambda shape: shape[3]) for name, shapes in straps.items()}
+    south = {name: min(shapes, key=lambda shape: shape[1]) for name, shapes in straps.items()}
+    outer = [shape for shape in straps["VSS"] if shape[3] > north["VSS"][1]]
+    rest = [shape[3] for shape in straps["VSS"] if shape not in outer]
+    highest = max(rest) if rest else die_box[1]
+    report("grid/bands/north", north["VDD"][1] >= highest,
+           f"VDD's outermost strap starts at y {microns(north['VDD'][1]):.2f} um, the other VSS shapes end by y "
+           f"{microns(highest):.2f} um, VSS's tap strap starts at y {microns(north['VSS'][1]):.2f} um")
+    outer = [shape for shape in straps["VDD"] if shape[1] < south["VDD"][3]]
+    rest = [shape[1] for shape in straps["VDD"] if shape not in outer]
+    lowest = min(rest) if rest else die_box[3]
+    report("grid/bands/south", south["VSS"][3] <= lowest,
+           f"VSS's outermost strap ends at y {microns(south['VSS'][3]):.2f} um, the other VDD shapes start from y "
+           f"{microns(lowest):.2f} um, VDD's tap strap ends at y {microns(south['VDD'][3]):.2f} um")
+
+    # Across straps between the bands
+    # The straps of TOP_ACROSS_WIDTH mark the span between the bands.
+    height = round(across_width * dbu)
+    across = [shape for shapes in straps.values() for shape in shapes if shape[3] - shape[1] == height]
+    if not across:
+        report("grid/across", False, f"no {TOP_METALS[1]} strap {across_width:.1f} um high (TOP_ACROSS_WIDTH)")
+        return
+    span = (core_box[0], min(shape[1] for shape in across), core_box[2], max(shape[3] for shape in across))
+    span_area = (span[2] - span[0]) * (span[3] - span[1])
+    for name, shapes in straps.items():
+        share = merged_area(merge(clip(shapes, span))) / span_area
+        report(f"grid/across/{name}", share >= TOP_ACROSS_SHARE,
+               f"{TOP_METALS[1]} covers {100 * share:.1f}% of the height from y {microns(span[1]):.1f} to {microns(span[3]):.1f} um "
+               f"over the core width, at least {100 * TOP_ACROSS_SHARE:.0f}%")
+
+
+def check_via_stacks(level, settings):
+    setting = DRAWN_WIDTH_SETTING[level]
+    drawn = figure(settings, setting)
+    if drawn is None:
+        return
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    width = round(drawn * dbu)
+    lowest, highest = tech.findLayer(STACK_BOTTOM).getRoutingLevel(), tech.findLayer(STACK_TOP).getRoutingLevel()
+    across_x = tech.findLayer(STACK_TOP).getDirection() == "VERTICAL"
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+    # Cut columns across the strap of each via instance, and its width there
+    found, unread, over_macros = {}, [], 0
+    for net in supply_nets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia():
+                    continue
+                via = shape.getBlockVia() or shape.getTechVia()
+                if not lowest <= via.getBottomLayer().getRoutingLevel() < via.getTopLayer().getRoutingLevel() <= highest:
+                    continue
+                # Vias over a macro join its own supply pins
+                x, y = shape.getViaXY()
+                if any(macro.xMin() <= x <= macro.xMax() and macro.yMin() <= y <= macro.yMax() for macro in macros):
+                    over_macros += 1
+                    continue
+                if not via.hasParams():
+                    unread.append(via.getName())
+                    continue
+                params = via.getViaParams()
+                cuts = params.getNumCutCols() if across_x else params.getNumCutRows()
+                extent = via.getBBox().getDX() if across_x else via.getBBox().getDY()
+                found.setdefault(params.getCutLayer().getName(), []).append((cuts, extent, via.getName(), x, y))
+
+    # Columns of the stacks that fit a drawn strap
+    faults, missing, total = [], [], 0
+    for cut_layer, vias in sorted(found.items()):
+        total += len(vias)
+        most = max(vias)
+        narrow = [entry for entry in vias if entry[1] <= width]
+        if not narrow:
+            missing.append(cut_layer)
+            print(f"{cut_layer}: {len(vias)} grid vias, at most {most[0]} cut columns ({most[2]}), none as narrow as a {drawn} um strap")
+            continue
+        limit = max(narrow)
+        faults += [f"{name} with {cuts} at x {microns(x):.2f}, y {microns(y):.2f}" for cuts, _, name, x, y in vias if cuts > limit[0]]
+        print(f"{cut_layer}: {len(vias)} grid vias, at most {most[0]} cut columns ({most[2]}), "
+              f"a {drawn} um strap takes {limit[0]} ({limit[2]})")
+    text = (f"{total} vias from {STACK_BOTTOM} to {STACK_TOP} outside the macros ({over_macros} over macros left out), "
+            f"{len(faults)} with more cut columns than the stack of a {drawn} um strap ({setting})")
+    if faults:
+        text += f", such as {faults[0]}"
+    if missing:
+        text += f"; no {' or '.join(missing)} via as narrow as that strap"
+    if unread:
+        text += f"; {len(unread)} vias without parameters, such as {unread[0]}"
+    report("grid/via_stacks", total > 0 and not faults and not missing and not unread, text)
+
+
+def check_grid(level, settings):
+    die_box = tuple(getattr(block.getDieArea(), side)() for side in ("xMin", "yMin", "xMax", "yMax"))
+    core_box = tuple(getattr(block.getCoreArea(), side)() for side in ("xMin", "yMin", "xMax", "yMax"))
+    check_slits()
+    check_density(level, box_um(block.getDieArea()))
+    if level == "channelizer":
+        check_partition_straps(core_box)
+    else:
+        check_taps(die_box, core_box, settings)
+    check_via_stacks(level, settings)
+
+
 def chain_loads(net):
     """The scan data pins and scan outputs that a net reaches, through buffers and inverters."""
     found, waiting, seen = [], [net], set()
@@ -361,7 +660,7 @@ print(f"checking {database} against the {level} floorplan", flush=True)
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
-settings = read_settings(config, ["MAX_ROUTING_LAYER"])
+settings = read_settings(config, ["MAX_ROUTING_LAYER"] + GRID_SETTINGS)
 
 die, core = check_outline(level)
 if level == "channelizer":
@@ -374,6 +673,7 @@ else:
     channel_centre = check_partitions()
     check_pin_sides(level, die, channel_centre)
 check_layers(level, settings)
+check_grid(level, settings)
 check_chains(level)
 
 print(f"{passes} passed, {len(failures)} failed")

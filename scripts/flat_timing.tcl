@@ -13,25 +13,37 @@ proc say {text} {
     flush stdout
 }
 
+# Format JSON
+proc quoted {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc object {args} {
+    set fields {}
+    foreach {key value} $args { lappend fields "[quoted $key]: $value" }
+    return "\{[join $fields {, }]\}"
+}
+
+proc array_of {items} {
+    if {![llength $items]} { return {[]} }
+    return "\[\n    [join $items ",\n    "]\n  \]"
+}
+
 # Find a level's netlist and parasitics
-# Sign-off's own export of a whole run comes first, then the flow's final results.
+# The defaults are the exports of the level's last whole sign-off run. A variable such as
+# FLAT_JACKSMELT_SPEF=/path/CORNER.spef points a level elsewhere.
 proc level_netlist {level} {
     global root
     set variable "FLAT_[string toupper $level]_NETLIST"
     if {[info exists ::env($variable)]} { return $::env($variable) }
-    set signed_off "$root/build/signoff/$level/layout/final.v"
-    if {[file exists $signed_off]} { return $signed_off }
-    return "$root/build/flow/$level/results/6_final.v"
+    return "$root/build/signoff/$level/layout/final.v"
 }
 
 proc level_spef {level corner} {
     global root
     set variable "FLAT_[string toupper $level]_SPEF"
     if {[info exists ::env($variable)]} { return [string map [list CORNER $corner] $::env($variable)] }
-    if {[file exists "$root/build/signoff/$level/layout/final.v"]} {
-        return "$root/build/signoff/$level/parasitics/$corner.spef"
-    }
-    return "$root/build/flow/$level/results/6_final.spef"
+    return "$root/build/signoff/$level/parasitics/$corner.spef"
 }
 
 # Run every mode and corner in a session of its own
@@ -91,47 +103,139 @@ if {![info exists ::env(FLAT_MODE)]} {
                 say "the session for $mode at $corner failed, status $status:"
                 puts [join [lrange $lines end-4 end] \n]
             }
+
+            # Reject any warning while the design and parasitics are read
+            # A SPEF name that sta cannot find in the netlist is only a warning, and its net keeps no parasitics.
+            set reading 1
+            set warnings 0
             foreach line $lines {
+                if {[regexp {^(ANNOTATION|FAIL)} $line]} { set reading 0 }
+                if {$reading && [regexp {^(Warning|Error)} $line] && [incr warnings] <= 5} {
+                    lappend results "FAIL $mode $corner while reading: $line"
+                }
                 if {[regexp {^(RESULT|BUDGET|ANNOTATION|FAIL)} $line]} { lappend results $line }
             }
+            if {$warnings} { lappend results "FAIL $mode $corner: $warnings warnings while reading, see $log" }
             say "finished $mode at $corner"
         }
     }
     unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
 
-    # Sum up
-    puts ""
-    puts [format "%-8s %-16s %10s %10s %10s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-    set seen 0
+    # Sort the session lines
+    set timing [dict create]
+    set annotation [dict create]
+    set budgets {}
     foreach line $results {
-        if {[lindex $line 0] eq "RESULT"} {
-            lassign $line - mode corner setup_wns setup_tns hold_wns hold_tns
-            puts [format "%-8s %-16s %10.3f %10.3f %10.3f %10.3f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-            incr seen
-            if {$setup_wns < 0 || $hold_wns < 0} { set failed 1 }
+        switch -- [lindex $line 0] {
+            RESULT {
+                lassign $line - mode corner
+                set values [lrange $line 3 end]
+                if {[llength $values] != 6 || [lsearch -not [lmap value $values {string is double -strict $value}] 1] >= 0} {
+                    lappend results "FAIL $mode $corner: cannot read $line"
+                    set failed 1
+                    continue
+                }
+                if {[lindex $values 0] > 1e20 || [lindex $values 3] > 1e20} {
+                    lappend results "FAIL $mode $corner: no constrained path"
+                    set failed 1
+                }
+                dict set timing [list $mode $corner] $values
+            }
+            ANNOTATION {
+                lassign $line - mode corner - loadless - missing - partial
+                dict set annotation [list $mode $corner] [list $loadless $missing $partial]
+            }
+            BUDGET { lappend budgets [lrange $line 1 end] }
+            FAIL { set failed 1 }
         }
     }
+
+    # Print the timing table
     puts ""
-    foreach line $results {
-        if {[lindex $line 0] eq "BUDGET"} {
-            lassign $line - corner instance direction side worst limit pin
-            puts [format "%-16s %-8s %-6s %-7s %6.3f ns, limit %.1f ns, at %s" $corner $instance $direction $side $worst $limit $pin]
-            if {$worst > $limit} { set failed 1 }
+    puts [format "%-8s %-16s %9s %9s %7s %9s %9s %7s" mode corner "setup WNS" "TNS" failing "hold WNS" "TNS" failing]
+    foreach mode $modes {
+        foreach corner $corners {
+            if {![dict exists $timing [list $mode $corner]]} continue
+            set values [dict get $timing [list $mode $corner]]
+            puts [format "%-8s %-16s %9.3f %9.3f %7d %9.3f %9.3f %7d" $mode $corner {*}$values]
+            if {[lindex $values 0] < 0 || [lindex $values 3] < 0} { set failed 1 }
         }
     }
-    foreach line $results {
-        if {[lindex $line 0] in {ANNOTATION FAIL}} { puts $line }
-        if {[lindex $line 0] eq "FAIL"} { set failed 1 }
+
+    # Print the annotation counts
+    puts ""
+    puts [format "%-8s %-16s %18s %16s %10s" mode corner "no parasitics" "partly annotated" "no load"]
+    foreach mode $modes {
+        foreach corner $corners {
+            if {![dict exists $annotation [list $mode $corner]]} continue
+            lassign [dict get $annotation [list $mode $corner]] loadless missing partial
+            puts [format "%-8s %-16s %18d %16d %10d" $mode $corner $missing $partial $loadless]
+        }
     }
-    if {$seen != [llength $modes] * [llength $corners]} {
-        say "FAIL: $seen of [expr {[llength $modes] * [llength $corners]}] sessions reported"
+
+    # Print the partition budgets
+    puts ""
+    foreach budget $budgets {
+        lassign $budget corner instance direction side worst limit pin
+        puts [format "%-16s %-8s %-6s %-7s %6.3f ns, limit %.1f ns, at %s" $corner $instance $direction $side $worst $limit $pin]
+        if {$worst > $limit} { set failed 1 }
+    }
+    foreach line $results {
+        if {[lindex $line 0] eq "FAIL"} { puts $line }
+    }
+
+    # Write the summary
+    set sessions [expr {[llength $modes] * [llength $corners]}]
+    set complete [expr {[dict size $timing] == $sessions && [dict size $annotation] == $sessions}]
+    set verdict [expr {$failed || !$complete ? "FAIL" : "PASS"}]
+    set inputs {}
+    foreach name $levels {
+        set files [list [level_netlist $name]]
+        foreach corner $corners { lappend files [level_spef $name $corner] }
+        foreach file [lsort -unique $files] {
+            set digest [lindex [exec sha256sum $file] 0]
+            lappend inputs [object level [quoted $name] file [quoted $file] sha256 [quoted $digest]]
+        }
+    }
+    set entries {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set key [list $mode $corner]
+            set fields [list mode [quoted $mode] corner [quoted $corner]]
+            if {[dict exists $annotation $key]} {
+                lassign [dict get $annotation $key] loadless missing partial
+                lappend fields annotation [object unannotated_drivers_with_load $missing partly_annotated_drivers $partial drivers_without_load $loadless]
+            }
+            if {[dict exists $timing $key]} {
+                lassign [dict get $timing $key] setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing
+                lappend fields setup [object wns [format %.4f $setup_wns] tns [format %.4f $setup_tns] failing_endpoints $setup_failing]
+                lappend fields hold [object wns [format %.4f $hold_wns] tns [format %.4f $hold_tns] failing_endpoints $hold_failing]
+            }
+            lappend entries [object {*}$fields]
+        }
+    }
+    set limits {}
+    foreach budget $budgets {
+        lassign $budget corner instance direction side worst limit pin
+        lappend limits [object corner [quoted $corner] instance [quoted $instance] direction [quoted $direction] \
+            side [quoted $side] worst $worst limit $limit pin [quoted $pin]]
+    }
+    set fields [list level [quoted $level] verdict [quoted $verdict] units [quoted ns] \
+        inputs [array_of $inputs] sessions [array_of $entries] budgets [array_of $limits]]
+    set handle [open $out/summary.json w]
+    puts $handle "\{\n  [join [lmap {key value} $fields {string cat [quoted $key] {: } $value}] ",\n  "]\n\}"
+    close $handle
+    say "summary in $out/summary.json"
+
+    if {!$complete} {
+        say "FAIL: [dict size $timing] of $sessions sessions reported timing"
         exit 1
     }
     if {$failed} {
-        say "FAIL: see the table above and $out"
+        say "FAIL: see the tables above and $out"
         exit 1
     }
-    say "PASS: $level flat in [llength $modes] modes at [llength $corners] corners"
+    say "PASS: $level flat in [llength $modes] modes at [llength $corners] corners, every net annotated"
     exit 0
 }
 
@@ -139,11 +243,59 @@ if {![info exists ::env(FLAT_MODE)]} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 source [file join $root scripts hierarchy.tcl]
-report_parasitic_annotation > $out/${mode}_${corner}_annotation.rpt
-set handle [open $out/${mode}_${corner}_annotation.rpt]
-set annotation [string trim [read $handle]]
+
+# Find the drivers without parasitics
+# The extractor writes no net for a driver that has nothing else on it (the outputs of the clock
+# trees' dummy loads and unused SRAM read data), so such a driver is counted apart. Any other driver
+# without parasitics, or with loads missing from its parasitics, stops the session.
+set report $out/${mode}_${corner}_annotation.rpt
+report_parasitic_annotation -report_unannotated > $report
+set handle [open $report]
+set lines [split [string trimright [read $handle]] \n]
 close $handle
-puts "ANNOTATION $mode $corner [regsub -all {\s+} $annotation { }]"
+set section ""
+set loadless {}
+set missing {}
+set partial {}
+foreach line $lines {
+    if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+        set section unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+        set section partial
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line - name]} {
+        lappend partial $name
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+        continue
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line - name]} {
+        set driver [get_pins -quiet $name]
+        if {![llength $driver]} { set driver [get_ports -quiet $name] }
+        if {[llength $driver] != 1} {
+            puts "FAIL $mode $corner: no single driver named $name in $report"
+            exit 1
+        }
+        set pins 0
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net ne "" && $net ne "NULL"} {
+            set iterator [$net connected_pin_iterator]
+            while {[$iterator has_next]} {
+                $iterator next
+                incr pins
+            }
+            $iterator finish
+        }
+        if {$pins > 1} { lappend missing $name } else { lappend loadless $name }
+    } else {
+        puts "FAIL $mode $corner: unexpected line in $report: $line"
+        exit 1
+    }
+}
+puts "ANNOTATION $mode $corner loadless [llength $loadless] missing [llength $missing] partial [llength $partial]"
+if {[llength $missing] || [llength $partial]} {
+    foreach name [lrange $missing 0 9] { puts "FAIL $mode $corner: no parasitics on $name" }
+    foreach name [lrange $partial 0 9] { puts "FAIL $mode $corner: loads missing from the parasitics of $name" }
+    puts "FAIL $mode $corner: [llength $missing] drivers without parasitics, [llength $partial] partly annotated, see $report"
+    exit 1
+}
 
 # Read the committed constraints of the mode
 cd $root
@@ -153,11 +305,13 @@ read_sdc constraints/${level}_$mode.sdc
 # Report setup and hold
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
+set setup_failing [sta::endpoint_violation_count max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
+set hold_failing [sta::endpoint_violation_count min]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/${mode}_${corner}_hold.rpt
-puts "RESULT $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns"
+puts "RESULT $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing"
 
 # Measure the partition boundary budgets
 # Each functional pin is split where the path enters or leaves the partition's first or last cell: the time

@@ -22,9 +22,14 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan_macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/floorplan_pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/floorplan_grid.tcl
-export POST_PDN_TCL = $(COMMON_DIR)/floorplan_grid_check.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/floorplan_grid_post.tcl
 export TAPCELL_TCL = $(COMMON_DIR)/floorplan_rows.tcl
 export MACRO_HALO = 12
+
+# TopMetal1 straps, drawn narrow for the via stacks and then widened, so that
+# they carry the top's current across the cluster as well as the partition's
+export STRAP_DRAWN_WIDTH = 3.0
+export STRAP_WIDTH = 15.0
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -61,6 +61,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
 export PARTITION_DIODE = sg13g2_antennanp
 
 # Scan, group 0
@@ -79,10 +80,17 @@ export PINS_EAST = tck test_mode scan_*
 export CLOCK_PIN_OFFSET = 40
 export WEST_PIN_OFFSET = 100
 
-# Grid straps, and the wide TopMetal1 pairs that the taps feed
-export TOP_STRAP_WIDTH = 10.0
+# Grid: TopMetal1 upright, drawn narrow for the via stacks and widened after
+# pdngen, TopMetal2 across, and TopMetal2 bands along the north and south edges
+# that spread each tap's current. No strap is wider than the slit rule allows.
 export TOP_STRAP_PITCH = 100.0
-export TOP_STRAP_SPACING = 40.0
-export CHANNEL_STRAP_WIDTH = 30.0
-export MARGIN_STRAP_WIDTH = 12.0
-export TRUNK_SPACING = 4.0
+export TOP_STRAP_DRAWN_WIDTH = 10.0
+export TOP_UPRIGHT_WIDTH = 30.0
+export TOP_ACROSS_WIDTH = 30.0
+export FLANK_GAP = 4.0
+export BAND_STRAP_WIDTH = 20.0
+export BAND_STRAPS = 2
+export BAND_GAP = 5.0
+export BAND_SPACING = 5.0
+export EDGE_STRAP_WIDTH = 8.0
+export TAP_WIDTH = 70.0

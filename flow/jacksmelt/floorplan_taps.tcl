@@ -1,8 +1,12 @@
 # Supply taps
 
 # Each rail enters at three taps on the north edge and three on the south, as
-# pins on the rail's outermost TopMetal2 strap, each over one of the rail's
-# TopMetal1 straps: in the west column, the centre channel and the east margin
+# pins as wide as a pad connection on the rail's outermost TopMetal2 strap,
+# each over one of the rail's TopMetal1 straps: in the west column, the centre
+# channel and the east margin
+source $::env(FLOW_DIR)/common/floorplan_grid_widen.tcl
+widen_straps TopMetal1 $::env(TOP_STRAP_DRAWN_WIDTH) $::env(TOP_UPRIGHT_WIDTH) 3.0
+
 source $::env(FLOW_DIR)/jacksmelt/floorplan_cluster.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +51,7 @@ foreach net_name {VDD VSS} {
       # The rail's upright strap nearest the target that reaches this edge strap
       set best ""
       foreach strap $straps {
-        if { [$strap yMin] > [$edge yMin] || [$strap yMax] < [$edge yMax] } {
+        if { [$strap yMin] >= [$edge yMax] || [$strap yMax] <= [$edge yMin] } {
           continue
         }
         if { [$strap xMin] < [$edge xMin] || [$strap xMax] > [$edge xMax] } {
@@ -62,8 +66,12 @@ foreach net_name {VDD VSS} {
       if { $best eq "" } {
         utl::error FLW 921 "No $net_name strap reaches the edge near x $target"
       }
+      set centre [expr {([$best xMin] + [$best xMax]) / 2}]
+      set half [expr {round($::env(TAP_WIDTH) * $dbu / 2.0)}]
+      set centre [expr {max(min($centre, [$edge xMax] - $half), [$edge xMin] + $half)}]
       set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $top [$best xMin] [$edge yMin] [$best xMax] [$edge yMax]
+      odb::dbBox_create $pin $top [expr {$centre - $half}] [$edge yMin] [expr {$centre + $half}] \
+        [$edge yMax]
       $pin setPlacementStatus FIRM
     }
   }
