@@ -146,6 +146,11 @@ shift-phases:
 ir-sum:
 	python3 scripts/ir_sum.py
 
+# Results document from the runs named in runs/record.toml
+.PHONY: results
+results:
+	python3 scripts/results.py
+
 # The other legal channel count
 # The bench and a partition synthesis run on a copy of the RTL whose package sets CHANNELS_OTHER.
 CHANNELS_OTHER = 64

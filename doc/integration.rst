@@ -41,8 +41,8 @@ Pins
 ====
 
 Every signal pin lies on its planned edge. The positions below are those of the layout of record
-(run eco-top-1) and are measured from the block's south-west corner. The exact shapes are in the
-top's LEF view.
+(run eco-top-5, the timing ECO of top-grid-1) and are measured from the block's south-west corner.
+The exact shapes are in the top's LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +210,51 @@ Power
 =====
 
 Each rail (VDD and VSS) enters the block at six taps on TopMetal2, three on the north edge and
-three on the south edge, all clear of the keep-out. You must connect every tap to the pad ring.
-The static drop is analysed with every tap held at the supply voltage.
+three on the south edge, all clear of the keep-out. Every tap is 70 um wide, the width of a supply
+pad's connection. You must connect every tap to the pad ring. The static drop is analysed with
+every tap held at the supply voltage.
+
+.. list-table:: Supply taps (run eco-top-5)
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Position y (um)
+     - Position x (um)
+   * - VDD
+     - North
+     - 2,587.82 to 2,607.82, outer strap of its band
+     - 583.84 to 653.84, 2,083.84 to 2,153.84 and 3,429.16 to 3,499.16
+   * - VDD
+     - South
+     - 21.40 to 29.40, its edge strap
+     - 583.84 to 653.84, 2,083.84 to 2,153.84 and 3,429.16 to 3,499.16
+   * - VSS
+     - North
+     - 2,612.82 to 2,620.82, its edge strap
+     - 533.84 to 603.84, 2,128.84 to 2,198.84 and 3,403.84 to 3,473.84
+   * - VSS
+     - South
+     - 34.40 to 54.40, outer strap of its band
+     - 533.84 to 603.84, 2,128.84 to 2,198.84 and 3,403.84 to 3,473.84
+
+On each edge one tap lies in the west column, one over the centre channel and one in the east
+margin. Each sits over one of its rail's TopMetal1 straps.
+
+The top carries its grid on TopMetal1 and TopMetal2, and each partition carries its own on Metal5
+and TopMetal1. TopMetal2 runs east to west in 30 um straps at a 100 um pitch for each rail. Along
+the north and south edges each rail has a band of two 20 um straps, VDD's outside VSS's at the
+north edge and VSS's outside VDD's at the south edge. Outside the two bands, at the core edge,
+runs an 8 um strap of the rail whose band is inner. TopMetal1 runs north to south in 30 um
+straps at a 100 um pitch for each rail outside the partitions, with extra VDD straps at the west
+edge, beside the partitions' west edge and in the east margin. Over the partitions it is their
+own 15 um straps at a 60 um pitch for each rail, which the top feeds from its TopMetal2 straps.
+
+Note that on both edges the outermost TopMetal2 shape is an 8 um edge strap, which lies between
+the die edge and the other rail's band taps (VDD's on the north edge, VSS's on the south edge). A
+TopMetal2 connection from the pad ring to those six taps must therefore cross it, except on the
+east 25 um of VDD's east tap on the north edge, where the VSS strap ends. How the chip connects
+them is still open.
 
 The requirement allows a static drop of 2% per rail at 1.25 times the heavier of the functional
 and shift loads. The two levels of the block share all of it, because their drops add.
@@ -235,32 +278,35 @@ and shift loads. The two levels of the block share all of it, because their drop
 No share is left for the pad ring. The drop between the chip's supply and each tap must therefore
 be budgeted by the chip on top of the block's 2%.
 
-The grid of both levels is being rebuilt with wider vertical straps and TopMetal2 bands along the
-north and south edges, so the figures below, which describe the present layout, will change. The
-number of taps and their edges stay as they are.
-
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Present figure
+     - Figure
      - Run
-   * - Tap positions, each rail
-     - x = 590 to 790 (west column), 2,090 to 2,140 (centre channel) and 3,466 to 3,490
-       (east margin), on both edges
-     - eco-top-1
-   * - Tap size
-     - 10 um to 12 um wide, 5 um to 10 um deep
-     - eco-top-1
    * - Functional load
-     - 378.7 mW at the typical corner, 316 mA per rail at 1.2 V
-     - signoff-top-5
+     - 398.2 mW at the typical corner, 331.8 mA per rail at 1.2 V, each partition counted at
+       its own 75.19 mW (signoff-chan-4)
+     - signoff-top-8
+   * - Shift load
+     - 43.47 mW at the typical corner, 36.2 mA per rail, each partition counted at its own
+       6.65 mW (signoff-chan-4-shift)
+     - signoff-top-7-shift
    * - Static drop, top, functional load
-     - 2.860% on VDD, 2.822% on VSS (limit 1.3%)
-     - signoff-top-5
-   * - Static drop, partition, functional and shift load
-     - 0.172% and 0.023% (limit 0.3%)
-     - signoff-chan-3 and its shift-load run
+     - 0.901% on VDD, 0.929% on VSS (limit 1.3%), worst in the channels between the partitions
+     - signoff-top-8
+   * - Static drop, top, shift load
+     - 0.121% on VDD, 0.177% on VSS (limit 1.3%)
+     - signoff-top-7-shift
+   * - Static drop, partition, functional load
+     - 0.173% on VSS, 0.124% on VDD (limit 0.3%), at 75.19 mW
+     - signoff-chan-4
+   * - Static drop, partition, shift load
+     - 0.023% on VSS, 0.015% on VDD (limit 0.3%), at 6.65 mW
+     - signoff-chan-4-shift
+   * - Both levels together
+     - 0.173% + 0.929% = 1.102% at the simulated loads, 1.377% at 1.25 times them (limit 2%)
+     - IR sum script, on signoff-top-8 and signoff-chan-4 with their shift-load runs
 
 The split of the current between the six taps of a rail was not measured.
 
@@ -373,8 +419,9 @@ if you time or check the top with its partitions as black boxes.
 
 The LEF view gives the outline (1,283.04 um by 1,069.74 um), 134 signal pins on Metal4 (8 on the
 south edge and 126 on the north edge, all between x = 1,121.66 and 1,253.18 um), obstructions
-over Metal1 to TopMetal1, and the supply pins, which are the partition's TopMetal1 straps. The
-top feeds those straps from its TopMetal2 straps and routes no signal over an instance.
+over Metal1 to TopMetal1, and the supply pins, which are the partition's 15 um TopMetal1 straps,
+21 for each rail. The top feeds those straps from its TopMetal2 straps and routes no signal over
+an instance.
 ``u_chan0`` and ``u_chan2`` are placed in R0 and ``u_chan1`` and ``u_chan3`` in MY, so every
 instance's pins face the centre channel.
 
@@ -384,21 +431,21 @@ partition port is registered at its boundary except the clocks, ``rst_n``, ``tes
 ``scan_en``. The cycle latencies from ``spectrum_start`` to ``chan_first`` and of the weight and
 swap controls are given in the partition document (Channelizer partition, section Latencies).
 
-.. list-table:: Partition insertion delay (views written from run eco-3)
+.. list-table:: Partition insertion delay (views written from the ECO of run chan-grid-3)
    :header-rows: 1
 
    * - Pin
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 1.82 to 2.36 ns
-     - 0.82 to 1.07 ns
+     - 1.83 to 2.36 ns
+     - 0.83 to 1.08 ns
    * - ``test_clk``
-     - 1.87 to 2.41 ns
-     - 0.87 to 1.11 ns
+     - 1.88 to 2.41 ns
+     - 0.87 to 1.12 ns
 
-The partition is being laid out again with the wider grid. Its outline, signal pins and logic
-stay as they are, while its supply straps widen and its insertion delays will change.
+The partition was laid out again with the wider grid in run chan-grid-3 and signed off as
+signoff-chan-4. Its outline, signal pins and logic are those of the earlier layout.
 
 Timing views
 ============
@@ -429,41 +476,31 @@ Each miss stands with its figure in the pending list of the sign-off.
    * - Miss
      - Figure
      - Run
-   * - Static drop of the top
-     - 2.860% on VDD and 2.822% on VSS against 1.3% with the functional load, worst in the middle of
-       ``u_chan3``. 2.540% and 2.520% with the shift load, which still counts each partition at
-       its functional power.
-     - signoff-top-5 and its shift-load run
-   * - Drop of both levels together
-     - the top's functional drop alone exceeds the 2% budget
-     - IR sum script
-   * - Setup and hold of the top
-     - In func, setup -0.125 ns into the fold engine's clock gate enable (2 endpoints). In
-       capture, hold -0.389 ns from ``u_chan2/chan_data[4]`` into five stream registers, setup
-       -0.295 ns from ``rst_n`` to ``u_chan3/rst_n``, and removal -0.071 ns (slow) to -0.092 ns
-       (fast) at the ring reset synchronizer.
-     - signoff-top-5
+   * - Setup of the top
+     - In func at the slow corner, setup -0.182 ns into the solver's sums and the fold RAM write
+       data (17 endpoints), and -0.161 ns from ``u_timebase.timestamp[45]`` to ``scan_out[0]``
+       against its idle budget
+     - signoff-top-8
    * - Capacitance
-     - 624.6 fF on ``u_regfile.wt_data[5]`` and 619.4 fF on ``wt_channel[1]`` against 600 fF
-     - signoff-top-5
-   * - Clock slew
-     - 310.9 ps against 150 ps at the typical corner on 7 fold RAM wrapper registers
-     - signoff-top-5
-   * - Partition view
-     - the partition's view after its ECO has obstructions from 0.815 um of its west edge, where
-       the view the top was laid out with had them from 1.775 um. No top wire crosses them, but
-       the top must be laid out again on the new view.
-     - signoff-top-5
+     - 317.1 fF on the output of group 0's clock mux in ``u_test_clocks`` against 300 fF, slow
+       corner, every mode
+     - signoff-top-8
+   * - Skew of the port registers
+     - 1.030 ns against 0.5 ns at the slow corner (0.798 ns typical, 0.640 ns fast) for ``clk`` in
+       func and ``tck`` in capture, worst at the ADC lane registers
+     - signoff-top-8
    * - Flat timing of the hierarchy
-     - setup -0.205 ns (func) and -0.194 ns (capture), hold -0.347 ns (capture), slow corner, with
-       1,993 drivers unannotated
-     - flat-timing script, on signoff-top-3 and signoff-chan-3
+     - setup -0.290 ns in func at the slow corner (20 endpoints), hold -0.010 ns in func at the fast
+       corner (3 endpoints), and up to 5.252 ns used after a partition output against the 4.0 ns
+       budget at the slow corner. Every driver with a load is annotated.
+     - flat-timing script, on signoff-top-8 and signoff-chan-4
    * - Skew of scan group 0 in shift
-     - 1.014 ns at the slow corner against 0.6 ns, every pair of groups at least 8.5 ns apart
-     - shift-phases script, on signoff-top-3
+     - 1.638 ns at the slow corner against 0.6 ns, every pair of groups at least 8.2 ns apart
+     - shift-phases script, on signoff-top-8
 
-The layouts of signoff-top-3 and signoff-top-5 are the same (run eco-top-1). The drop is the
-largest miss, and the rebuilt grid is meant to close it.
+Run signoff-top-8 reads the layout of run eco-top-5. The static drop of the top, the largest miss of
+the earlier layout, is within its limit on the amended grid (see Power), and the partition view
+that the top was laid out with now matches the partition's layout of record.
 
 Rebuilding the views
 ====================

@@ -147,12 +147,17 @@ $(FLOW_BUILD)/jacksmelt/stamps/synth.hash: \
 # The top's layout holds the partition's layout after its ECO
 $(FLOW_BUILD)/jacksmelt/stamps/final.hash: $(FLOW_BUILD)/channelizer/stamps/eco.done
 
-# Layout picture of a placed level
+# Layout pictures: a placed level, and a level's layout of record after its ECO
+flow_picture = QT_QPA_PLATFORM=offscreen PICTURE_DB=$(1) PICTURE=$(2) \
+  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit $(FLOW_DIR)/common/picture.tcl
+
 .PHONY: flow-channelizer-picture flow-jacksmelt-picture
 flow-channelizer-picture flow-jacksmelt-picture: flow-%-picture: flow-%-place
-	cd $(FLOW_BUILD)/$* && QT_QPA_PLATFORM=offscreen PICTURE=$(FLOW_BUILD)/$*/$*_placed.png \
-	  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit \
-	  $(FLOW_DIR)/common/picture.tcl
+	$(call flow_picture,$(FLOW_BUILD)/$*/placed.odb,$(FLOW_BUILD)/$*/$*_placed.png)
+
+.PHONY: flow-channelizer-picture-eco flow-jacksmelt-picture-eco
+flow-channelizer-picture-eco flow-jacksmelt-picture-eco: flow-%-picture-eco: flow-%-eco
+	$(call flow_picture,$(FLOW_BUILD)/$*/eco/results/6_final.odb,$(FLOW_BUILD)/$*/$*_routed.png)
 
 # Timing ECO on the routed database: sign-off parasitics of the routed layout,
 # the level's own changes in flow/LEVEL/eco*.tcl, then the final report and GDS

@@ -112,7 +112,7 @@ endef
 $(foreach level,channelizer jacksmelt,$(eval $(call views_level_rule,$(level))))
 
 # Every view of both levels, and their digests
-# The top's layout of record is laid out on the partition's final views, as
+# The top's layout of record is laid out on the partition's views after its ECO, as
 # make signoff-jacksmelt lays it out, so the flow stamps are read with those.
 VIEWS_PARTITION_VIEW ?= eco
 ifneq ($(filter views-jacksmelt views-all,$(MAKECMDGOALS)),)

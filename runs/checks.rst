@@ -3,9 +3,55 @@ Own checks on the routed hierarchy
 
 These are the project's own scripts, which cover what sign-off does not
 measure. Each reads the netlists and parasitics that a whole sign-off run
-exported (``build/signoff/LEVEL/layout`` and ``parasitics``). The figures
-below come from the partition of signoff-chan-3 and the top of
-signoff-top-3 (the top after eco-top-1), unless a line names another run.
+exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
+
+Runs of record
+--------------
+
+On the layouts of record, the partition of chan-grid-3 (exports of
+signoff-chan-4) and the top of top-grid-1 with eco-top-5 (exports of
+signoff-top-8, which equal those of signoff-top-7 on the same layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make reset-x``
+     - PASS
+   * - ``make scan-shift-channelizer``, ``make scan-shift-jacksmelt``
+     - PASS on both final netlists, all 20 chains loaded, captured and unloaded
+   * - ``make scan-inputs``
+     - PASS, 4 partition scan inputs reach only scan data pins
+   * - ``make chains``
+     - PASS, 20 chains, 15,272 cells, 4 x 1,168 (top) and 662 or 663 (partition)
+   * - ``make ir-sum``
+     - PASS, 0.173% + 0.929% = 1.102% at the simulated load, 1.377% at 1.25 times it, limit 2%
+   * - ``make grid-drop``
+     - PASS at both levels and both top loads (``grid.rst``)
+   * - ``make floorplan-check-channelizer``, ``-jacksmelt``
+     - PASS, 25 and 42 items
+   * - ``make flat-timing``
+     - FAIL: func setup -0.290 ns (20 endpoints, slow) and hold -0.010 ns (3, fast); partition output budget outside up to 5.252 ns against 4.0 ns; every loaded net annotated
+   * - ``make shift-phases``
+     - FAIL: group 0 skew 1.638 ns (slow) and 0.916 ns (fast) against 0.6 ns; partition groups 0.457 ns; every pair of groups at least 8.259 ns apart
+
+::
+
+   corner           group  clock        registers  earliest    latest      skew
+   slow_1p08V_125C  0      shift_clk0        4672     6.553     8.882     1.638
+   slow_1p08V_125C  1      shift_clk1        2650    17.141    18.355     0.457
+   fast_1p32V_m40C  0      shift_clk0        4672     2.602     3.792     0.916
+   slow_1p08V_125C  groups 0 and 1 at least 8.259 ns apart, limit 8.0 ns
+
+   mode     corner           setup WNS       TNS failing  hold WNS       TNS failing
+   func     slow_1p08V_125C     -0.290    -2.040      20     0.092     0.000       0
+   func     fast_1p32V_m40C      2.296     0.000       0    -0.010    -0.024       3
+   capture  slow_1p08V_125C      0.960     0.000       0     0.092     0.000       0
+
+The sections below are the records of the first pass: unless a line names
+another run, their figures come from the partition of signoff-chan-3 and the
+top of signoff-top-3 (the top after eco-top-1).
 
 Shift phases
 ------------

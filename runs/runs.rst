@@ -291,6 +291,123 @@ its own extraction. Area is cells and macros, in square micrometres.
      - 0
      - 0
      - SIGNOFF OPEN, 27 passed
+   * - chan-grid-3
+     - channelizer
+     - ECO of the layout with 15 um straps, sign-off parasitics before it
+     - -0.506
+     - -2.707
+     - +0.032
+     - 0
+     - 0
+     - same outline, pins and logic as chan-route-4
+   * - signoff-chan-4
+     - channelizer
+     - whole sign-off of chan-grid-3
+     - +0.129
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - SIGNOFF PASS, 32 passed; IR 0.173% (func), 0.023% (shift, signoff-chan-4-shift)
+   * - grid-chan-1, grid-top-1, grid-top-shift-1
+     - both
+     - static drop after detail placement (``make grid-drop``)
+     -
+     -
+     -
+     -
+     -
+     - 0.188%, 0.834% and 0.216% worst rail against 0.3%, 1.3% and 1.3% (``grid.rst``)
+   * - top-grid-1
+     - jacksmelt
+     - global routing, then final report
+     - -0.305, then -1.123
+     - -95.976 (final)
+     - -1.109, then -0.208
+     - 0
+     - 0
+     - amended grid, partition views of chan-grid-3
+   * - top-grid-2
+     - jacksmelt
+     - global routing
+     -
+     -
+     -
+     - GRT-0232
+     - not run
+     - stopped: congestion after the repair, with 2,225 leaf trim delay cells
+   * - eco-top-3
+     - jacksmelt
+     - ECO of top-grid-1, generic repair
+     - -1.561 before, -0.079 after (flow view)
+     - -183.061 before
+     - -0.595 (flow view)
+     - 0
+     - 0
+     - ir-grid-1 on it: 0.901% (VDD), 0.929% (VSS), 398.2 mW
+   * - signoff-grid-1
+     - jacksmelt
+     - whole sign-off of eco-top-3
+     - -0.298
+     -
+     - -0.547
+     - 0
+     - 0
+     - inputs deleted mid-run by the next ECO; slack, electrical, clocks, LVS, IR read before that
+   * - eco-top-4
+     - jacksmelt
+     - ECO of top-grid-1, generic repair and the last endpoints of signoff-grid-1
+     - +0.035 (flow report)
+     - 0
+     - -0.095 (flow report)
+     - 0
+     - 0
+     -
+   * - signoff-top-6
+     - jacksmelt
+     - whole sign-off of eco-top-4, stopped during DRC
+     - -0.186
+     -
+     - -0.563
+     - 0
+     - not read
+     - a stronger group 0 clock mux broke capture hold
+   * - eco-top-5
+     - jacksmelt
+     - ECO of top-grid-1, layout of record
+     - +0.031 (flow report)
+     - 0
+     - +0.074 (flow report)
+     - 0
+     - 0
+     -
+   * - signoff-top-7
+     - jacksmelt
+     - whole sign-off of eco-top-5
+     - -0.182
+     - -1.291
+     - met
+     - 0
+     - 0
+     - SIGNOFF FAIL, 27 passed, on two stale pending rows
+   * - signoff-top-8
+     - jacksmelt
+     - whole sign-off of eco-top-5, run of record, recorded
+     - -0.182
+     - -1.291
+     - +0.005
+     - 0
+     - 0
+     - SIGNOFF OPEN, 29 passed; IR 0.929%, 398.2 mW; shift-load run signoff-top-7-shift 0.177%, 43.5 mW
+   * - views-1
+     - both
+     - ``make views`` on chan-grid-3 and eco-top-5
+     -
+     -
+     -
+     -
+     -
+     - 26 views under ``build/views``, every view check passed
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -333,13 +450,17 @@ Records
 Each run that decided something has a record in this folder: the first and
 second sign-off of the partition (signoff-chan-1, signoff-chan-2), the four
 partition routes (chan-route-1 to chan-route-4), the partition's ECO and its
-sign-off (eco-chan, covering eco-1 to eco-4 and signoff-chan-3), and the top's
-placement, clock tree, routing, ECO and sign-off runs (top-place-3 to
-signoff-top-4, in ``top.rst``). The placed top is pictured in
-``jacksmelt_placed.png`` (top-place-3), the routed top in
-``jacksmelt_routed.png`` (top-route-6), the placed partition in
-``channelizer_placed.png`` (chan-place-3 flow settings, rerun with
-chan-route-4) and the routed partition in ``channelizer_routed.png``.
+sign-off (eco-chan, covering eco-1 to eco-4 and signoff-chan-3), the top's
+placement, clock tree, routing, ECO and sign-off runs of the first pass
+(top-place-3 to signoff-top-5, in ``top.rst``), the top's timing fixes
+(``top-timing.rst``), the amended grid and the partition laid out again
+(``grid.rst``), and the top laid out again on it (top-grid-1 to
+signoff-top-7, in ``top-grid.rst``). The worst paths of the runs of record are
+in ``worst-paths.rst``. The placed top is pictured in ``jacksmelt_placed.png``
+(top-place-3), the routed top after its ECO in ``jacksmelt_routed.png``
+(top-grid-1 and eco-top-5), the placed partition in ``channelizer_placed.png``
+(chan-place-3 flow settings, rerun with chan-route-4) and the routed
+partition after its ECO in ``channelizer_routed.png`` (chan-grid-3).
 Excerpts of the own checks' reports are in ``checks.rst``.
 
 CI run

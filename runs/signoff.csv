@@ -3,32 +3,32 @@ channelizer,bench_cycles,52301
 channelizer,bench_cycles_per_channel,2
 channelizer,bench_power_from_ns,168005
 channelizer,bench_power_to_ns,268084
-channelizer,cell_area_um2,495106
+channelizer,cell_area_um2,495132
 channelizer,core_area_um2,1.32231e+06
 channelizer,die_area_um2,1.37252e+06
 channelizer,excepted_endpoints,0
 channelizer,exceptions,7
-channelizer,hold_slack_ns,0.032092
+channelizer,hold_slack_ns,0.031722
 channelizer,period_ns,7.518
-channelizer,power_mw,75.1267
-channelizer,setup_slack_ns,0.14508
+channelizer,power_mw,75.1933
+channelizer,setup_slack_ns,0.129316
 channelizer,synth_cells,34527
 channelizer,timed_endpoints,16269
-channelizer,wire_length_um,1.24952e+06
+channelizer,wire_length_um,1.24939e+06
 jacksmelt,bench_cycles,52301
 jacksmelt,bench_cycles_per_channel,2
 jacksmelt,bench_power_from_ns,168005
 jacksmelt,bench_power_to_ns,268084
-jacksmelt,cell_area_um2,684078
+jacksmelt,cell_area_um2,762331
 jacksmelt,core_area_um2,9.06338e+06
 jacksmelt,die_area_um2,9.30146e+06
 jacksmelt,excepted_endpoints,234
 jacksmelt,exceptions,18
-jacksmelt,hold_slack_ns,-0.38901
+jacksmelt,hold_slack_ns,0.005162
 jacksmelt,max_delays_ns,7.5
 jacksmelt,period_ns,7.518
-jacksmelt,power_mw,378.716
-jacksmelt,setup_slack_ns,-0.294896
+jacksmelt,power_mw,398.171
+jacksmelt,setup_slack_ns,-0.181984
 jacksmelt,synth_cells,36185
 jacksmelt,timed_endpoints,36225
-jacksmelt,wire_length_um,3.39535e+06
+jacksmelt,wire_length_um,3.61717e+06

@@ -132,7 +132,8 @@ branches, which leaves 1.9 ns between the fold engine's flops and the rest
 in top-cts-1. The worst path at detail placement of top-place-4 is in the fold engine too: input 0's
 reference factor drives the four inputs' multipliers through ``buf_1``
 cells with 1.0 ns of slew. The floorplan has no margin for the top's
-22,772 own cells (12,000 planned) beside the partitions of run chan-place-3.
+own cells (27,936 at synthesis, counted as in the specification's section
+Cell count of the top; 12,000 planned) beside the partitions of run chan-place-3.
 A taller band under the fold RAMs, which means a larger die derived again at
 4:3, is the next step; it was not run.
 

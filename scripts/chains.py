@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -155,9 +156,13 @@ parser.add_argument("--top-chains", default=f"{ROOT}/build/flow/jacksmelt/scan_c
 parser.add_argument("--partition-chains", default=f"{ROOT}/build/flow/channelizer/scan_chains.json")
 parser.add_argument("--top-netlist", default=default_netlist("jacksmelt"))
 parser.add_argument("--partition-netlist", default=default_netlist("channelizer"))
-parser.add_argument("--run", default="", help="name of the run that made the netlists")
+parser.add_argument("--run", default="", help="name of the runs that made the netlists (default: runs/record.toml)")
 parser.add_argument("--out", default=f"{ROOT}/doc/jacksmelt.chains")
 arguments = parser.parse_args()
+if not arguments.run:
+    with open(f"{ROOT}/runs/record.toml", "rb") as handle:
+        runs = tomllib.load(handle)["signoff"]
+    arguments.run = f"{runs['jacksmelt']} and {runs['channelizer']}"
 
 for path in (arguments.top_chains, arguments.partition_chains, arguments.top_netlist, arguments.partition_netlist):
     say(f"reading {path}")

@@ -15,6 +15,22 @@ proc say {text} {
     flush stdout
 }
 
+# Format JSON
+proc quoted {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc object {args} {
+    set fields {}
+    foreach {key value} $args { lappend fields "[quoted $key]: $value" }
+    return "\{[join $fields {, }]\}"
+}
+
+proc array_of {items} {
+    if {![llength $items]} { return {[]} }
+    return "\[\n    [join $items ",\n    "]\n  \]"
+}
+
 # Find a level's netlist and parasitics
 # Sign-off's own export of a whole run comes first, then the flow's final results.
 proc level_netlist {level} {
@@ -38,6 +54,7 @@ proc level_spef {level corner} {
 
 # Run each corner in a session of its own
 if {![info exists ::env(FLAT_CORNER)]} {
+    file delete -force $out/summary.json
     set levels [expr {$level eq "jacksmelt" ? {channelizer jacksmelt} : {channelizer}}]
     foreach name $levels {
         say "$name netlist [level_netlist $name]"
@@ -96,6 +113,49 @@ if {![info exists ::env(FLAT_CORNER)]} {
     }
     set groups [llength [lsearch -all -index 0 $results GROUP]]
     set expected [expr {[llength $corners] * ($level eq "jacksmelt" ? 5 : 1)}]
+
+    # Write the summary
+    set verdict [expr {$failed || $groups != $expected ? "FAIL" : "PASS"}]
+    set inputs {}
+    foreach name $levels {
+        set files [list [level_netlist $name]]
+        foreach corner $corners { lappend files [level_spef $name $corner] }
+        foreach file [lsort -unique $files] {
+            set digest [lindex [exec sha256sum $file] 0]
+            lappend inputs [object level [quoted $name] file [quoted $file] sha256 [quoted $digest]]
+        }
+    }
+    set group_entries {}
+    set apart_entries {}
+    set scan_enable_entries {}
+    set failures {}
+    foreach line $results {
+        switch -- [lindex $line 0] {
+            GROUP {
+                lassign $line - corner group clock count earliest latest skew
+                lappend group_entries [object corner [quoted $corner] group $group clock [quoted $clock] registers $count \
+                    earliest $earliest latest $latest skew $skew]
+            }
+            APART {
+                lassign $line - corner first second distance
+                lappend apart_entries [object corner [quoted $corner] first $first second $second distance $distance]
+            }
+            SCAN_EN {
+                lassign $line - corner sinks earliest latest
+                lappend scan_enable_entries [object corner [quoted $corner] sinks $sinks earliest $earliest latest $latest]
+            }
+            FAIL { lappend failures [quoted $line] }
+        }
+    }
+    set fields [list level [quoted $level] verdict [quoted $verdict] units [quoted ns] \
+        skew_limit $skew_limit separation_limit $separation_limit cycle $cycle inputs [array_of $inputs] \
+        groups [array_of $group_entries] apart [array_of $apart_entries] scan_en [array_of $scan_enable_entries] \
+        failures [array_of $failures]]
+    set handle [open $out/summary.json w]
+    puts $handle "\{\n  [join [lmap {key value} $fields {string cat [quoted $key] {: } $value}] ",\n  "]\n\}"
+    close $handle
+    say "summary in $out/summary.json"
+
     if {$groups != $expected} {
         say "FAIL: $groups of $expected group measurements"
         exit 1

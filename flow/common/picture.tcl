@@ -1,4 +1,4 @@
 # Layout picture
 
-read_db placed.odb
-save_image -width 1600 $::env(PICTURE)
+read_db $::env(PICTURE_DB)
+save_image -width 700 $::env(PICTURE)

@@ -22,3 +22,81 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Last endpoints of sign-off run signoff-grid-1
+# These are the misses that the repairs above leave on the routed layout of
+# top-grid-1, each fixed at its driver or its load.
+proc eco_instance { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "ECO: no instance $name in this layout"
+  }
+  return $inst
+}
+proc eco_location { inst } {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Drive the fold engine's clock gate enable
+# A drive-2 NAND drove 287 fF to the gate's enable pin with 1.4 ns of slew.
+set gate_pin [[eco_instance u_fold_engine.u_clock_gate.u_cell] findITerm GATE]
+set enable [$gate_pin getNet]
+set driver [[$enable getFirstOutput] getInst]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$enable getName] -buffer_name eco_gate_enable \
+  -location [eco_location $driver]
+
+# Stronger output drivers on two scan outputs in func
+# Each ended in a drive-1 buffer after the flow's shift hold delay, and
+# scan_out[18] missed its 3.0 ns output budget by 0.202 ns.
+foreach port {scan_out[0] scan_out[18]} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set last [[$net getFirstOutput] getInst]
+  foreach iterm [$last getITerms] {
+    if { [$iterm isInputSignal] } {
+      set source [[[$iterm getNet] getFirstOutput] getInst]
+      if { [[$source getMaster] getName] eq "sg13g2_buf_1" } {
+        replace_cell [get_cells [$source getName]] sg13g2_buf_4
+        puts "ECO: [$source getName] sg13g2_buf_1 -> sg13g2_buf_4 before $port"
+      }
+    }
+  }
+}
+
+# Hold at the partition scan inputs in shift
+# u_chan3/scan_in[1] missed by 0.547 ns at the slow corner and five other
+# inputs by up to 0.132 ns at the fast corner.
+foreach {partition bit} {2 0 2 1 3 0 3 1 3 2 3 3} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+    -load_pins [get_pins [format {u_chan%d/scan_in[%d]} $partition $bit]] -buffer_name eco_scan_hold
+}
+
+# Hold at four ADC lane registers in func, up to 0.031 ns at the fast corner
+foreach {lane bit} {2 49 0 54 3 48 3 53} {
+  set inst [eco_instance [format {u_adc_capture.lane_pipe\[%d\]\[%d\]$_DFF_P_} $lane $bit]]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$inst getName]/D] \
+    -buffer_name eco_lane_hold
+}
+
+# Capacitance over 300 fF on a fanout buffer
+# Group 0's clock mux drives 317 fF as well, but a stronger mux moved group 0
+# earlier in capture and broke hold from the ADC lane registers into u_chan1
+# at 17 endpoints (signoff-top-6), so it stays.
+replace_cell [get_cells [[eco_instance fanout28700] getName]] sg13g2_buf_8
+
+# A fold RAM output over its 64 fF limit after the reroute (signoff-top-6)
+set ram [eco_instance [format {u_fold_engine.g_ram\[%d\].u_fold_ram.u_macro} 1]]
+set pin [$ram findITerm {A_DOUT[20]}]
+lassign [$pin getAvgXY] found x y
+insert_buffer -buffer_cell sg13g2_buf_4 -net [[$pin getNet] getName] -buffer_name eco_ram_output \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 4000 }]]]
+
+# The last scan output driver of drive 2
+set net [[[ord::get_db_block] findBTerm {scan_out[0]}] getNet]
+set last [[$net getFirstOutput] getInst]
+if { [[$last getMaster] getName] eq "sg13g2_buf_2" } {
+  replace_cell [get_cells [$last getName]] sg13g2_buf_4
+  puts "ECO: [$last getName] sg13g2_buf_2 -> sg13g2_buf_4 before scan_out\[0\]"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
