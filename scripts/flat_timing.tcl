@@ -14,20 +14,7 @@ proc say {text} {
 }
 
 # Format JSON
-proc quoted {text} {
-    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
-
-proc object {args} {
-    set fields {}
-    foreach {key value} $args { lappend fields "[quoted $key]: $value" }
-    return "\{[join $fields {, }]\}"
-}
-
-proc array_of {items} {
-    if {![llength $items]} { return {[]} }
-    return "\[\n    [join $items ",\n    "]\n  \]"
-}
+source $root/scripts/json.tcl
 
 # Find a level's netlist and parasitics
 # The defaults are the exports of the level's last whole sign-off run. A variable such as
