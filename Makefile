@@ -8,6 +8,8 @@ FLOW_CORES ?= $(CORES)
 FLOW_BUILD ?= $(CURDIR)/build/flow
 CHECKS ?= build/signoff
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+# RECORD=--record renews runs/signoff.csv from the whole sign-off runs
+RECORD ?=
 LEVELS = channelizer jacksmelt
 
 include flow/flow.mk
@@ -81,18 +83,31 @@ floorplan-check-jacksmelt: flow-jacksmelt-place
 
 # Sign-off of every level, both workloads
 # Each level runs all of its checks, and fails at the end if any of them failed.
-.PHONY: $(LEVELS:%=signoff-%)
+# The partition's sign-off runs beside the top's layout, which needs only the
+# partition's views; the top's sign-off reads the partition's reports.
+.PHONY: $(LEVELS:%=signoff-%) layout-jacksmelt release
 signoff:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
-	done; \
+	$(MAKE) --no-print-directory flow-channelizer-eco flow-channelizer-abstract flow-channelizer-abstract-eco && \
+	$(MAKE) --no-print-directory -j 2 signoff-channelizer layout-jacksmelt || status=1; \
+	$(MAKE) --no-print-directory signoff-jacksmelt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+layout-jacksmelt: flow-channelizer-eco flow-channelizer-abstract-eco
+	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=eco flow-jacksmelt-eco
+
+# Release bars at each level on the layouts of record, beside the hand-off views
+.PHONY: $(LEVELS:%=release-%)
+release:
+	$(MAKE) --no-print-directory -j 3 $(LEVELS:%=release-%) views
+
+$(LEVELS:%=release-%): release-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CORES) --release --out $(CHECKS)/$*-release
+
 signoff-channelizer: flow-channelizer-eco flow-channelizer-abstract flow-channelizer-abstract-eco
 	status=0; \
-	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) || status=1; \
+	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) $(RECORD) || status=1; \
 	$(SIGNOFF) run signoff/channelizer.toml -j $(CORES) -D load=shift -D workload=shift \
 	  --only power,ir --out $(CHECKS)/channelizer-shift || status=1; \
 	openroad -python -exit scripts/check_floorplan.py channelizer \
@@ -103,7 +118,7 @@ signoff-channelizer: flow-channelizer-eco flow-channelizer-abstract flow-channel
 signoff-jacksmelt:
 	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=eco flow-jacksmelt-eco
 	status=0; \
-	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) || status=1; \
+	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) $(RECORD) || status=1; \
 	python3 scripts/shift_load_config.py --report $(CHECKS)/channelizer-shift/report.json \
 	  --out $(CHECKS)/jacksmelt_shift.toml && \
 	$(SIGNOFF) run $(CHECKS)/jacksmelt_shift.toml -j $(CORES) -D load=shift -D workload=shift \

@@ -16,6 +16,32 @@ for {set group 1} {$group < 5} {incr group} {
   set_input_delay {*}$reference -min 0.0 -add_delay [get_ports $inputs]
 }
 
+# Changes ahead of the repair, whose hold repair then covers them
+# Group 0's clock mux drives 317 fF of wire to the ring and core muxes; the
+# drive-2 mux moves group 0 earlier in capture, which the hold repair below
+# meets with data delays (signoff-top-6 made the swap after the repair).
+replace_cell [get_cells {u_test_clocks.g_group\[0\].u_group_mux.u_cell}] sg13g2_mux2_2
+
+# Scan outputs behind loaded delay cells
+# The shift hold delays before scan_out[0] each drove 127 fF of wire with a
+# 0.8 ns slew; a drive-8 buffer beside each takes the wire.
+foreach port {scan_out[0]} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" } {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } { break }
+    if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$driver getNet] getName] -buffer_name eco_scan_wire \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts "ECO: sg13g2_buf_8 after [$inst getName] before $port"
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+}
+
 # Electrical and timing repair on the sign-off parasitics
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
@@ -79,10 +105,18 @@ foreach {lane bit} {2 49 0 54 3 48 3 53} {
 }
 
 # Capacitance over 300 fF on a fanout buffer
-# Group 0's clock mux drives 317 fF as well, but a stronger mux moved group 0
-# earlier in capture and broke hold from the ADC lane registers into u_chan1
-# at 17 endpoints (signoff-top-6), so it stays.
-replace_cell [get_cells [[eco_instance fanout28700] getName]] sg13g2_buf_8
+# The electrical repair splits the loads of place19613 with drive-1 fanout
+# buffers whose routed wire exceeds their limit (fanout28700 in eco-top-5,
+# fanout28702 in eco-top-6b); each becomes a drive-4 buffer.
+set source [eco_instance place19613]
+foreach iterm [[[$source findITerm X] getNet] getITerms] {
+  set load [$iterm getInst]
+  if { [$iterm isInputSignal] && [string match fanout* [$load getName]] \
+         && [[$load getMaster] getName] eq "sg13g2_buf_1" } {
+    replace_cell [get_cells [$load getName]] sg13g2_buf_4
+    puts "ECO: [$load getName] sg13g2_buf_1 -> sg13g2_buf_4 after place19613"
+  }
+}
 
 # A fold RAM output over its 64 fF limit after the reroute (signoff-top-6)
 set ram [eco_instance [format {u_fold_engine.g_ram\[%d\].u_fold_ram.u_macro} 1]]
