@@ -41,7 +41,8 @@ Pins
 ====
 
 Every signal pin lies on its planned edge. The positions below are those of the layout of record
-(run eco-top-5, the timing ECO of top-grid-1) and are measured from the block's south-west corner.
+(run rel1-eco-top, the timing ECO of release 1.0, whose pins are those of eco-top-5) and are
+measured from the block's south-west corner.
 The exact shapes are in the top's LEF view.
 
 .. list-table::
@@ -214,7 +215,7 @@ three on the south edge, all clear of the keep-out. Every tap is 70 um wide, the
 pad's connection. You must connect every tap to the pad ring. The static drop is analysed with
 every tap held at the supply voltage.
 
-.. list-table:: Supply taps (run eco-top-5)
+.. list-table:: Supply taps (run rel1-eco-top)
    :header-rows: 1
 
    * - Rail
@@ -285,28 +286,28 @@ be budgeted by the chip on top of the block's 2%.
      - Figure
      - Run
    * - Functional load
-     - 398.2 mW at the typical corner, 331.8 mA per rail at 1.2 V, each partition counted at
-       its own 75.19 mW (signoff-chan-4)
-     - signoff-top-8
+     - 398.0 mW at the typical corner, 331.7 mA per rail at 1.2 V, each partition counted at
+       its own 75.19 mW (rel1-signoff-chan)
+     - rel1-signoff-top
    * - Shift load
-     - 43.47 mW at the typical corner, 36.2 mA per rail, each partition counted at its own
-       6.65 mW (signoff-chan-4-shift)
-     - signoff-top-7-shift
+     - 43.46 mW at the typical corner, 36.2 mA per rail, each partition counted at its own
+       6.65 mW (rel1-signoff-chan-shift)
+     - rel1-signoff-top-shift
    * - Static drop, top, functional load
-     - 0.901% on VDD, 0.929% on VSS (limit 1.3%), worst in the channels between the partitions
-     - signoff-top-8
+     - 0.899% on VDD, 0.929% on VSS (limit 1.3%), worst in the channels between the partitions
+     - rel1-signoff-top
    * - Static drop, top, shift load
-     - 0.121% on VDD, 0.177% on VSS (limit 1.3%)
-     - signoff-top-7-shift
+     - 0.120% on VDD, 0.172% on VSS (limit 1.3%)
+     - rel1-signoff-top-shift
    * - Static drop, partition, functional load
      - 0.173% on VSS, 0.124% on VDD (limit 0.3%), at 75.19 mW
-     - signoff-chan-4
+     - rel1-signoff-chan
    * - Static drop, partition, shift load
      - 0.023% on VSS, 0.015% on VDD (limit 0.3%), at 6.65 mW
-     - signoff-chan-4-shift
+     - rel1-signoff-chan-shift
    * - Both levels together
      - 0.173% + 0.929% = 1.102% at the simulated loads, 1.377% at 1.25 times them (limit 2%)
-     - IR sum script, on signoff-top-8 and signoff-chan-4 with their shift-load runs
+     - IR sum script, on rel1-signoff-top and rel1-signoff-chan with their shift-load runs
 
 The split of the current between the six taps of a rail was not measured.
 
@@ -431,7 +432,7 @@ partition port is registered at its boundary except the clocks, ``rst_n``, ``tes
 ``scan_en``. The cycle latencies from ``spectrum_start`` to ``chan_first`` and of the weight and
 swap controls are given in the partition document (Channelizer partition, section Latencies).
 
-.. list-table:: Partition insertion delay (views written from the ECO of run chan-grid-3)
+.. list-table:: Partition insertion delay (views written from the ECO of run chan-grid-3; rel1-eco-chan gives the same layout)
    :header-rows: 1
 
    * - Pin
@@ -445,7 +446,8 @@ swap controls are given in the partition document (Channelizer partition, sectio
      - 0.87 to 1.12 ns
 
 The partition was laid out again with the wider grid in run chan-grid-3 and signed off as
-signoff-chan-4. Its outline, signal pins and logic are those of the earlier layout.
+signoff-chan-4; release 1.0 rebuilt the same layout from an empty build folder (rel1-chan,
+rel1-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
 
 Timing views
 ============
@@ -477,28 +479,28 @@ Each miss stands with its figure in the pending list of the sign-off.
      - Figure
      - Run
    * - Setup of the top
-     - In func at the slow corner, setup -0.182 ns into the solver's sums and the fold RAM write
-       data (17 endpoints), and -0.161 ns from ``u_timebase.timestamp[45]`` to ``scan_out[0]``
-       against its idle budget
-     - signoff-top-8
-   * - Capacitance
-     - 317.1 fF on the output of group 0's clock mux in ``u_test_clocks`` against 300 fF, slow
-       corner, every mode
-     - signoff-top-8
+     - In func at the slow corner, setup -0.066 ns at one endpoint, the fold RAM write data
+       register ``u_fold_engine.g_ram[1].u_fold_ram.write_data_q[28]``
+     - rel1-signoff-top
    * - Skew of the port registers
-     - 1.030 ns against 0.5 ns at the slow corner (0.798 ns typical, 0.640 ns fast) for ``clk`` in
+     - 1.055 ns against 0.5 ns at the slow corner (0.817 ns typical, 0.654 ns fast) for ``clk`` in
        func and ``tck`` in capture, worst at the ADC lane registers
-     - signoff-top-8
+     - rel1-signoff-top
    * - Flat timing of the hierarchy
-     - setup -0.290 ns in func at the slow corner (20 endpoints), hold -0.010 ns in func at the fast
-       corner (3 endpoints), and up to 5.252 ns used after a partition output against the 4.0 ns
+     - setup -0.308 ns in func at the slow corner (3 endpoints), hold -0.009 ns in func at the fast
+       corner (4 endpoints), and up to 5.256 ns used after a partition output against the 4.0 ns
        budget at the slow corner. Every driver with a load is annotated.
-     - flat-timing script, on signoff-top-8 and signoff-chan-4
+     - flat-timing script, on rel1-signoff-top and rel1-signoff-chan
    * - Skew of scan group 0 in shift
-     - 1.638 ns at the slow corner against 0.6 ns, every pair of groups at least 8.2 ns apart
-     - shift-phases script, on signoff-top-8
+     - 1.776 ns at the slow corner and 0.966 ns at the fast one against 0.6 ns; groups 0 and 4
+       7.994 ns apart at the slow corner against 8 ns, every other pair at least 8.45 ns
+     - shift-phases script, on rel1-signoff-top
+   * - Top timing view
+     - ``tck``'s rise insertion delay (``max_clock_tree_path``) is 3.257 ns at the fast corner and
+       3.232 ns at the typical one, so the view check on corner order fails
+     - rel1-views
 
-Run signoff-top-8 reads the layout of run eco-top-5. The static drop of the top, the largest miss of
+Run rel1-signoff-top reads the layout of run rel1-eco-top. The static drop of the top, the largest miss of
 the earlier layout, is within its limit on the amended grid (see Power), and the partition view
 that the top was laid out with now matches the partition's layout of record.
 

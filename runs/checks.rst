@@ -8,9 +8,8 @@ exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
 Runs of record
 --------------
 
-On the layouts of record, the partition of chan-grid-3 (exports of
-signoff-chan-4) and the top of top-grid-1 with eco-top-5 (exports of
-signoff-top-8, which equal those of signoff-top-7 on the same layout):
+On the layouts of release 1.0 (run rel1, exports of rel1-signoff-chan and
+rel1-signoff-top):
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +17,7 @@ signoff-top-8, which equal those of signoff-top-7 on the same layout):
    * - Check
      - Result
    * - ``make reset-x``
-     - PASS
+     - PASS, 3,664 samples of every control output, none unknown
    * - ``make scan-shift-channelizer``, ``make scan-shift-jacksmelt``
      - PASS on both final netlists, all 20 chains loaded, captured and unloaded
    * - ``make scan-inputs``
@@ -28,13 +27,15 @@ signoff-top-8, which equal those of signoff-top-7 on the same layout):
    * - ``make ir-sum``
      - PASS, 0.173% + 0.929% = 1.102% at the simulated load, 1.377% at 1.25 times it, limit 2%
    * - ``make grid-drop``
-     - PASS at both levels and both top loads (``grid.rst``)
+     - PASS at both levels and both top loads (rel1-grid-chan, rel1-grid-top, rel1-grid-top-shift)
    * - ``make floorplan-check-channelizer``, ``-jacksmelt``
      - PASS, 25 and 42 items
    * - ``make flat-timing``
-     - FAIL: func setup -0.290 ns (20 endpoints, slow) and hold -0.010 ns (3, fast); partition output budget outside up to 5.252 ns against 4.0 ns; every loaded net annotated
+     - FAIL: func setup -0.308 ns (3 endpoints, slow) and hold -0.009 ns (4, fast); partition output budget outside up to 5.256 ns against 4.0 ns; every loaded net annotated
    * - ``make shift-phases``
-     - FAIL: group 0 skew 1.638 ns (slow) and 0.916 ns (fast) against 0.6 ns; partition groups 0.457 ns; every pair of groups at least 8.259 ns apart
+     - FAIL: group 0 skew 1.776 ns (slow) and 0.966 ns (fast) against 0.6 ns; groups 0 and 4 7.994 ns apart (slow) against 8 ns; partition groups 0.457 ns
+   * - ``make views`` (view checks)
+     - FAIL on one check: the top's ``tck`` rise insertion delay 3.257 ns (fast) against 3.232 ns (typical); all 26 files built
 
 ::
 

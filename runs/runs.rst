@@ -408,6 +408,105 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - 26 views under ``build/views``, every view check passed
+   * - eco-top-6a
+     - jacksmelt
+     - trial ECO of top-grid-1: stronger group 0 mux and scan output buffers ahead of the repair
+     - -0.201
+     - -
+     - +0.010
+     - 0
+     - not run
+     - mux load and ``scan_out[0]`` met; a renamed fanout buffer at 332.0 fF
+   * - eco-top-6b
+     - jacksmelt
+     - trial ECO: eco-top-6a and the lane leaves' trim delays as buffers
+     - -0.216
+     - -
+     - +0.001
+     - 0
+     - not run
+     - port register skew 1.071 ns, no gain
+   * - eco-top-6d
+     - jacksmelt
+     - trial ECO: eco-top-6a and useful skew after the repair
+     - -0.169
+     - -
+     - +0.012
+     - 0
+     - not run
+     - 2 setup endpoints left (17 before)
+   * - eco-top-6e
+     - jacksmelt
+     - trial ECO: the committed scripts and a repeater on the lane clock wire
+     - -0.433
+     - -
+     - +0.002
+     - 0
+     - not run
+     - port register skew 0.995 ns; ``scan_in[0]`` func budget broken; every electrical item met
+   * - rel1-chan, rel1-eco-chan
+     - channelizer
+     - release 1.0: flow from an empty build, ECO, views
+     - +0.366 (flow report)
+     - 0
+     - +0.032 (flow report)
+     - 0
+     - 0
+     - same layout as chan-grid-3
+   * - rel1-signoff-chan
+     - channelizer
+     - whole sign-off, release 1.0, recorded
+     - +0.129
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed; IR 0.173%, 75.19 mW; shift-load run 0.023%, 6.65 mW
+   * - rel1-top, rel1-eco-top
+     - jacksmelt
+     - release 1.0: flow from an empty build and the committed ECO
+     - -1.692 (flow report, every group)
+     - -4.491
+     - +0.022 (flow report)
+     - 0
+     - 0
+     - 570 instances changed by the ECO
+   * - rel1-signoff-top
+     - jacksmelt
+     - whole sign-off, release 1.0, recorded
+     - -0.066
+     - -0.066
+     - +0.012
+     - 0
+     - 0
+     - SIGNOFF OPEN, 30 passed; IR 0.929%, 398.0 mW; shift-load run 0.172%, 43.46 mW
+   * - rel1-release-chan, rel1-release-top
+     - both
+     - ``signoff run --release``
+     -
+     -
+     -
+     -
+     -
+     - partition SIGNOFF PASS (32 passed); top SIGNOFF FAIL (31 passed; slack, clocks)
+   * - rel1-views
+     - both
+     - ``make views``
+     -
+     -
+     -
+     -
+     -
+     - 26 files; one view check fails (top ``tck`` insertion, fast against typical)
+   * - rel1-grid-chan, rel1-grid-top, rel1-grid-top-shift
+     - both
+     - ``make grid-drop``
+     -
+     -
+     -
+     -
+     -
+     - 0.188%, 0.834%, 0.216%
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -455,7 +554,9 @@ placement, clock tree, routing, ECO and sign-off runs of the first pass
 (top-place-3 to signoff-top-5, in ``top.rst``), the top's timing fixes
 (``top-timing.rst``), the amended grid and the partition laid out again
 (``grid.rst``), and the top laid out again on it (top-grid-1 to
-signoff-top-7, in ``top-grid.rst``). The worst paths of the runs of record are
+signoff-top-7, in ``top-grid.rst``), the trial ECOs on the top's last
+misses (eco-top-6a to eco-top-6e, in ``eco-top-6.rst``) and release 1.0
+(``release.rst``). The worst paths of the runs of record are
 in ``worst-paths.rst``. The placed top is pictured in ``jacksmelt_placed.png``
 (top-place-3), the routed top after its ECO in ``jacksmelt_routed.png``
 (top-grid-1 and eco-top-5), the placed partition in ``channelizer_placed.png``
