@@ -115,8 +115,7 @@ signoff-channelizer: flow-channelizer-eco flow-channelizer-abstract flow-channel
 	exit $$status
 
 # The top is laid out again on the partition's views after its ECO
-signoff-jacksmelt:
-	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=eco flow-jacksmelt-eco
+signoff-jacksmelt: layout-jacksmelt
 	status=0; \
 	$(SIGNOFF) run signoff/jacksmelt.toml -j $(CORES) $(RECORD) || status=1; \
 	python3 scripts/shift_load_config.py --report $(CHECKS)/channelizer-shift/report.json \

@@ -116,3 +116,23 @@ Results
    * - rel1-grid-chan, rel1-grid-top, rel1-grid-top-shift
      - PASS
      - 0.188% (partition), 0.834% (top, functional), 0.216% (top, shift)
+
+Tool lines
+----------
+
+The verdicts of the four whole runs, in the order rel1-signoff-chan,
+rel1-signoff-top, rel1-release-chan and rel1-release-top, the top's two
+failing items, and the own checks' and views' verdicts::
+
+  SIGNOFF PASS channelizer: 30 passed; not applicable: lock, rebuilt, levels, record
+  SIGNOFF OPEN jacksmelt (not signed off): 30 passed; open: slack, clocks; not applicable: rebuilt, record
+  SIGNOFF PASS channelizer: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF FAIL jacksmelt (not signed off): 31 passed; failed: slack, clocks; not applicable: rebuilt
+  fail setup/func/slow_1p08V_125C: -0.065977 ns (at least 0), u_fold_engine.product_im[1][1]$_DFF_P_/Q
+    to u_fold_engine.g_ram[1].u_fold_ram.write_data_q[28]$_SDFF_PN0_/D; 1 of 10123 endpoints miss
+  fail port_skew/func/slow_1p08V_125C/clk: 1.0545 ns (at most 0.5), u_adc_capture.lane_pipe[0][51]$_DFF_P_/CLK
+    at 7.841, mean 6.787; 18 of 105 port registers over
+  views: FAIL 1 of 193 delays of jacksmelt do not fall from slow to typical to fast
+  flat_timing: FAIL
+  shift_phases: FAIL
+  ir_sum: PASS
