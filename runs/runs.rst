@@ -578,5 +578,6 @@ placement density at 0.72, in 993 s. A fifth, on commit 1febbe6 with the
 top's ECO stage, the new constraints and the bench's test-mode assertion
 switch, passed all ten steps in 1,033 s at 5 cores with an empty HOME. In the session of release 1.0, it passed all ten steps on commit
 ``bf5fd3c`` (the release's ECO scripts) in 1,269 s at 4 cores beside the
-release run, and on commit ``1a96a96`` (the release records) in 816 s at
-8 cores.
+release run, on commit ``1a96a96`` (the release records) in 816 s at
+8 cores, and on commit ``db0ee47`` (the sign-off target's prerequisite) in
+737 s at 8 cores.
