@@ -1,5 +1,6 @@
 # After global routing
 
+source $::env(FLOW_DIR)/jacksmelt/route_clock_trim.tcl
 source $::env(FLOW_DIR)/common/route_repair.tcl
 
 # Repair setup once more without merging loads
@@ -10,6 +11,15 @@ source $::env(FLOW_DIR)/common/route_repair.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+detailed_placement
+global_route -end_incremental
+
+# Hold on the trimmed clock leaves
+# The stage's own hold repair ran before the trim above moved the leaves.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 detailed_placement
 global_route -end_incremental
