@@ -42,6 +42,25 @@ foreach port {scan_out[0]} {
   }
 }
 
+# Scan outputs of the partitions
+# Each partition's last chain buffer (drive 2) drove the wire to the top's
+# shift hold delay with 1 ns of slew, and flat timing missed the func budget
+# of scan_out[18] by 0.308 ns and of scan_out[15] by 0.218 ns (run rel1). A
+# drive-8 buffer at each partition scan output takes the wire.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || ![string match scan_out* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -buffer_name eco_partition_scan \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
 # Electrical and timing repair on the sign-off parasitics
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100

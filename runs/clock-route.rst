@@ -1,0 +1,103 @@
+Runs grt-1 and grt-2: the top's clock wires at global routing
+==============================================================
+
+Case
+----
+
+In rel1-signoff-top the ADC lane registers, which are port registers of the
+sample clock, were clocked up to 1.055 ns after the port registers' mean
+(limit 0.5 ns), and group 0's shift clock reached the top's registers over
+1.776 ns (limit 0.6 ns). The tree step had trimmed the sample clock's leaves
+to within 0.4 ns on placement estimates. Reading the routed database of rel1
+showed why that did not hold:
+
+- The tree builder's upper buffers stand in the channels, and many of its
+  wires are long: 29 clock nets of the tree step's result span more than
+  1 mm from driver to load (``clknet_7_81_0_core_clk_regs``, which feeds the
+  lane registers, spans 0.9 mm).
+- The global router took that net round ``u_chan0``: west along the
+  horizontal channel, down the west gap, east along the south margin and up
+  the centre channel, 3.9 mm, on Metal2 and Metal3. Sign-off extracted
+  1,954 ohm and 0.70 pF for it at the slow corner, three times the
+  resistance and four times the capacitance of a straight 0.9 mm route at
+  the median of the 721 two-pin signal nets that span over 300 um
+  (0.71 ohm/um and 0.182 fF/um of span).
+- Placement estimates take every wire as straight, so the trims could not
+  see this. The lane registers' leaves even carried three trim buffers each,
+  added because the estimate read them early.
+
+Trial grt-1: clock layers
+-------------------------
+
+Global routing alone (the stage's own settings: pin access, the route hook's
+layer adjustments, Metal4 blocked over the RAMs, the partition-edge diodes,
+30 congestion iterations) on the tree step's database of rel1, 4 threads, with
+the sample clock's register arrivals read on global-routing parasitics at
+the slow corner in func (test mode and scan enable held at 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Arrivals at the top's registers (ns)
+     - Base (flow as in rel1)
+     - Clock nets on Metal4 and Metal5
+     - And the trim of grt-2
+   * - Earliest register
+     - 8.157
+     - 6.316 (1st percentile)
+     - 6.879
+   * - Median
+     - 9.010
+     - 6.757
+     - 6.950
+   * - 99th percentile
+     - 10.964
+     - 7.499
+     - 7.416
+   * - Latest
+     - 11.135
+     - 7.681
+     - 7.466
+   * - ADC lane registers
+     - 8.827 to 11.135
+     - 6.591 to 7.681
+     - 6.899 to 7.400
+   * - Overflow after 21 extra iterations
+     - 0
+     - 0
+     - not read
+
+(The earliest figures of the base column and the 1st percentile of the
+second differ in kind; the base column's 1st percentile is 8.766 ns. The
+five RAM clock pins, which the trim does not move, lie between 5.579 and
+6.549 ns in the last two columns and are left out of the rows above.)
+
+With ``set_routing_layers -clock Metal4-Metal5`` the router keeps the same
+topology for the lane net (still 3.9 mm round ``u_chan0``), but on layers of
+0.63 to 0.68 ohm/um in place of 1.5 to 2.5, and the register clocks spread
+over 1.4 ns in place of 2.2 (1st to 99th percentile), at a total wire length
+0.2% longer. The detour itself was not removed; its cause (the capacity left
+in the centre channel between the partitions) was not found.
+
+Trial grt-2: leaf trim at global routing
+----------------------------------------
+
+``flow/jacksmelt/route_clock_trim.tcl`` measures each leaf of the sample
+clock tree again on the global routes and moves its trim cells one step a
+pass (a delay cell to a shorter one, a last buffer out, a buffer to a delay
+cell, or one more delay cell beside the leaf), each the largest step that
+does not pass the far end of a window of 0.4 ns. The window ends at the
+98th percentile of the registers, or later where a leaf stays late with all
+its trims out (7.349 ns here). The resizer's own commands stop with EST-0104
+once global-routing parasitics are in, so the script edits the database
+inside an incremental global route and legalises the new cells.
+
+Four passes changed 645, 273, 36 and 4 leaves and added 415 delay cells;
+the registers then lie between 6.879 and 7.466 ns (0.587 ns), against
+6.305 to 7.681 ns before. The trim runs in the flow's route hook ahead of
+the electrical and setup repairs, and a hold repair now follows them, since
+the stage's own hold repair runs before the hook.
+
+These figures are global-route estimates on the rel1 tree; the sign-off
+figures of the layout built with both changes are in the runs table.
