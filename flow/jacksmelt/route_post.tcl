@@ -1,6 +1,5 @@
 # After global routing
 
-source $::env(FLOW_DIR)/jacksmelt/route_clock_trim.tcl
 source $::env(FLOW_DIR)/common/route_repair.tcl
 
 # Repair setup once more without merging loads
@@ -15,14 +14,11 @@ repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning 
 detailed_placement
 global_route -end_incremental
 
-# Hold on the trimmed clock leaves
-# The stage's own hold repair ran before the trim above moved the leaves.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose
-detailed_placement
-global_route -end_incremental
+# Sample clock leaves on the global routes, last
+# The resizer's commands stop with EST-0104 after the trim's database edits
+# (trial route-trim-1), so the hold that the trim breaks is left to the ECO's
+# hold repair on the sign-off parasitics.
+source $::env(FLOW_DIR)/jacksmelt/route_clock_trim.tcl
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 report_worst_slack -max -digits 3
