@@ -41,7 +41,8 @@ Pins
 ====
 
 Every signal pin lies on its planned edge. The positions below are those of the layout of record
-(run rel1-eco-top, the timing ECO of release 1.0, whose pins are those of eco-top-5) and are
+(run rel2-eco-top; its floorplan and placement stages are those of release 1.0 and eco-top-5, so
+the pins are the same) and are
 measured from the block's south-west corner.
 The exact shapes are in the top's LEF view.
 
@@ -215,7 +216,7 @@ three on the south edge, all clear of the keep-out. Every tap is 70 um wide, the
 pad's connection. You must connect every tap to the pad ring. The static drop is analysed with
 every tap held at the supply voltage.
 
-.. list-table:: Supply taps (run rel1-eco-top)
+.. list-table:: Supply taps (run rel2-eco-top, the same floorplan as rel1-eco-top)
    :header-rows: 1
 
    * - Rail
@@ -286,28 +287,28 @@ be budgeted by the chip on top of the block's 2%.
      - Figure
      - Run
    * - Functional load
-     - 398.0 mW at the typical corner, 331.7 mA per rail at 1.2 V, each partition counted at
-       its own 75.19 mW (rel1-signoff-chan)
-     - rel1-signoff-top
+     - 399.0 mW at the typical corner, 332.5 mA per rail at 1.2 V, each partition counted at
+       its own 75.19 mW (rel2-signoff-chan)
+     - rel2-signoff-top
    * - Shift load
-     - 43.46 mW at the typical corner, 36.2 mA per rail, each partition counted at its own
-       6.65 mW (rel1-signoff-chan-shift)
-     - rel1-signoff-top-shift
+     - 43.79 mW at the typical corner, 36.5 mA per rail, each partition counted at its own
+       6.65 mW (rel2-signoff-chan-shift)
+     - rel2-signoff-top-shift
    * - Static drop, top, functional load
-     - 0.899% on VDD, 0.929% on VSS (limit 1.3%), worst in the channels between the partitions
-     - rel1-signoff-top
+     - 0.881% on VDD, 0.920% on VSS (limit 1.3%), worst in the channels between the partitions
+     - rel2-signoff-top
    * - Static drop, top, shift load
-     - 0.120% on VDD, 0.172% on VSS (limit 1.3%)
-     - rel1-signoff-top-shift
+     - 0.119% on VDD, 0.182% on VSS (limit 1.3%)
+     - rel2-signoff-top-shift
    * - Static drop, partition, functional load
      - 0.173% on VSS, 0.124% on VDD (limit 0.3%), at 75.19 mW
-     - rel1-signoff-chan
+     - rel2-signoff-chan
    * - Static drop, partition, shift load
      - 0.023% on VSS, 0.015% on VDD (limit 0.3%), at 6.65 mW
-     - rel1-signoff-chan-shift
+     - rel2-signoff-chan-shift
    * - Both levels together
-     - 0.173% + 0.929% = 1.102% at the simulated loads, 1.377% at 1.25 times them (limit 2%)
-     - IR sum script, on rel1-signoff-top and rel1-signoff-chan with their shift-load runs
+     - 0.173% + 0.920% = 1.093% at the simulated loads, 1.366% at 1.25 times them (limit 2%)
+     - IR sum script, on rel2-signoff-top and rel2-signoff-chan with their shift-load runs
 
 The split of the current between the six taps of a rail was not measured.
 
@@ -446,8 +447,8 @@ swap controls are given in the partition document (Channelizer partition, sectio
      - 0.87 to 1.12 ns
 
 The partition was laid out again with the wider grid in run chan-grid-3 and signed off as
-signoff-chan-4; release 1.0 rebuilt the same layout from an empty build folder (rel1-chan,
-rel1-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
+signoff-chan-4; release 1.0 and run rel2 rebuilt the same layout from an empty build folder
+(rel1-chan, rel1-signoff-chan, rel2-chan, rel2-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
 
 Timing views
 ============
@@ -479,30 +480,30 @@ Each miss stands with its figure in the pending list of the sign-off.
      - Figure
      - Run
    * - Setup of the top
-     - In func at the slow corner, setup -0.066 ns at one endpoint, the fold RAM write data
-       register ``u_fold_engine.g_ram[1].u_fold_ram.write_data_q[28]``
-     - rel1-signoff-top
+     - In func at the slow corner, setup -0.124 ns at 10 fold RAM write data registers, worst
+       ``u_fold_engine.g_ram[2].u_fold_ram.write_data_q[45]``
+     - rel2-signoff-top
+   * - Hold of the top
+     - At the fast corner in func, shift and capture, -0.007 ns at two endpoints, worst the scan
+       input of ``u_fold_engine.product_first[0][15]``
+     - rel2-signoff-top
    * - Skew of the port registers
-     - 1.055 ns against 0.5 ns at the slow corner (0.817 ns typical, 0.654 ns fast) for ``clk`` in
-       func and ``tck`` in capture, worst at the ADC lane registers
-     - rel1-signoff-top
+     - 0.622 ns against 0.5 ns at the slow corner (0.557 ns typical, met at fast) for ``clk`` in
+       func, 0.634 ns for ``tck`` in capture, worst at the ADC lane registers
+     - rel2-signoff-top
    * - Flat timing of the hierarchy
-     - setup -0.308 ns in func at the slow corner (3 endpoints), hold -0.009 ns in func at the fast
-       corner (4 endpoints), and up to 5.256 ns used after a partition output against the 4.0 ns
-       budget at the slow corner. Every driver with a load is annotated.
-     - flat-timing script, on rel1-signoff-top and rel1-signoff-chan
+     - the same setup and hold endpoints as the top's sign-off; every partition budget met. Every
+       driver with a load is annotated.
+     - flat-timing script, on rel2-signoff-top and rel2-signoff-chan
    * - Skew of scan group 0 in shift
-     - 1.776 ns at the slow corner and 0.966 ns at the fast one against 0.6 ns; groups 0 and 4
-       7.994 ns apart at the slow corner against 8 ns, every other pair at least 8.45 ns
-     - shift-phases script, on rel1-signoff-top
-   * - Top timing view
-     - ``tck``'s rise insertion delay (``max_clock_tree_path``) is 3.257 ns at the fast corner and
-       3.232 ns at the typical one, so the view check on corner order fails
-     - rel1-views
+     - 0.910 ns at the slow corner and 0.643 ns at the fast one against 0.6 ns; every pair of
+       groups at least 8.468 ns apart
+     - shift-phases script, on rel2-signoff-top
 
-Run rel1-signoff-top reads the layout of run rel1-eco-top. The static drop of the top, the largest miss of
-the earlier layout, is within its limit on the amended grid (see Power), and the partition view
-that the top was laid out with now matches the partition's layout of record.
+Run rel2-signoff-top reads the layout of run rel2-eco-top. The top's timing views of run rel2
+pass the view check on corner order, which those of release 1.0 failed (rel1-views); the
+clock tree figures of the views are not bounds over the clock's sinks (the project's run record
+views-corners-1), so read the insertion delays with that in mind.
 
 Rebuilding the views
 ====================

@@ -104,10 +104,10 @@ shifts every chain by one bit.
 The times at or beyond 50 ns fall into the next tester cycle. The constraints budget each
 group's scan ports at 20 ns of the 50 ns cycle, counted from the group's clock at its registers:
 an input may change from 0 to 20 ns after that clock, and an output is valid from 30 ns after it
-until the group's next edge. The clock reaches the registers 5.8 to 8.4 ns after the ``tck`` pin at
-the slow corner and 2.4 to 3.6 ns after it at the fast corner (shift-phases script, on the layout
-of rel1-signoff-top), so applying 20 ns and strobing 40 ns after the group's ``tck`` edge meets both
-windows at both corners with at least 1.6 ns to spare. The scan shift simulation uses the same
+until the group's next edge. The clock reaches the registers 6.4 to 8.3 ns after the group's
+``tck`` edge at the slow corner and 2.6 to 3.5 ns after it at the fast corner (shift-phases
+script, on the layout of rel2-signoff-top), so applying 20 ns and strobing 40 ns after the group's
+``tck`` edge meets both windows at both corners with at least 1.6 ns to spare. The scan shift simulation uses the same
 times.
 
 Procedure
@@ -139,7 +139,7 @@ longest chain, which is 1,168 bits in group 0 (see Chain definition file).
 rising edge of ``tck``. Every test clock is low while ``tck`` is low, so the group clock muxes then
 switch between two low inputs and no group receives an edge the tester did not give. The same
 signal enables the scan flops and stops the SRAM clocks, and its network settles within 11.7 ns
-at the slow corner (shift-phases script, rel1-signoff-top), well inside the 50 ns.
+at the slow corner (shift-phases script, rel2-signoff-top: 11.646 ns), well inside the 50 ns.
 
 In capture the SRAM clocks run, so a macro acts on the capture pulse with whatever request the
 loaded wrapper registers hold. The clock gates of the fold engine, the solver and the ring
@@ -199,18 +199,18 @@ It stops without writing the file if a chain branches or breaks, leaves its grou
 pair, inverts, differs from the order recorded when the chains were stitched, or ends on a
 synchronizer's first stage, or if a group's four chains differ by more than 5%.
 
-The file in the repository was written from the final netlists of rel1-signoff-top and
-rel1-signoff-chan (release 1.0). Group 0 has four chains of 1,168 flops, and each partition has two of 663 and two
+The file in the repository was written from the final netlists of rel2-signoff-top and
+rel2-signoff-chan (run rel2). Group 0 has four chains of 1,168 flops, and each partition has two of 663 and two
 of 662, 15,272 flops in all. The file must be written again whenever either level is laid out
 again.
 
 Open points
 ===========
 
-Two results of the present layout concern the test floor. The skew inside group 0 in shift is
-1.776 ns at the slow corner and 0.966 ns at the fast corner against 0.6 ns, and groups 0 and 4
-are 7.994 ns apart at the slow corner against 8 ns, while every other pair of groups stays at
-least 8.45 ns apart (shift-phases script, rel1-signoff-top). In capture the top meets setup,
-hold, recovery and removal at every corner, but the ``tck`` arrival at the port registers spreads
-over 1.055 ns at the slow corner against 0.5 ns, worst at the ADC lane registers
-(rel1-signoff-top).
+Three results of the present layout concern the test floor. The skew inside group 0 in shift is
+0.910 ns at the slow corner and 0.643 ns at the fast corner against 0.6 ns, while every pair of
+groups stays at least 8.468 ns apart (shift-phases script, rel2-signoff-top). In capture the top
+meets setup, recovery and removal at every corner and hold at the slow and typical corners, but
+misses hold by 0.007 ns at two scan inputs at the fast corner, as in shift and func, and the
+``tck`` arrival at the port registers spreads over 0.634 ns at the slow corner against 0.5 ns,
+worst at the ADC lane registers (rel2-signoff-top).

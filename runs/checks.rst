@@ -8,8 +8,8 @@ exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
 Runs of record
 --------------
 
-On the layouts of release 1.0 (run rel1, exports of rel1-signoff-chan and
-rel1-signoff-top):
+On the layouts of run rel2 (exports of rel2-signoff-chan and
+rel2-signoff-top):
 
 .. list-table::
    :header-rows: 1
@@ -25,30 +25,33 @@ rel1-signoff-top):
    * - ``make chains``
      - PASS, 20 chains, 15,272 cells, 4 x 1,168 (top) and 662 or 663 (partition)
    * - ``make ir-sum``
-     - PASS, 0.173% + 0.929% = 1.102% at the simulated load, 1.377% at 1.25 times it, limit 2%
+     - PASS, 0.173% + 0.920% = 1.093% at the simulated load, 1.366% at 1.25 times it, limit 2%
    * - ``make grid-drop``
-     - PASS at both levels and both top loads (rel1-grid-chan, rel1-grid-top, rel1-grid-top-shift)
+     - PASS at both levels and both top loads (rel2-grid-chan, rel2-grid-top, rel2-grid-top-shift)
    * - ``make floorplan-check-channelizer``, ``-jacksmelt``
      - PASS, 25 and 42 items
    * - ``make flat-timing``
-     - FAIL: func setup -0.308 ns (3 endpoints, slow) and hold -0.009 ns (4, fast); partition output budget outside up to 5.256 ns against 4.0 ns; every loaded net annotated
+     - FAIL: func setup -0.124 ns (10 endpoints, slow) and hold -0.007 ns (2, fast, every mode), the top's own misses; every partition budget met; every loaded net annotated
    * - ``make shift-phases``
-     - FAIL: group 0 skew 1.776 ns (slow) and 0.966 ns (fast) against 0.6 ns; groups 0 and 4 7.994 ns apart (slow) against 8 ns; partition groups 0.457 ns
+     - FAIL: group 0 skew 0.910 ns (slow) and 0.643 ns (fast) against 0.6 ns; every pair of groups at least 8.468 ns apart; partition groups 0.457 ns
    * - ``make views`` (view checks)
-     - FAIL on one check: the top's ``tck`` rise insertion delay 3.257 ns (fast) against 3.232 ns (typical); all 26 files built
+     - PASS, all 26 files built and every check passed
 
-::
+Excerpts of rel2's own check reports::
 
    corner           group  clock        registers  earliest    latest      skew
-   slow_1p08V_125C  0      shift_clk0        4672     6.553     8.882     1.638
-   slow_1p08V_125C  1      shift_clk1        2650    17.141    18.355     0.457
-   fast_1p32V_m40C  0      shift_clk0        4672     2.602     3.792     0.916
-   slow_1p08V_125C  groups 0 and 1 at least 8.259 ns apart, limit 8.0 ns
+   slow_1p08V_125C  0      shift_clk0        4672     6.366     7.947     0.910
+   slow_1p08V_125C  1      shift_clk1        2650    17.106    18.317     0.457
+   fast_1p32V_m40C  0      shift_clk0        4672     2.625     3.544     0.643
+   slow_1p08V_125C  groups 1 and 2 at least 8.468 ns apart, limit 8.0 ns
 
    mode     corner           setup WNS       TNS failing  hold WNS       TNS failing
-   func     slow_1p08V_125C     -0.290    -2.040      20     0.092     0.000       0
-   func     fast_1p32V_m40C      2.296     0.000       0    -0.010    -0.024       3
-   capture  slow_1p08V_125C      0.960     0.000       0     0.092     0.000       0
+   func     slow_1p08V_125C     -0.124    -0.411      10     0.045     0.000       0
+   func     fast_1p32V_m40C      2.408     0.000       0    -0.007    -0.012       2
+   capture  slow_1p08V_125C      0.005     0.000       0     0.045     0.000       0
+
+   slow_1p08V_125C  u_chan0  output outside  3.897 ns, limit 4.0 ns, at u_chan0/chan_valid
+   slow_1p08V_125C  u_chan3  input  outside  3.861 ns, limit 4.0 ns, at u_chan3/coef_word[26]
 
 The sections below are the records of the first pass: unless a line names
 another run, their figures come from the partition of signoff-chan-3 and the

@@ -99,5 +99,32 @@ the registers then lie between 6.879 and 7.466 ns (0.587 ns), against
 the electrical and setup repairs, and a hold repair now follows them, since
 the stage's own hold repair runs before the hook.
 
+Trial route-trim-1: the trim in the flow
+----------------------------------------
+
+The route stage of the flow (``make flow-jacksmelt-route`` in the build of
+rel1, 8 threads) with both changes of commit ``8c39c54``, where the trim ran
+at the start of the route hook, ahead of the electrical and setup repairs.
+The stage's own repairs ran first (210 hold buffers), then the trim:
+
+.. code-block:: text
+
+   Clock trim: arrivals 6.364 to 7.739 ns, window 6.997 to 7.397 ns
+   Clock trim pass 0: 616 leaves changed, arrivals 6.758 to 7.639 ns
+   Clock trim pass 1: 311 leaves changed, arrivals 6.847 to 7.535 ns
+   Clock trim pass 2: 68 leaves changed, arrivals 6.894 to 7.525 ns
+   Clock trim pass 3: 9 leaves changed, arrivals 6.928 to 7.525 ns
+   Clock trim: arrivals 6.928 to 7.525 ns, 504 delay cells added
+   repair_design -verbose -cap_margin 30 -slew_margin 30
+   [ERROR EST-0104] inconsistent parasitics state
+
+The trim converged, but the electrical repair after it stopped. The trim
+therefore moved to the end of the route hook, after both repairs (commit
+``e8f8f0b``), and the hold that its moved leaves break is left to the
+ECO's hold repair on the sign-off parasitics, which runs in a session of
+its own. The trial's route stage ended on that error, and the build of
+rel1 was then restored from a copy taken before the trial.
+
 These figures are global-route estimates on the rel1 tree; the sign-off
-figures of the layout built with both changes are in the runs table.
+figures of the layout built with both changes are those of run rel2
+(``rel2.rst``).

@@ -507,6 +507,87 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - 0.188%, 0.834%, 0.216%
+   * - views-corners-1
+     - jacksmelt
+     - probe: clock arrivals of every ``tck`` register pin at typical and fast, on rel1-views
+     -
+     -
+     -
+     -
+     -
+     - no pin later at fast; the view's typical min clock tree path exceeds its max (``views-corners.rst``)
+   * - grt-1
+     - jacksmelt
+     - trial global route on rel1's tree database, clock nets on Metal4 and Metal5
+     -
+     -
+     -
+     - 0
+     - not run
+     - register clocks 1st to 99th percentile 6.316 to 7.499 ns, against 8.766 to 10.964 ns as in rel1 (``clock-route.rst``)
+   * - grt-2
+     - jacksmelt
+     - trial: grt-1 and the sample clock leaf trim on the global routes
+     -
+     -
+     -
+     - 0
+     - not run
+     - register clocks 6.879 to 7.466 ns, 415 delay cells
+   * - route-trim-1
+     - jacksmelt
+     - trial route stage with the trim ahead of the route hook's repairs
+     -
+     -
+     -
+     -
+     - not run
+     - trim converged (6.928 to 7.525 ns), then EST-0104 in the electrical repair
+   * - rel2-chan, rel2-eco-chan
+     - channelizer
+     - run rel2: flow from an empty build, ECO, views
+     - +0.366 (flow report)
+     - 0
+     - +0.032 (flow report)
+     - 0
+     - 0
+     - netlist identical to rel1's
+   * - rel2-signoff-chan
+     - channelizer
+     - whole sign-off, rel2, recorded
+     - +0.129
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 passed (lock compared); IR 0.173%, 75.19 mW; shift-load run 0.023%, 6.65 mW
+   * - rel2-top, rel2-eco-top
+     - jacksmelt
+     - run rel2: flow from an empty build with the clock routing changes, and the ECO
+     - -1.919 (flow report, every group)
+     - -5.534
+     - -0.005 (flow report)
+     - 0
+     - 0
+     - routed before the ECO: -0.704 ns setup, -0.040 ns hold (rel1: -1.123, -0.208)
+   * - rel2-signoff-top
+     - jacksmelt
+     - whole sign-off, rel2, recorded
+     - -0.124
+     - -0.411
+     - -0.007
+     - 0
+     - 0
+     - SIGNOFF OPEN, 30 passed; port register skew 0.622 ns (rel1: 1.055); IR 0.920%, 399.0 mW; shift-load run 0.182%, 43.79 mW
+   * - rel2-grid-chan, rel2-grid-top, rel2-grid-top-shift
+     - both
+     - ``make grid-drop``
+     -
+     -
+     -
+     -
+     -
+     - 0.188%, 0.834%, 0.216% (the same placed databases as rel1)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -555,11 +636,14 @@ placement, clock tree, routing, ECO and sign-off runs of the first pass
 (``top-timing.rst``), the amended grid and the partition laid out again
 (``grid.rst``), and the top laid out again on it (top-grid-1 to
 signoff-top-7, in ``top-grid.rst``), the trial ECOs on the top's last
-misses (eco-top-6a to eco-top-6e, in ``eco-top-6.rst``) and release 1.0
-(``release.rst``). The worst paths of the runs of record are
+misses (eco-top-6a to eco-top-6e, in ``eco-top-6.rst``), release 1.0
+(``release.rst``), the view corner probe (``views-corners.rst``), the
+top's clock wires at global routing (grt-1, grt-2 and route-trim-1, in
+``clock-route.rst``) and run rel2, whose layouts are those of record
+(``rel2.rst``). The worst paths of the runs of record are
 in ``worst-paths.rst``. The placed top is pictured in ``jacksmelt_placed.png``
 (top-place-3), the routed top after its ECO in ``jacksmelt_routed.png``
-(top-grid-1 and eco-top-5), the placed partition in ``channelizer_placed.png``
+(rel2-top and rel2-eco-top), the placed partition in ``channelizer_placed.png``
 (chan-place-3 flow settings, rerun with chan-route-4) and the routed
 partition after its ECO in ``channelizer_routed.png`` (chan-grid-3).
 Excerpts of the own checks' reports are in ``checks.rst``.
@@ -580,4 +664,6 @@ switch, passed all ten steps in 1,033 s at 5 cores with an empty HOME. In the se
 ``bf5fd3c`` (the release's ECO scripts) in 1,269 s at 4 cores beside the
 release run, on commit ``1a96a96`` (the release records) in 816 s at
 8 cores, and on commit ``db0ee47`` (the sign-off target's prerequisite) in
-737 s at 8 cores.
+737 s at 8 cores. In the session of run rel2, it passed all ten steps on
+commit ``e8f8f0b`` (the route hook and ECO of rel2) in 829 s at 6 cores,
+beside the rel2 run.

@@ -59,3 +59,8 @@ its ``max_clock_tree_path`` (3.232 ns), and both lie near the earliest
 sink (3.08 ns), not the latest. The check reads a figure that the writer
 does not define as the check assumes, so it stays as it is, fails, and is
 listed in the pending list with this cause.
+
+On the layout of run rel2 the same check passed (rel2-views): the top's
+views give ``tck`` an insertion delay of 5.142, 3.222 and 2.174 ns at the
+slow, typical and fast corners, and all 193 delays fall. The cause above
+still stands, so a later layout may trip the check again.
