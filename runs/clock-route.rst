@@ -77,8 +77,10 @@ With ``set_routing_layers -clock Metal4-Metal5`` the router keeps the same
 topology for the lane net (still 3.9 mm round ``u_chan0``), but on layers of
 0.63 to 0.68 ohm/um in place of 1.5 to 2.5, and the register clocks spread
 over 1.4 ns in place of 2.2 (1st to 99th percentile), at a total wire length
-0.2% longer. The detour itself was not removed; its cause (the capacity left
-in the centre channel between the partitions) was not found.
+0.2% longer. The detour itself was not removed, and its cause was not
+found: across the centre channel at mid-height (y = 0.4 to 1.0 mm) the
+global routes of grt-1 hold only 12 to 20 nets on Metal2 and 8 to 14 on
+Metal4, so it is not the signals' demand there.
 
 Trial grt-2: leaf trim at global routing
 ----------------------------------------
