@@ -4,8 +4,8 @@ Run rel2: the top laid out again with its clock wires on Metal4 and Metal5
 Run rel2 builds both levels from an empty build folder on a clean clone,
 with the two changes of ``clock-route.rst`` in the top's route hook (clock
 nets on Metal4 and Metal5, the sample clock's leaves trimmed again on the
-global routes) and one more buffer a partition scan output in the top's
-ECO. Every make ran with ``CORES=8`` (8 threads a flow stage, ``-j 8`` a
+global routes) and a drive-8 buffer at each partition scan output in the
+top's ECO. Every make ran with ``CORES=8`` (8 threads a flow stage, ``-j 8`` a
 sign-off run).
 
 Commits and steps
@@ -37,7 +37,7 @@ file as rel1's, so the two runs differ from the top's global routing on.
    * - Partition whole sign-off and shift-load run (beside the top's flow)
      - rel2-signoff-chan, rel2-signoff-chan-shift
      - 16:29
-     - about 16:55
+     - 16:45
    * - Top flow from synthesis to GDS on the partition's views after its ECO
      - rel2-top
      - 16:29
@@ -49,10 +49,10 @@ file as rel1's, so the two runs differ from the top's global routing on.
    * - Top whole sign-off and shift-load run
      - rel2-signoff-top, rel2-signoff-top-shift
      - 17:53
-     - 18:40
+     - 18:38
    * - Own checks (``make own-checks``)
      - rel2 own checks
-     - 18:40
+     - 18:38
      - 18:55
    * - Grid analysis after placement (``make grid-drop``, 4 threads)
      - rel2-grid-chan, rel2-grid-top, rel2-grid-top-shift
@@ -93,7 +93,8 @@ The flow's own reports (its merged constraints, both corners loaded):
 
 The route hook's trim in rel2 read the same arrivals as in trial
 route-trim-1 (6.364 to 7.739 ns before, 6.928 to 7.525 ns after, 504 delay
-cells), since the repairs ahead of it do not touch the clock tree.
+cells): the repairs that now run ahead of it left the clock arrivals as
+they were.
 
 Sign-off results
 ----------------
