@@ -666,4 +666,6 @@ release run, on commit ``1a96a96`` (the release records) in 816 s at
 8 cores, and on commit ``db0ee47`` (the sign-off target's prerequisite) in
 737 s at 8 cores. In the session of run rel2, it passed all ten steps on
 commit ``e8f8f0b`` (the route hook and ECO of rel2) in 829 s at 6 cores,
-beside the rel2 run.
+beside the rel2 run. It passed all ten steps again on commit ``0438e66`` (the
+records of rel2) in 855 s at 8 cores; the commits after it change records
+only.
