@@ -130,3 +130,37 @@ rel1 was then restored from a copy taken before the trial.
 These figures are global-route estimates on the rel1 tree; the sign-off
 figures of the layout built with both changes are those of run rel2
 (``rel2.rst``).
+
+Probe detour-1: the cause of the lane net's detour
+--------------------------------------------------
+
+Two reads on the tree step's database of rel2 (byte-identical to rel1's),
+with the route hook's layer settings and the clock nets on Metal4 and
+Metal5:
+
+- The lane net alone. With every other signal net removed from a copy of
+  the database, global routing takes ``clknet_7_86_0_core_clk_regs`` straight:
+  east along the horizontal channel on Metal5, down the centre channel on
+  Metal4, 1,065 um of guides, against 3.75 mm round ``u_chan0`` (Metal4
+  1,851 um, Metal5 1,894 um) in rel2's routed database. Nothing in the
+  floorplan blocks the straight route: the grid's via stacks in the channels
+  take 10 um of every 50 um, and the partitions' edges leave the gcells next
+  to them open.
+- The other nets' demand. Counted from the global routes of grt-1 over the
+  ten gcell rows of the horizontal channel above ``u_chan0`` (y = 1,116 to
+  1,188 um), the horizontal layers fill towards the channels' junction: 9
+  Metal5 guides in all ten rows together at x = 1,500 um, 59 at 2,000 um and
+  124 at 2,074 um, and on Metal3 19, 81 and 133, where a gcell row holds
+  about 14 tracks after the layer adjustment. The nets that converge on the
+  junction from the channel (partition data and coefficient buses, the ADC
+  capture's outputs, the tree's own wires) leave no horizontal track free
+  for 60 um west of it, so the router turns the clock west instead and round
+  the partition.
+
+The lane net's tree node stands at (1,400, 1,126) um, west of that wall, and
+no node of the tree's seventh level stands in the centre channel (those near
+``u_chan0`` stand in the horizontal channel above it or in the west column),
+so re-parenting the lane branch on another node would cross the same wall. A
+tree node for the lane registers in the centre channel south of the junction,
+or Metal5 tracks kept free for the clock through the junction's mouth, would
+need the tree and route stages again; neither was run.
