@@ -119,5 +119,88 @@ foreach name {
     -buffer_name eco_scan_input_hold
   puts "ECO: sg13g2_dlygate4sd1_1 before $name/SCD"
 }
+
+# Lane clock branch east of the channels' junction
+# The lane registers' branch buffer stood west of the junction, whose
+# horizontal tracks are full, so its wire ran 3.75 mm round u_chan0 (probe
+# detour-1). It moves beside the seventh-level node east of the junction and
+# takes its clock from there; its wire then runs down the centre channel.
+proc eco_lane_net_unroute { net } {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set block [ord::get_db_block]
+set lane_branch [eco_worst_instance clkbuf_7_86_0_core_clk_regs sg13g2_buf_16]
+set lane_source [eco_worst_instance clkbuf_7_77_0_core_clk_regs sg13g2_buf_16]
+set lane_wire [eco_worst_instance wire22598 sg13g2_buf_16]
+set old_input [[$lane_branch findITerm A] getNet]
+set new_input [[$lane_source findITerm X] getNet]
+set branch_net [[$lane_branch findITerm X] getNet]
+if { [llength [$branch_net getITerms]] != 2 } {
+  error "ECO: [$branch_net getName] drives more than the lane repair buffer"
+}
+foreach net [list $old_input $new_input $branch_net] {
+  eco_lane_net_unroute $net
+}
+[$lane_branch findITerm A] disconnect
+[$lane_branch findITerm A] connect $new_input
+lassign [$lane_source getLocation] x y
+$lane_branch setLocation $x [expr { $y - 40000 }]
+puts "ECO: [$lane_branch getName] from [$old_input getName] to [$new_input getName]"
+
+# Hold after the earlier lane clock
+# Judged with the moved branch's wire taken as ideal, at the fast corner: up
+# to 0.263 ns short at 24 endpoints, each given delay cells for 0.06 ns of
+# margin (drive-1 delay cells of about 0.09 and 0.235 ns there).
+foreach {name pin cells} {
+  {u_adc_capture.lane_pipe\[0\]\[46\]$_DFF_P_} D {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[0\]\[38\]$_DFF_P_} SCD {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[3\]\[36\]$_DFF_P_} D {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {u_chan0} adc_sample[6] {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[0\]\[7\]$_DFF_P_} D {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {u_chan0} adc_sample[4] {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  {u_chan0} adc_sample[5] {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[0\]\[50\]$_DFF_P_} SCD {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[3\]\[43\]$_DFF_P_} D {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[3\]\[45\]$_DFF_P_} D {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[3\]\[50\]$_DFF_P_} SCD {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[0\]\[8\]$_DFF_P_} SCD {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[0\]\[16\]$_DFF_P_} SCD {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[3\]\[17\]$_DFF_P_} D {sg13g2_dlygate4sd3_1}
+  {u_adc_capture.lane_pipe\[3\]\[30\]$_DFF_P_} D {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[3\]\[26\]$_DFF_P_} D {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[2\]\[27\]$_DFF_P_} SCD {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[2\]\[40\]$_DFF_P_} D {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[3\]\[24\]$_DFF_P_} D {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[3\]\[29\]$_DFF_P_} D {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[2\]\[24\]$_DFF_P_} D {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[2\]\[41\]$_DFF_P_} D {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[3\]\[35\]$_DFF_P_} SCD {sg13g2_dlygate4sd1_1}
+  {u_adc_capture.lane_pipe\[2\]\[33\]$_DFF_P_} SCD {sg13g2_dlygate4sd1_1}
+} {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "ECO: no instance $name in this layout"
+  }
+  set iterm [$inst findITerm $pin]
+  set load "[$inst getName]/[string map {[ \\[ ] \\]} $pin]"
+  foreach cell [lreverse $cells] {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -buffer_name eco_lane_clock_hold
+    set added [[[$iterm getNet] getFirstOutput] getInst]
+    puts "ECO: [[$added getMaster] getName] before $load"
+    set iterm [$added findITerm A]
+    set load "[$added getName]/A"
+  }
+}
+
+# Setup of two lane 1 inputs after the move
+# In trial lane-1 lane 1's branch wire came out 0.39 ns faster, and the last
+# of four hold delays before lane_pipe[1][50] and lane_pipe[1][52] left setup
+# at -0.110 and +0.107 ns; as shorter delay cells they keep more than
+# 0.58 ns of hold.
+eco_worst_resize hold25226 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+eco_worst_resize hold25220 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
