@@ -41,8 +41,8 @@ Pins
 ====
 
 Every signal pin lies on its planned edge. The positions below are those of the layout of record
-(run rel2-eco-top; its floorplan and placement stages are those of release 1.0 and eco-top-5, so
-the pins are the same) and are
+(run rel3-eco-top; its floorplan and placement stages are those of release 1.0, eco-top-5 and
+rel2, so the pins are the same) and are
 measured from the block's south-west corner.
 The exact shapes are in the top's LEF view.
 
@@ -216,7 +216,7 @@ three on the south edge, all clear of the keep-out. Every tap is 70 um wide, the
 pad's connection. You must connect every tap to the pad ring. The static drop is analysed with
 every tap held at the supply voltage.
 
-.. list-table:: Supply taps (run rel2-eco-top, the same floorplan as rel1-eco-top)
+.. list-table:: Supply taps (run rel3-eco-top, the same floorplan as rel1-eco-top)
    :header-rows: 1
 
    * - Rail
@@ -287,28 +287,28 @@ be budgeted by the chip on top of the block's 2%.
      - Figure
      - Run
    * - Functional load
-     - 399.0 mW at the typical corner, 332.5 mA per rail at 1.2 V, each partition counted at
-       its own 75.19 mW (rel2-signoff-chan)
-     - rel2-signoff-top
+     - 398.8 mW at the typical corner, 332.4 mA per rail at 1.2 V, each partition counted at
+       its own 75.19 mW (rel3-signoff-chan)
+     - rel3-signoff-top
    * - Shift load
-     - 43.79 mW at the typical corner, 36.5 mA per rail, each partition counted at its own
-       6.65 mW (rel2-signoff-chan-shift)
-     - rel2-signoff-top-shift
+     - 43.76 mW at the typical corner, 36.5 mA per rail, each partition counted at its own
+       6.65 mW (rel3-signoff-chan-shift)
+     - rel3-signoff-top-shift
    * - Static drop, top, functional load
-     - 0.881% on VDD, 0.920% on VSS (limit 1.3%), worst in the channels between the partitions
-     - rel2-signoff-top
+     - 0.879% on VDD, 0.919% on VSS (limit 1.3%), worst in the channels between the partitions
+     - rel3-signoff-top
    * - Static drop, top, shift load
      - 0.119% on VDD, 0.182% on VSS (limit 1.3%)
-     - rel2-signoff-top-shift
+     - rel3-signoff-top-shift
    * - Static drop, partition, functional load
      - 0.173% on VSS, 0.124% on VDD (limit 0.3%), at 75.19 mW
-     - rel2-signoff-chan
+     - rel3-signoff-chan
    * - Static drop, partition, shift load
      - 0.023% on VSS, 0.015% on VDD (limit 0.3%), at 6.65 mW
-     - rel2-signoff-chan-shift
+     - rel3-signoff-chan-shift
    * - Both levels together
-     - 0.173% + 0.920% = 1.093% at the simulated loads, 1.366% at 1.25 times them (limit 2%)
-     - IR sum script, on rel2-signoff-top and rel2-signoff-chan with their shift-load runs
+     - 0.173% + 0.919% = 1.092% at the simulated loads, 1.365% at 1.25 times them (limit 2%)
+     - IR sum script, on rel3-signoff-top and rel3-signoff-chan with their shift-load runs
 
 The split of the current between the six taps of a rail was not measured.
 
@@ -447,8 +447,8 @@ swap controls are given in the partition document (Channelizer partition, sectio
      - 0.87 to 1.12 ns
 
 The partition was laid out again with the wider grid in run chan-grid-3 and signed off as
-signoff-chan-4; release 1.0 and run rel2 rebuilt the same layout from an empty build folder
-(rel1-chan, rel1-signoff-chan, rel2-chan, rel2-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
+signoff-chan-4; release 1.0 and runs rel2 and rel3 rebuilt the same layout from an empty build
+folder (rel1-chan, rel1-signoff-chan, rel2-chan, rel2-signoff-chan, rel3-chan, rel3-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
 
 Timing views
 ============
@@ -479,30 +479,17 @@ Each miss stands with its figure in the pending list of the sign-off.
    * - Miss
      - Figure
      - Run
-   * - Setup of the top
-     - In func at the slow corner, setup -0.124 ns at 10 fold RAM write data registers, worst
-       ``u_fold_engine.g_ram[2].u_fold_ram.write_data_q[45]``
-     - rel2-signoff-top
-   * - Hold of the top
-     - At the fast corner in func, shift and capture, -0.007 ns at two endpoints, worst the scan
-       input of ``u_fold_engine.product_first[0][15]``
-     - rel2-signoff-top
-   * - Skew of the port registers
-     - 0.622 ns against 0.5 ns at the slow corner (0.557 ns typical, met at fast) for ``clk`` in
-       func, 0.634 ns for ``tck`` in capture, worst at the ADC lane registers
-     - rel2-signoff-top
-   * - Flat timing of the hierarchy
-     - the same setup and hold endpoints as the top's sign-off; every partition budget met. Every
-       driver with a load is annotated.
-     - flat-timing script, on rel2-signoff-top and rel2-signoff-chan
    * - Skew of scan group 0 in shift
-     - 0.910 ns at the slow corner and 0.643 ns at the fast one against 0.6 ns; every pair of
-       groups at least 8.468 ns apart
-     - shift-phases script, on rel2-signoff-top
+     - 0.916 ns at the slow corner against 0.6 ns (met at the fast corner, 0.382 ns), from
+       ``u_fold_engine.product_re[2][1]`` to ``u_regfile.wt_data_register[17]``; every pair of
+       groups at least 8.463 ns apart
+     - shift-phases script, on rel3-signoff-top
 
-Run rel2-signoff-top reads the layout of run rel2-eco-top. The top's timing views of run rel2
-pass the view check on corner order, which those of release 1.0 failed (rel1-views); the
-clock tree figures of the views are not bounds over the clock's sinks (the project's run record
+Both levels sign off (rel3-signoff-chan and rel3-signoff-top give SIGNOFF PASS); the top's setup,
+hold and port register skew, which release 1.0 and run rel2 missed, are met, and so is the
+hierarchy's flat timing. Run rel3-signoff-top reads the layout of run rel3-eco-top, and the views of
+run rel3 (rel3-views) pass every view check, the corner order included. The clock tree
+figures of the views are not bounds over the clock's sinks (the project's run record
 views-corners-1), so read the insertion delays with that in mind.
 
 Rebuilding the views

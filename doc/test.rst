@@ -106,7 +106,7 @@ group's scan ports at 20 ns of the 50 ns cycle, counted from the group's clock a
 an input may change from 0 to 20 ns after that clock, and an output is valid from 30 ns after it
 until the group's next edge. The clock reaches the registers 6.4 to 8.3 ns after the group's
 ``tck`` edge at the slow corner and 2.6 to 3.5 ns after it at the fast corner (shift-phases
-script, on the layout of rel2-signoff-top), so applying 20 ns and strobing 40 ns after the group's
+script, on the layout of rel3-signoff-top), so applying 20 ns and strobing 40 ns after the group's
 ``tck`` edge meets both windows at both corners with at least 1.6 ns to spare. The scan shift simulation uses the same
 times.
 
@@ -207,10 +207,10 @@ again.
 Open points
 ===========
 
-Three results of the present layout concern the test floor. The skew inside group 0 in shift is
-0.910 ns at the slow corner and 0.643 ns at the fast corner against 0.6 ns, while every pair of
-groups stays at least 8.468 ns apart (shift-phases script, rel2-signoff-top). In capture the top
-meets setup, recovery and removal at every corner and hold at the slow and typical corners, but
-misses hold by 0.007 ns at two scan inputs at the fast corner, as in shift and func, and the
-``tck`` arrival at the port registers spreads over 0.634 ns at the slow corner against 0.5 ns,
-worst at the ADC lane registers (rel2-signoff-top).
+One result of the present layout concerns the test floor. The skew inside group 0 in shift is
+0.916 ns at the slow corner against 0.6 ns (0.382 ns at the fast corner), from
+``u_fold_engine.product_re[2][1]``, which the top's ECO clocks early to meet func setup, to
+``u_regfile.wt_data_register[17]``, while every pair of groups stays at least 8.463 ns apart
+(shift-phases script, rel3-signoff-top). In capture the top meets setup, recovery, removal and
+hold at every corner, and the ``tck`` arrival at each port register lies within 0.471 ns of
+their mean at the slow corner, against 0.5 ns (rel3-signoff-top).

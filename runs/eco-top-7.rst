@@ -88,3 +88,77 @@ hold +0.055 ns at the fast corner (``u_coef_store.word_stage[45]``). The
 only failing item was the pending row that no longer covered a miss, which
 was then removed. The clock items are unchanged from rel2 (port register
 skew 0.622 ns).
+
+Trial lane-1: the lane registers' clock branch moved
+----------------------------------------------------
+
+Case: port register skew 0.622 ns at the slow corner against 0.5 ns, and
+group 0's shift skew 0.910 ns against 0.6 ns, both from the ADC lane
+registers behind ``clknet_7_86_0_core_clk_regs``, which runs 3.75 mm round
+``u_chan0`` because the horizontal layers are full west of the channels'
+junction (probe detour-1 in ``clock-route.rst``).
+
+The change, a last section of ``flow/jacksmelt/eco_worst.tcl``: the branch
+buffer ``clkbuf_7_86_0_core_clk_regs`` (drive 16) moves from (1,400, 1,126)
+to 40 um below the seventh-level node east of the junction,
+``clkbuf_7_77_0_core_clk_regs`` at (2,114, 1,191) um, and takes its clock
+from that node's net in place of ``clknet_6_43_0_core_clk_regs``; the three
+nets lose their wires and are routed again, so the branch wire runs down
+the centre channel to the repair buffer ``wire22598`` at (2,109, 794) um.
+The probe sessions, with that wire taken as ideal, put
+``u_adc_capture.lane_pipe[0][54]`` at 6.436 ns at the slow corner in func
+(7.020 ns in rel2, mean of the registers 6.39 ns) and left 24 hold endpoints
+up to 0.263 ns short at the fast corner (lane registers of lanes 0, 2 and 3,
+and three of ``u_chan0``'s sample inputs); each got drive-1 delay cells for
+0.06 ns of margin (+0.051 ns at worst in the probe, with the other changes
+of this record).
+
+The ECO stage with the change, on rel2's routed database through the flow's
+own ``eco.tcl`` (4 threads, outside the build's stages), then
+``signoff run --only parasitics,slack,clocks,electrical``:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        56 of 57 items passed
+           fail setup/func/slow_1p08V_125C: -0.11042 ns (at least 0), adc_lane1[2] to u_adc_capture.lane_pipe[1][50]$_DFF_P_/D
+   FAIL  clocks       18 of 19 items passed
+           fail pending/*: nothing fails under the pending row jacksmelt:clocks: remove the row
+   figures: period_ns=7.518 setup_slack_ns=-0.11042 hold_slack_ns=0.051471
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Port register skew (ns, limit 0.5)
+     - slow
+     - typical
+     - fast
+   * - func, clk (rel2)
+     - 0.622
+     - 0.557
+     - 0.486
+   * - func, clk (trial lane-1)
+     - 0.280
+     - 0.206
+     - 0.177
+   * - capture, tck (rel2)
+     - 0.634
+     - 0.565
+     - met
+   * - capture, tck (trial lane-1)
+     - 0.471
+     - 0.292
+     - 0.196
+
+Every port register skew item passed; the latest lane register is now
+``lane_pipe[3][48]``, 0.28 ns before the mean. One setup endpoint missed:
+lane 1's branch wire (``clknet_7_81_0_core_clk_regs``) came out of the
+router 0.33 ns faster than in rel2, and the input path from ``adc_lane1[2]``
+still carried the four hold delay cells (3.2 ns) that the late lane clock
+had needed. As ``dlygate4sd1_1`` cells, the last of them before
+``lane_pipe[1][50]`` and before ``lane_pipe[1][52]`` (+0.107 ns in the
+trial) read +0.305 and +0.527 ns of setup, and keep 0.58 ns of hold at the
+fast corner (probe sessions on the trial's sign-off parasitics). Both
+changes went into the file ahead of run rel3.

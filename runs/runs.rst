@@ -588,6 +588,96 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - 0.188%, 0.834%, 0.216% (the same placed databases as rel1)
+   * - detour-1
+     - jacksmelt
+     - probe: the lane clock net routed alone, and the other nets' global routes counted at the channels' junction
+     -
+     -
+     -
+     -
+     - not run
+     - alone 1,065 um straight; with the other nets the horizontal layers are full west of the junction (``clock-route.rst``)
+   * - eco-top-7 (probe)
+     - jacksmelt
+     - probe: rel2's sign-off netlist and parasitics, one mode and corner a session, the named changes
+     - +0.080
+     - 0
+     - +0.055
+     - 0
+     - not run
+     - from -0.124 and -0.007 ns (``eco-top-7.rst``)
+   * - eco-top-7
+     - jacksmelt
+     - ECO stage again in rel2's build with ``eco_worst.tcl`` (sizes and delays), sign-off timing checks only
+     - +0.062
+     - 0
+     - +0.055
+     - 0
+     - not run
+     - slack passes; port register skew unchanged (0.622 ns)
+   * - lane-1
+     - jacksmelt
+     - trial ECO (4 threads) on rel2's routed database with the lane clock branch moved, sign-off timing checks only
+     - -0.110
+     - -0.110
+     - +0.051
+     - 0
+     - not run
+     - port register skew met at every corner (0.280 ns slow); one lane 1 input path missed, fixed by name for rel3
+   * - rel3-chan, rel3-eco-chan
+     - channelizer
+     - run rel3: flow from an empty build, ECO, views
+     - +0.366 (flow report)
+     - 0
+     - +0.032 (flow report)
+     - 0
+     - 0
+     - the same sign-off figures as rel2
+   * - rel3-signoff-chan
+     - channelizer
+     - whole sign-off, rel3, recorded
+     - +0.129
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 passed (lock compared); IR 0.173%, 75.19 mW; shift-load run 0.023%, 6.65 mW
+   * - rel3-top, rel3-eco-top
+     - jacksmelt
+     - run rel3: flow from an empty build (routed database identical to rel2's), ECO with ``eco_worst.tcl``
+     - -1.916 (flow report, every group)
+     - -7.192
+     - +0.069 (flow report)
+     - 0
+     - 0
+     - 495 instances new, resized or moved; 1,001 nets routed again
+   * - rel3-signoff-top
+     - jacksmelt
+     - whole sign-off, rel3, recorded
+     - +0.052
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - SIGNOFF PASS, 32 passed; port register skew 0.276 ns (slow); IR 0.919%, 398.8 mW; shift-load run 0.182%, 43.76 mW
+   * - rel3-grid-chan, rel3-grid-top, rel3-grid-top-shift
+     - both
+     - ``make grid-drop``
+     -
+     -
+     -
+     -
+     -
+     - 0.188%, 0.834%, 0.216% (the same placed databases as rel1 and rel2)
+   * - shift-skew-1
+     - jacksmelt
+     - probe: late clock arrivals of group 0's registers in shift, slow corner, on rel3-signoff-top
+     -
+     -
+     -
+     -
+     - not run
+     - best 0.6 ns window holds 4,571 of 4,672 registers; 55 early, 46 late (``rel3.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -638,12 +728,14 @@ placement, clock tree, routing, ECO and sign-off runs of the first pass
 signoff-top-7, in ``top-grid.rst``), the trial ECOs on the top's last
 misses (eco-top-6a to eco-top-6e, in ``eco-top-6.rst``), release 1.0
 (``release.rst``), the view corner probe (``views-corners.rst``), the
-top's clock wires at global routing (grt-1, grt-2 and route-trim-1, in
-``clock-route.rst``) and run rel2, whose layouts are those of record
-(``rel2.rst``). The worst paths of the runs of record are
+top's clock wires at global routing and the lane net's detour (grt-1,
+grt-2, route-trim-1 and detour-1, in ``clock-route.rst``), run rel2
+(``rel2.rst``), the top's last endpoints and the lane branch move
+(eco-top-7 and lane-1, in ``eco-top-7.rst``) and run rel3 with probe
+shift-skew-1, whose layouts are those of record (``rel3.rst``). The worst paths of the runs of record are
 in ``worst-paths.rst``. The placed top is pictured in ``jacksmelt_placed.png``
 (top-place-3), the routed top after its ECO in ``jacksmelt_routed.png``
-(rel2-top and rel2-eco-top), the placed partition in ``channelizer_placed.png``
+(rel3-top and rel3-eco-top), the placed partition in ``channelizer_placed.png``
 (chan-place-3 flow settings, rerun with chan-route-4) and the routed
 partition after its ECO in ``channelizer_routed.png`` (chan-grid-3).
 Excerpts of the own checks' reports are in ``checks.rst``.
