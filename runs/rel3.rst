@@ -16,8 +16,10 @@ and the first step of ``make signoff``'s recipe, the partition's flow, ran
 there; ``make signoff RECORD=--record`` followed at once on the same commit.
 While the top's flow ran, the clone moved to ``46745fc``, ``662b5a3`` and
 ``c5cc24b``: these change only the pending rows, records, and the top's ECO
-file, which gained the lane branch section before the ECO stage began
-(21:26). Every stage therefore ran the files of ``c5cc24b``, which equal
+file, which gained the lane branch section at 21:28, a minute after the ECO
+stage had started its extraction and before the stage's OpenROAD session
+sourced the file (its log shows the new section's lines); the pending rows
+changed before the top's sign-off began (21:43). Every stage therefore ran the files of ``c5cc24b``, which equal
 those of ``e8f8f0b`` (rel2) but for ``eco_worst.tcl``. The top's routed
 database before its ECO is the same file as rel2's, byte for byte.
 

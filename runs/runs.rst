@@ -761,3 +761,6 @@ commit ``e8f8f0b`` (the route hook and ECO of rel2) in 829 s at 6 cores,
 beside the rel2 run. It passed all ten steps again on commit ``0438e66`` (the
 records of rel2) in 855 s at 8 cores; the commits after it change records
 only.
+In the session of run rel3, it passed all ten steps on commit ``8514d22``
+(the records of rel3, whose flow files are those of ``c5cc24b``) in 819 s at
+6 cores with an empty HOME, beside run rel4.
