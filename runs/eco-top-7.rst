@@ -63,6 +63,11 @@ sessions:
      - none
      - none
 
+(The file's opening comment quotes +0.039 ns of hold, the probe's reading
+before the delay cell at ``product_re[2][7]``'s scan input was added; with
+it the probe read +0.055 ns. The comment was left as it is, since a change
+to the file makes the ECO stage run again.)
+
 Run eco-top-7: the ECO stage with the changes
 ---------------------------------------------
 
