@@ -241,5 +241,19 @@ Run rel4: the same commit again from an untouched clone
 Since rel3's clone moved during the run and a stray ``make`` touched its
 build (above), a second ``make signoff RECORD=--record`` of commit
 ``c5cc24b`` was started at 22:42 on a fresh clone with an empty build
-folder, 8 threads, with nothing run in its clone or build until it ends.
-It had not ended when this record was written.
+folder, 8 threads, with nothing run in its clone or build until it ended
+(01:04, exit status 2 on the shift phase check alone, as rel3).
+
+- The top's routed database before the ECO and its layout of record after
+  the ECO (``eco/results/6_final.odb``) are the same files as rel3's, byte
+  for byte, and so is the ECO's netlist.
+- rel4-signoff-chan: SIGNOFF PASS, 31 passed; rel4-signoff-top: SIGNOFF
+  PASS, 32 passed. Every figure of both reports equals rel3's but the RTL
+  simulation's run time.
+- Own checks: reset-x, scan shift (both levels), scan inputs, chains, flat
+  timing and IR sum PASS with rel3's figures; shift phases FAIL with the
+  same table (group 0 0.916 ns at slow, 0.382 ns at fast).
+
+Top flow 23:06 to 00:00, ECO to 00:15, the top's sign-off to 00:48, own
+checks to 01:04. ``make grid-drop`` and ``make release`` were not run in
+rel4; their figures are rel3's.

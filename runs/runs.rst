@@ -669,6 +669,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - 0.188%, 0.834%, 0.216% (the same placed databases as rel1 and rel2)
+   * - rel4-chan, rel4-top, rel4-signoff-chan, rel4-signoff-top
+     - both
+     - ``make signoff RECORD=--record`` of ``c5cc24b`` again on an untouched clone, empty build
+     - +0.052
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - both SIGNOFF PASS; the top's layout of record byte-identical to rel3's; own checks as rel3
    * - shift-skew-1
      - jacksmelt
      - probe: late clock arrivals of group 0's registers in shift, slow corner, on rel3-signoff-top
