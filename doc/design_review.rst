@@ -6,7 +6,8 @@ The plan of Jacksmelt-CHN was reviewed before design work by working concrete ca
 Every fault that was shown with a failing case is listed below with its fix and the test or run
 that covers it. Findings R1 to R15 come from the first review of the plan and S1 to S4 from the
 second, and S5 from the first global routing of the top. G1 to G6 come from the review of the
-grid that was amended after the first routed top read 2.86% of static drop. The bench runs are described in the specification, section Verification plan.
+grid that was amended after the first routed top read 2.86% of static drop. P1 to P3 come from
+the review of the plan's amendment after release 1.0 (group 0's shift skew and the supply taps). The bench runs are described in the specification, section Verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,26 @@ grid that was amended after the first routed top read 2.86% of static drop. The 
      - The partition's outline, signal pins and logic stay, and the top is laid out on the new
        abstract.
      - The top's macros check
+   * - P1
+     - An outer rail's tap run from the die edge through the gap in the other rail's 8 um edge
+       strap merges with its 20 um band strap into a plate of about 70 um by 54 um, which needs
+       slits.
+     - Serious
+     - Every tap, outer and inner, is drawn as three fingers 20 um wide and 5 um apart, each with
+       a pin shape of its own.
+     - DRC of the top, floorplan check (slits, taps and fingers)
+   * - P2
+     - Moving group 0's 101 outlying registers into the best 0.6 ns window still leaves the other
+       4,571 spread over about 0.63 ns, and each leaf moved earlier costs hold on the paths that
+       it launches.
+     - Minor
+     - The late tail of the sample clock tree is rebalanced as well, with setup and hold closed
+       again wherever a leaf moves, aiming at about 0.55 ns at both corners.
+     - Shift phase script at both corners, the top's timing sign-off
+   * - P3
+     - Three outer taps cut the inner rail's edge strap into four segments. A segment with no tap
+       and no TopMetal1 crossing floats.
+     - Minor
+     - Each segment keeps a via down to one of its rail's TopMetal1 straps or a tap, and one with
+       neither is left out.
+     - Grid connectivity check at floorplan, the top's grid check and LVS

@@ -213,35 +213,41 @@ Power
 
 Each rail (VDD and VSS) enters the block at six taps on TopMetal2, three on the north edge and
 three on the south edge, all clear of the keep-out. Every tap is 70 um wide, the width of a supply
-pad's connection. You must connect every tap to the pad ring. The static drop is analysed with
-every tap held at the supply voltage.
+pad's connection, and is drawn as three fingers 20 um wide and 5 um apart, each a pin of its own.
+Every finger runs to the die edge, and no shape of the other rail lies between a tap and the edge,
+so that you can reach each tap from the pad ring on TopMetal2 alone. You must connect every tap to
+the pad ring. The static drop is analysed with every tap held at the supply voltage.
 
-.. list-table:: Supply taps (run rel3-eco-top, the same floorplan as rel1-eco-top)
+.. list-table:: Supply taps (run rel5-eco-top)
    :header-rows: 1
 
    * - Rail
      - Edge
-     - Position y (um)
-     - Position x (um)
+     - Fingers from y (um) to the die edge, landing on
+     - Taps from x to x (um)
    * - VDD
      - North
-     - 2,587.82 to 2,607.82, outer strap of its band
+     - 2,587.82 to 2,642.22, the outer strap of its band
      - 583.84 to 653.84, 2,083.84 to 2,153.84 and 3,429.16 to 3,499.16
    * - VDD
      - South
-     - 21.40 to 29.40, its edge strap
-     - 583.84 to 653.84, 2,083.84 to 2,153.84 and 3,429.16 to 3,499.16
+     - 0 to 29.40, its edge strap
+     - 683.84 to 753.84, 1,983.84 to 2,053.84 and 3,283.84 to 3,353.84
    * - VSS
      - North
-     - 2,612.82 to 2,620.82, its edge strap
-     - 533.84 to 603.84, 2,128.84 to 2,198.84 and 3,403.84 to 3,473.84
+     - 2,612.82 to 2,642.22, its edge strap
+     - 433.84 to 503.84, 2,233.84 to 2,303.84 and 3,333.84 to 3,403.84
    * - VSS
      - South
-     - 34.40 to 54.40, outer strap of its band
+     - 0 to 54.40, the outer strap of its band
      - 533.84 to 603.84, 2,128.84 to 2,198.84 and 3,403.84 to 3,473.84
 
-On each edge one tap lies in the west column, one over the centre channel and one in the east
-margin. Each sits over one of its rail's TopMetal1 straps.
+On each edge one tap of each rail lies in the west column, one near the centre channel and one in
+the east margin, each over one of its rail's TopMetal1 straps. The outer rail's taps (VDD's on the
+north edge, VSS's on the south edge) pass through gaps in the other rail's 8 um edge strap, which
+leave 5 um of TopMetal2 spacing on either side. Each inner rail's tap therefore sits over the
+nearest of its rail's straps that clears those gaps, 95 to 150 um from the outer rail's tap. Each segment of a broken
+edge strap keeps its vias down to its rail's TopMetal1 straps.
 
 The top carries its grid on TopMetal1 and TopMetal2, and each partition carries its own on Metal5
 and TopMetal1. TopMetal2 runs east to west in 30 um straps at a 100 um pitch for each rail. Along
@@ -251,12 +257,6 @@ runs an 8 um strap of the rail whose band is inner. TopMetal1 runs north to sout
 straps at a 100 um pitch for each rail outside the partitions, with extra VDD straps at the west
 edge, beside the partitions' west edge and in the east margin. Over the partitions it is their
 own 15 um straps at a 60 um pitch for each rail, which the top feeds from its TopMetal2 straps.
-
-Note that on both edges the outermost TopMetal2 shape is an 8 um edge strap, which lies between
-the die edge and the other rail's band taps (VDD's on the north edge, VSS's on the south edge). A
-TopMetal2 connection from the pad ring to those six taps must therefore cross it, except on the
-east 25 um of VDD's east tap on the north edge, where the VSS strap ends. How the chip connects
-them is still open.
 
 The requirement allows a static drop of 2% per rail at 1.25 times the heavier of the functional
 and shift loads. The two levels of the block share all of it, because their drops add.

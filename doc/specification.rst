@@ -821,6 +821,13 @@ north edge. Each rail's taps on its outer edge sit on its band. Its other three 
 strap at the core edge, and their current crosses under the other rail's band on the rail's
 30 um TopMetal1 strap.
 
+Every tap reaches the die edge on TopMetal2 with no shape of the other rail in between, so that a
+pad ring connects to it on TopMetal2 alone. The edge strap is therefore broken at each of the
+other rail's taps, with 5 um of spacing on either side (the kit's recommended spacing for wide
+TopMetal2), and a segment of it with neither a tap nor a via down to TopMetal1 is left out. A tap
+that joins its band strap would form a plate wider than the slit width, so each tap is drawn as
+three fingers 20 um wide and 5 um apart, each with a pin shape of its own.
+
 The static drop must stay within 2% per rail at 1.25 times the heavier of two loads: the
 functional workload (tone-laden noise, fold and solver running) and random-data shift. The drops
 of the two levels add, so the limit is shared out between them.

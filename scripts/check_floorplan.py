@@ -45,7 +45,8 @@ TAPS_PER_EDGE = 3
 STACK_BOTTOM = "Metal1"
 STACK_TOP = "TopMetal1"
 DRAWN_WIDTH_SETTING = {"channelizer": "STRAP_DRAWN_WIDTH", "jacksmelt": "TOP_STRAP_DRAWN_WIDTH"}
-GRID_SETTINGS = ["STRAP_DRAWN_WIDTH", "TOP_STRAP_DRAWN_WIDTH", "TOP_ACROSS_WIDTH", "TAP_WIDTH", "KEEP_OUT"]
+GRID_SETTINGS = ["STRAP_DRAWN_WIDTH", "TOP_STRAP_DRAWN_WIDTH", "TOP_ACROSS_WIDTH", "TAP_WIDTH", "TAP_FINGERS", "TAP_FINGER_GAP",
+                 "KEEP_OUT"]
 
 # Scan chains
 CHAINS_PER_GROUP = 4
@@ -455,9 +456,21 @@ def check_partition_straps(core_box):
                f"{STACK_TOP} pins cover {100 * share:.1f}% of the core width over its height, at least {100 * PARTITION_STRAP_SHARE:.0f}%")
 
 
+def tap_groups(boxes, gap):
+    """Pin shapes of one edge grouped into taps, fingers no more than the finger gap apart."""
+    taps = []
+    for box in sorted(boxes):
+        if taps and box[0] - taps[-1][-1][2] <= gap:
+            taps[-1].append(box)
+        else:
+            taps.append([box])
+    return taps
+
+
 def check_taps(die_box, core_box, settings):
-    tap_width, keep_out, across_width = (figure(settings, name) for name in ("TAP_WIDTH", "KEEP_OUT", "TOP_ACROSS_WIDTH"))
-    if None in (tap_width, keep_out, across_width):
+    tap_width, fingers, finger_gap, keep_out, across_width = (
+        figure(settings, name) for name in ("TAP_WIDTH", "TAP_FINGERS", "TAP_FINGER_GAP", "KEEP_OUT", "TOP_ACROSS_WIDTH"))
+    if None in (tap_width, fingers, finger_gap, keep_out, across_width):
         return
     dbu = block.getDbUnitsPerMicron()
     nets = {net.getName(): net for net in supply_nets()}
@@ -465,29 +478,64 @@ def check_taps(die_box, core_box, settings):
         report("grid/taps/rails", False, f"supply nets {', '.join(sorted(nets))}, planned VDD and VSS")
         return
     keep_box = (die_box[0], die_box[1], die_box[0] + round(keep_out * dbu), die_box[1] + round(keep_out * dbu))
+    slit = round(SLIT_WIDTH_UM * dbu)
 
     # Taps by edge
+    # Each tap is a group of fingers, each finger a pin shape of its own.
     for name, net in nets.items():
-        sides, faults = {"north": 0, "south": 0}, []
+        sides, faults = {"north": [], "south": []}, []
         for layer_name, box in rail_pins(net):
             side = "north" if die_box[3] - box[3] < box[1] - die_box[1] else "south"
-            sides[side] += 1
-            where = f"{side} tap at x {microns(box[0]):.1f} um"
+            sides[side].append(box)
             if layer_name != TOP_METALS[1]:
-                faults.append(f"{where} is on {layer_name}")
-            if box[2] - box[0] < round(tap_width * dbu):
-                faults.append(f"{where} is {microns(box[2] - box[0]):.1f} um wide")
-            if overlaps(box, keep_box):
-                faults.append(f"{where} lies in the keep-out")
-        report(f"grid/taps/{name}", sides == {"north": TAPS_PER_EDGE, "south": TAPS_PER_EDGE} and not faults,
-               f"{sides['north']} north and {sides['south']} south, planned {TAPS_PER_EDGE} each on {TOP_METALS[1]}, "
-               f"at least {tap_width:.1f} um wide, outside the {keep_out:.0f} um keep-out" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+                faults.append(f"{side} pin at x {microns(box[0]):.1f} um is on {layer_name}")
+            if box[2] - box[0] > slit:
+                faults.append(f"{side} finger at x {microns(box[0]):.1f} um is {microns(box[2] - box[0]):.1f} um wide")
+        counts = {}
+        for side, boxes in sides.items():
+            taps = tap_groups(boxes, round(finger_gap * dbu))
+            counts[side] = len(taps)
+            for tap in taps:
+                where = f"{side} tap at x {microns(tap[0][0]):.1f} um"
+                if tap[-1][2] - tap[0][0] < round(tap_width * dbu):
+                    faults.append(f"{where} is {microns(tap[-1][2] - tap[0][0]):.1f} um wide")
+                if len(tap) != round(fingers):
+                    faults.append(f"{where} has {len(tap)} fingers")
+                if any(overlaps(box, keep_box) for box in tap):
+                    faults.append(f"{where} lies in the keep-out")
+        report(f"grid/taps/{name}", counts == {"north": TAPS_PER_EDGE, "south": TAPS_PER_EDGE} and not faults,
+               f"{counts['north']} north and {counts['south']} south, planned {TAPS_PER_EDGE} each on {TOP_METALS[1]}, "
+               f"at least {tap_width:.1f} um wide in {fingers:.0f} fingers of at most {SLIT_WIDTH_UM:.0f} um, "
+               f"outside the {keep_out:.0f} um keep-out" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+
+    # Taps open to the die edge
+    # A pad ring must reach each tap on TopMetal2 alone, so each finger runs
+    # to the die edge with no shape of the other rail across its path.
+    for name, net in nets.items():
+        others = [shape for other, other_net in nets.items() if other != name
+                  for shape in supply_shapes(other_net, TOP_METALS[1]) + [box for _, box in rail_pins(other_net, TOP_METALS[1])]]
+        pins, faults, blocked = rail_pins(net, TOP_METALS[1]), [], 0
+        for _, box in pins:
+            south = box[1] - die_box[1] < die_box[3] - box[3]
+            where = f"{'south' if south else 'north'} finger at x {microns(box[0]):.1f} um"
+            reach = box[1] - die_box[1] if south else die_box[3] - box[3]
+            path = (box[0], die_box[1], box[2], box[3]) if south else (box[0], box[1], box[2], die_box[3])
+            crossing = [shape for shape in others if overlaps(shape, path)]
+            if reach > 0:
+                faults.append(f"{where} stops {microns(reach):.1f} um short of the die edge")
+            if crossing:
+                faults.append(f"{where} is crossed by the other rail at y {microns(crossing[0][1]):.1f} um")
+            blocked += reach > 0 or bool(crossing)
+        report(f"grid/taps/edge/{name}", bool(pins) and not faults,
+               f"{len(pins) - blocked} of {len(pins)} {TOP_METALS[1]} fingers run to the die edge with no other rail between"
+               + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
     # Band order at each edge
     # Each rail's taps sit on its outermost TopMetal2 strap. At one edge that strap is
     # the narrow one at the core edge, outside the other rail's band, so the outer strap
     # of the other rail is left out of the comparison.
-    straps = {name: supply_shapes(net, TOP_METALS[1]) for name, net in nets.items()}
+    finger_boxes = {box for net in nets.values() for _, box in rail_pins(net, TOP_METALS[1])}
+    straps = {name: [shape for shape in supply_shapes(net, TOP_METALS[1]) if shape not in finger_boxes] for name, net in nets.items()}
     if not straps["VDD"] or not straps["VSS"]:
         report("grid/bands", False, f"{len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS shapes on {TOP_METALS[1]}")
         return

@@ -94,3 +94,6 @@ export BAND_GAP = 5.0
 export BAND_SPACING = 5.0
 export EDGE_STRAP_WIDTH = 8.0
 export TAP_WIDTH = 70.0
+export TAP_FINGERS = 3
+export TAP_FINGER_GAP = 5.0
+export TAP_SPACING = 5.0
