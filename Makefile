@@ -100,7 +100,12 @@ layout-jacksmelt: flow-channelizer-eco flow-channelizer-abstract-eco
 # Release bars at each level on the layouts of record, beside the hand-off views
 .PHONY: $(LEVELS:%=release-%)
 release:
-	$(MAKE) --no-print-directory -j 3 $(LEVELS:%=release-%) views
+	$(MAKE) --no-print-directory -j 3 $(LEVELS:%=release-%) views picture
+
+# Pictures of the top's layout of record
+.PHONY: picture
+picture: layout-jacksmelt
+	$(MAKE) --no-print-directory FLOW_PARTITION_VIEW=eco flow-jacksmelt-picture-eco flow-jacksmelt-picture-plan
 
 $(LEVELS:%=release-%): release-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CORES) --release --out $(CHECKS)/$*-release

@@ -159,6 +159,13 @@ flow-channelizer-picture flow-jacksmelt-picture: flow-%-picture: flow-%-place
 flow-channelizer-picture-eco flow-jacksmelt-picture-eco: flow-%-picture-eco: flow-%-eco
 	$(call flow_picture,$(FLOW_BUILD)/$*/eco/results/6_final.odb,$(FLOW_BUILD)/$*/$*_routed.png)
 
+# The top's layout of record with its grid and upper routing hidden, so that
+# the partitions, RAMs, keep-out and the logic's Metal2 wiring stand out
+flow_plan_hidden = Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+.PHONY: flow-jacksmelt-picture-plan
+flow-jacksmelt-picture-plan: flow-jacksmelt-eco
+	PICTURE_HIDDEN="$(flow_plan_hidden)" $(call flow_picture,$(FLOW_BUILD)/jacksmelt/eco/results/6_final.odb,$(FLOW_BUILD)/jacksmelt/jacksmelt_plan.png)
+
 # Timing ECO on the routed database: sign-off parasitics of the routed layout,
 # the level's own changes in flow/LEVEL/eco*.tcl, then the final report and GDS
 FLOW_SIGNOFF ?= signoff

@@ -102,6 +102,11 @@ if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets"
 }
 
+# Checks of this level on the routed result
+foreach check [lsort [info procs eco_routed_*]] {
+  $check
+}
+
 # Fill the rows and connect the new cells
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement

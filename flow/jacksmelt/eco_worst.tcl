@@ -5,7 +5,7 @@
 # better than the func and shift modes at sign-off. Each change below was
 # judged on rel2's sign-off netlist and parasitics, one mode and one corner a
 # session (probe eco-top-7): func setup -0.124 ns to +0.080 ns, hold at the
-# fast corner -0.007 ns to +0.039 ns in every mode.
+# fast corner -0.007 ns to +0.055 ns in every mode.
 proc eco_worst_instance { name master } {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst eq "NULL" } {
@@ -149,6 +149,37 @@ foreach net [list $old_input $new_input $branch_net] {
 lassign [$lane_source getLocation] x y
 $lane_branch setLocation $x [expr { $y - 40000 }]
 puts "ECO: [$lane_branch getName] from [$old_input getName] to [$new_input getName]"
+
+# Lane branch length after routing
+# Down the centre channel the branch's two nets take about 1.1 mm; round
+# u_chan0 they took 3.75 mm. A longer route stops the ECO.
+proc eco_routed_lane_branch { } {
+  set limit 1400.0
+  set block [ord::get_db_block]
+  set names {}
+  foreach name {clkbuf_7_86_0_core_clk_regs wire22598} {
+    lappend names [[[[$block findInst $name] findITerm X] getNet] getName]
+  }
+  set file $::env(REPORTS_DIR)/eco_lane_branch.csv
+  report_wire_length -net $names -detailed_route -file $file
+  set total 0.0
+  set found 0
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^drt: (\S+) ([0-9.]+) } $line -> name length] && $name in $names } {
+      set total [expr { $total + $length }]
+      incr found
+    }
+  }
+  close $stream
+  if { $found != [llength $names] } {
+    error "ECO: routed lengths of $found of the [llength $names] lane branch nets"
+  }
+  puts [format "ECO: lane branch routed over %.1f um (%s), limit %.0f um" $total $names $limit]
+  if { $total > $limit } {
+    error "ECO: the lane branch runs [format %.1f $total] um, more than $limit um"
+  }
+}
 
 # Hold after the earlier lane clock
 # Judged with the moved branch's wire taken as ideal, at the fast corner: up
