@@ -210,19 +210,22 @@ the review of the plan's amendment after release 1.0 (group 0's shift skew and t
      - Serious
      - Every tap, outer and inner, is drawn as three fingers 20 um wide and 5 um apart, each with
        a pin shape of its own.
-     - DRC of the top, floorplan check (slits, taps and fingers)
+     - DRC of the top, floorplan check (slits, taps and fingers): probe taps-1, run rel6
    * - P2
      - Moving group 0's 101 outlying registers into the best 0.6 ns window still leaves the other
        4,571 spread over about 0.63 ns, and each leaf moved earlier costs hold on the paths that
        it launches.
      - Minor
      - The late tail of the sample clock tree is rebalanced as well, with setup and hold closed
-       again wherever a leaf moves, aiming at about 0.55 ns at both corners.
-     - Shift phase script at both corners, the top's timing sign-off
+       again wherever a leaf moves, aiming at about 0.55 ns at both corners. The ECO's last file
+       swaps 57 trim cells: 48 late leaves and one register file branch earlier, the lane branch,
+       two fold engine leaves and the timebase later.
+     - Shift phase script at both corners, the top's timing sign-off: probe and trial window-1,
+       run rel6 (0.498 ns slow, 0.311 ns fast)
    * - P3
      - Three outer taps cut the inner rail's edge strap into four segments. A segment with no tap
        and no TopMetal1 crossing floats.
      - Minor
      - Each segment keeps a via down to one of its rail's TopMetal1 straps or a tap, and one with
        neither is left out.
-     - Grid connectivity check at floorplan, the top's grid check and LVS
+     - Grid connectivity check at floorplan, the top's grid check and LVS: probe taps-1, run rel6

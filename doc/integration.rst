@@ -10,8 +10,8 @@ west edge, and the tester reaches the scan ports on the east edge. What the port
 do is given in the interface document (Jacksmelt-CHN interface), and the design itself in the
 specification (Jacksmelt-CHN Specification).
 
-The block is not signed off yet. Its open results are listed below under Known misses, and every
-figure in these notes names the run that produced it.
+The block is signed off in release 1.1 (section Sign-off below), and every figure in these notes
+names the run that produced it.
 
 Outline and keep-out
 ====================
@@ -41,8 +41,7 @@ Pins
 ====
 
 Every signal pin lies on its planned edge. The positions below are those of the layout of record
-(run rel3-eco-top; its floorplan and placement stages are those of release 1.0, eco-top-5 and
-rel2, so the pins are the same) and are
+(run rel6-eco-top; its signal pins are those of release 1.0, eco-top-5, rel2 and rel3) and are
 measured from the block's south-west corner.
 The exact shapes are in the top's LEF view.
 
@@ -287,28 +286,28 @@ be budgeted by the chip on top of the block's 2%.
      - Figure
      - Run
    * - Functional load
-     - 398.8 mW at the typical corner, 332.4 mA per rail at 1.2 V, each partition counted at
-       its own 75.19 mW (rel3-signoff-chan)
-     - rel3-signoff-top
+     - 398.8 mW at the typical corner, 332.3 mA per rail at 1.2 V, each partition counted at
+       its own 75.19 mW (rel6-signoff-chan)
+     - rel6-signoff-top
    * - Shift load
-     - 43.76 mW at the typical corner, 36.5 mA per rail, each partition counted at its own
-       6.65 mW (rel3-signoff-chan-shift)
-     - rel3-signoff-top-shift
+     - 43.75 mW at the typical corner, 36.5 mA per rail, each partition counted at its own
+       6.65 mW (rel6-signoff-chan-shift)
+     - rel6-signoff-top-shift
    * - Static drop, top, functional load
-     - 0.879% on VDD, 0.919% on VSS (limit 1.3%), worst in the channels between the partitions
-     - rel3-signoff-top
+     - 1.011% on VDD, 0.930% on VSS (limit 1.3%), over each rail's 18 tap fingers
+     - rel6-signoff-top
    * - Static drop, top, shift load
-     - 0.119% on VDD, 0.182% on VSS (limit 1.3%)
-     - rel3-signoff-top-shift
+     - 0.13% on VDD, 0.183% on VSS (limit 1.3%)
+     - rel6-signoff-top-shift
    * - Static drop, partition, functional load
      - 0.173% on VSS, 0.124% on VDD (limit 0.3%), at 75.19 mW
-     - rel3-signoff-chan
+     - rel6-signoff-chan
    * - Static drop, partition, shift load
      - 0.023% on VSS, 0.015% on VDD (limit 0.3%), at 6.65 mW
-     - rel3-signoff-chan-shift
+     - rel6-signoff-chan-shift
    * - Both levels together
-     - 0.173% + 0.919% = 1.092% at the simulated loads, 1.365% at 1.25 times them (limit 2%)
-     - IR sum script, on rel3-signoff-top and rel3-signoff-chan with their shift-load runs
+     - 0.173% + 1.011% = 1.183% at the simulated loads, 1.479% at 1.25 times them (limit 2%)
+     - IR sum script, on rel6-signoff-top and rel6-signoff-chan with their shift-load runs
 
 The split of the current between the six taps of a rail was not measured.
 
@@ -447,8 +446,9 @@ swap controls are given in the partition document (Channelizer partition, sectio
      - 0.87 to 1.12 ns
 
 The partition was laid out again with the wider grid in run chan-grid-3 and signed off as
-signoff-chan-4; release 1.0 and runs rel2 and rel3 rebuilt the same layout from an empty build
-folder (rel1-chan, rel1-signoff-chan, rel2-chan, rel2-signoff-chan, rel3-chan, rel3-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
+signoff-chan-4; release 1.0, runs rel2 and rel3 and release 1.1 rebuilt the same layout from an
+empty build folder (rel1-chan to rel3-chan and rel6-chan, signed off as rel1-signoff-chan to
+rel3-signoff-chan and rel6-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
 
 Timing views
 ============
@@ -468,29 +468,15 @@ holds no power figures. Those paths are signed off inside the block, and the hie
 timed flat from both levels' netlists and parasitics. The power of each level is given in the runs
 table (Runs).
 
-Known misses
-============
+Sign-off
+========
 
-Each miss stands with its figure in the pending list of the sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Miss
-     - Figure
-     - Run
-   * - Skew of scan group 0 in shift
-     - 0.916 ns at the slow corner against 0.6 ns (met at the fast corner, 0.382 ns), from
-       ``u_fold_engine.product_re[2][1]`` to ``u_regfile.wt_data_register[17]``; every pair of
-       groups at least 8.463 ns apart
-     - shift-phases script, on rel3-signoff-top
-
-Both levels sign off (rel3-signoff-chan and rel3-signoff-top give SIGNOFF PASS); the top's setup,
-hold and port register skew, which release 1.0 and run rel2 missed, are met, and so is the
-hierarchy's flat timing. Run rel3-signoff-top reads the layout of run rel3-eco-top, and the views of
-run rel3 (rel3-views) pass every view check, the corner order included. The clock tree
-figures of the views are not bounds over the clock's sinks (the project's run record
-views-corners-1), so read the insertion delays with that in mind.
+Both levels sign off in release 1.1 (rel6-signoff-chan and rel6-signoff-top give SIGNOFF PASS), and
+every check of the project's own passes, the shift phase check included (scan group 0 within
+0.498 ns at the slow corner, every pair of groups at least 8.471 ns apart). Run rel6-signoff-top
+reads the layout of run rel6-eco-top, and the views of run rel6 (rel6-views) are built from it.
+The clock tree figures of the views are not bounds over the clock's sinks (the project's run
+record views-corners-1), so read the insertion delays with that in mind.
 
 Rebuilding the views
 ====================

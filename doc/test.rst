@@ -104,9 +104,9 @@ shifts every chain by one bit.
 The times at or beyond 50 ns fall into the next tester cycle. The constraints budget each
 group's scan ports at 20 ns of the 50 ns cycle, counted from the group's clock at its registers:
 an input may change from 0 to 20 ns after that clock, and an output is valid from 30 ns after it
-until the group's next edge. The clock reaches the registers 6.4 to 8.3 ns after the group's
-``tck`` edge at the slow corner and 2.6 to 3.5 ns after it at the fast corner (shift-phases
-script, on the layout of rel3-signoff-top), so applying 20 ns and strobing 40 ns after the group's
+until the group's next edge. The clock reaches the registers 6.6 to 8.3 ns after the group's
+``tck`` edge at the slow corner and 2.7 to 3.5 ns after it at the fast corner (shift-phases
+script, on the layout of rel6-signoff-top), so applying 20 ns and strobing 40 ns after the group's
 ``tck`` edge meets both windows at both corners with at least 1.6 ns to spare. The scan shift simulation uses the same
 times.
 
@@ -199,18 +199,16 @@ It stops without writing the file if a chain branches or breaks, leaves its grou
 pair, inverts, differs from the order recorded when the chains were stitched, or ends on a
 synchronizer's first stage, or if a group's four chains differ by more than 5%.
 
-The file in the repository was written from the final netlists of rel2-signoff-top and
-rel2-signoff-chan (run rel2). Group 0 has four chains of 1,168 flops, and each partition has two of 663 and two
+The file in the repository was written from the final netlists of rel6-signoff-top and
+rel6-signoff-chan (run rel6, release 1.1). Group 0 has four chains of 1,168 flops, and each partition has two of 663 and two
 of 662, 15,272 flops in all. The file must be written again whenever either level is laid out
 again.
 
-Open points
-===========
+Shift timing
+============
 
-One result of the present layout concerns the test floor. The skew inside group 0 in shift is
-0.916 ns at the slow corner against 0.6 ns (0.382 ns at the fast corner), from
-``u_fold_engine.product_re[2][1]``, which the top's ECO clocks early to meet func setup, to
-``u_regfile.wt_data_register[17]``, while every pair of groups stays at least 8.463 ns apart
-(shift-phases script, rel3-signoff-top). In capture the top meets setup, recovery, removal and
-hold at every corner, and the ``tck`` arrival at each port register lies within 0.471 ns of
-their mean at the slow corner, against 0.5 ns (rel3-signoff-top).
+In release 1.1 the skew inside group 0 in shift is 0.498 ns at the slow corner and 0.311 ns at
+the fast corner, against 0.6 ns, and every pair of groups stays at least 8.471 ns apart
+(shift-phases script, run rel6). In capture the top meets setup, recovery, removal and hold at
+every corner, and the ``tck`` arrival at each port register lies within 0.325 ns of their mean
+at the slow corner, against 0.5 ns (rel6-signoff-top).

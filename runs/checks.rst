@@ -8,8 +8,8 @@ exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
 Runs of record
 --------------
 
-On the layouts of run rel3 (exports of rel3-signoff-chan and
-rel3-signoff-top):
+On the layouts of run rel6, release 1.1 (exports of rel6-signoff-chan and
+rel6-signoff-top):
 
 .. list-table::
    :header-rows: 1
@@ -25,35 +25,37 @@ rel3-signoff-top):
    * - ``make chains``
      - PASS, 20 chains, 15,272 cells, 4 x 1,168 (top) and 662 or 663 (partition)
    * - ``make ir-sum``
-     - PASS, 0.173% + 0.919% = 1.092% at the simulated load, 1.365% at 1.25 times it, limit 2%
+     - PASS, 0.173% + 1.011% = 1.183% at the simulated load, 1.479% at 1.25 times it, limit 2%
    * - ``make grid-drop``
-     - PASS at both levels and both top loads (rel3-grid-chan, rel3-grid-top, rel3-grid-top-shift)
+     - PASS at both levels and both top loads (rel6-grid-chan, rel6-grid-top, rel6-grid-top-shift)
    * - ``make floorplan-check-channelizer``, ``-jacksmelt``
-     - PASS at both levels
+     - PASS at both levels, the top's tap items included (every finger at the die edge)
    * - ``make flat-timing``
-     - PASS: setup +0.052 ns (func, slow), hold +0.031 ns (fast); every partition budget met; every loaded net annotated
+     - PASS: setup +0.102 ns (func, slow), hold +0.031 ns (fast); every partition budget met; every loaded net annotated
    * - ``make shift-phases``
-     - FAIL: group 0 skew 0.916 ns (slow) against 0.6 ns, met at fast (0.382 ns); every pair of groups at least 8.463 ns apart; partition groups 0.457 ns
+     - PASS: group 0 skew 0.498 ns (slow) and 0.311 ns (fast); every pair of groups at least 8.471 ns apart; partition groups 0.457 ns
 
-Excerpts of rel3's own check reports::
+Excerpts of rel6's own check reports::
 
    corner           group  clock        registers  earliest    latest      skew
-   slow_1p08V_125C  0      shift_clk0        4672     6.352     7.938     0.916
-   slow_1p08V_125C  1      shift_clk1        2650    17.110    18.321     0.457
-   fast_1p32V_m40C  0      shift_clk0        4672     2.613     3.270     0.382
-   slow_1p08V_125C  groups 1 and 2 at least 8.463 ns apart, limit 8.0 ns
-   shift_phases: group 0: earliest u_fold_engine.product_re[2][1]$_DFFE_PP_/CLK, latest u_regfile.wt_data_register[17]$_DFFE_PN0P_/CLK
+   slow_1p08V_125C  0      shift_clk0        4672     6.587     7.780     0.498
+   slow_1p08V_125C  1      shift_clk1        2650    17.104    18.314     0.457
+   fast_1p32V_m40C  0      shift_clk0        4672     2.678     3.271     0.311
+   slow_1p08V_125C  groups 1 and 2 at least 8.471 ns apart, limit 8.0 ns
+   shift_phases: PASS: 5 groups at 2 corners
 
-   mode     corner           setup WNS       TNS failing  hold WNS       TNS failing
-   func     slow_1p08V_125C      0.052     0.000       0     0.092     0.000       0
-   func     fast_1p32V_m40C      2.414     0.000       0     0.031     0.000       0
-   capture  slow_1p08V_125C      0.115     0.000       0     0.092     0.000       0
-
-   slow_1p08V_125C  u_chan0  output outside  3.893 ns, limit 4.0 ns, at u_chan0/chan_valid
+   slow_1p08V_125C  u_chan0  output outside  3.961 ns, limit 4.0 ns, at u_chan0/chan_valid
    slow_1p08V_125C  u_chan3  input  outside  3.849 ns, limit 4.0 ns, at u_chan3/coef_word[26]
 
-The view checks (``make views``) of run rel2 are in ``rel2.rst``; those of
-run rel3 in ``rel3.rst``.
+   PASS  grid/taps/edge/VDD: 18 of 18 TopMetal2 fingers run to the die edge with no other rail between
+   PASS  grid/taps/edge/VSS: 18 of 18 TopMetal2 fingers run to the die edge with no other rail between
+
+Run rel3 read group 0 at 0.916 ns (slow, FAIL) and 0.382 ns (fast), with
+``u_fold_engine.product_re[2][1]`` earliest and
+``u_regfile.wt_data_register[17]`` latest (``rel3.rst``).
+
+The view checks (``make views``) of run rel2 are in ``rel2.rst``, those of
+run rel3 in ``rel3.rst`` and those of run rel6 in ``rel6.rst``.
 
 The sections below are the records of the first pass: unless a line names
 another run, their figures come from the partition of signoff-chan-3 and the

@@ -687,6 +687,51 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      - not run
      - best 0.6 ns window holds 4,571 of 4,672 registers; 55 early, 46 late (``rel3.rst``)
+   * - taps-1
+     - jacksmelt
+     - probe: taps drawn to the die edge on rel3's floorplan, placement and layout of record; floorplan check, grid drop, sign-off grid, power, IR, LVS and DRC
+     -
+     -
+     -
+     -
+     - 0
+     - floorplan check's new tap items fail on rel3, pass with the fingers; placement unchanged; IR 1.01% VDD, 0.93% VSS; LVS, DRC pass (``taps.rst``)
+   * - window-1 (probe)
+     - jacksmelt
+     - probe: 57 trim cell swaps judged on rel3-signoff-top's netlist and parasitics, one mode and corner a session
+     - +0.080
+     -
+     - +0.065
+     -
+     - not run
+     - group 0 within 0.498 ns (slow) and 0.311 ns (fast), from 0.916 and 0.382 (``window.rst``)
+   * - window-1 (trial)
+     - jacksmelt
+     - trial: the top's ECO on rel3's routed database with ``eco_worst_shift.tcl`` (4 threads); sign-off parasitics, slack, clocks, electrical; shift phase script
+     - +0.102
+     -
+     - +0.066
+     - 0
+     - not run
+     - every item PASS; shift phases PASS, group 0 0.498 / 0.311 ns; port register skew 0.325 ns; lane branch 985.5 um (``window.rst``)
+   * - rel5-chan, rel5-top, rel5-signoff-chan, rel5-signoff-top
+     - both
+     - ``make signoff RECORD=--record``, ``make grid-drop``, ``make release`` of ``b7c871b`` (the taps without the window swaps) on a clean clone, empty build; fallback
+     - +0.052
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - both SIGNOFF PASS, release bars PASS; IR 1.01% / 0.93%; own checks pass but shift phases (0.916 ns); not the release (``rel6.rst``)
+   * - rel6-chan, rel6-top, rel6-signoff-chan, rel6-signoff-top, rel6-release-chan, rel6-release-top
+     - both
+     - release 1.1: ``make signoff RECORD=--record``, ``make grid-drop``, ``make release`` of ``41a4ea6`` on a clean clone, empty build
+     - +0.102
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - both SIGNOFF PASS and release bars PASS; every own check passes, shift phases 0.498 / 0.311 ns; IR 1.011% / 0.930% (``rel6.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -740,11 +785,14 @@ misses (eco-top-6a to eco-top-6e, in ``eco-top-6.rst``), release 1.0
 top's clock wires at global routing and the lane net's detour (grt-1,
 grt-2, route-trim-1 and detour-1, in ``clock-route.rst``), run rel2
 (``rel2.rst``), the top's last endpoints and the lane branch move
-(eco-top-7 and lane-1, in ``eco-top-7.rst``) and run rel3 with probe
-shift-skew-1, whose layouts are those of record (``rel3.rst``). The worst paths of the runs of record are
-in ``worst-paths.rst``. The placed top is pictured in ``jacksmelt_placed.png``
-(top-place-3), the routed top after its ECO in ``jacksmelt_routed.png``
-(rel3-top and rel3-eco-top), the placed partition in ``channelizer_placed.png``
+(eco-top-7 and lane-1, in ``eco-top-7.rst``), runs rel3 and rel4 with probe
+shift-skew-1 (``rel3.rst``), the taps at the die edge (taps-1, in
+``taps.rst``), group 0's shift window (window-1, in ``window.rst``) and
+runs rel5 and rel6, whose layouts are those of record (``rel6.rst``). The
+worst paths of the runs of record are in ``worst-paths.rst``. The placed top
+is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
+its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
+hidden, in ``jacksmelt_plan.png`` (both rel6-eco-top), the placed partition in ``channelizer_placed.png``
 (chan-place-3 flow settings, rerun with chan-route-4) and the routed
 partition after its ECO in ``channelizer_routed.png`` (chan-grid-3).
 Excerpts of the own checks' reports are in ``checks.rst``.
@@ -773,3 +821,7 @@ only.
 In the session of run rel3, it passed all ten steps on commit ``8514d22``
 (the records of rel3, whose flow files are those of ``c5cc24b``) in 819 s at
 6 cores with an empty HOME, beside run rel4.
+In the session of release 1.1, it passed all ten steps on commit
+``41a4ea6`` (the commit of run rel6, with the new taps, the floorplan check's
+tap items, the lane branch guard and the window swaps) in 761 s at 4 cores
+with an empty HOME, beside runs rel5 and rel6.
