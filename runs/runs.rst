@@ -824,4 +824,6 @@ In the session of run rel3, it passed all ten steps on commit ``8514d22``
 In the session of release 1.1, it passed all ten steps on commit
 ``41a4ea6`` (the commit of run rel6, with the new taps, the floorplan check's
 tap items, the lane branch guard and the window swaps) in 761 s at 4 cores
-with an empty HOME, beside runs rel5 and rel6.
+with an empty HOME, beside runs rel5 and rel6, and again on commit
+``7746ae2`` (the records of release 1.1) in 558 s at 8 cores with an empty
+HOME; the commits after it change records only.
