@@ -456,6 +456,10 @@ def check_partition_straps(core_box):
                f"{STACK_TOP} pins cover {100 * share:.1f}% of the core width over its height, at least {100 * PARTITION_STRAP_SHARE:.0f}%")
 
 
+def tap_side(box, die_box):
+    return "north" if die_box[3] - box[3] < box[1] - die_box[1] else "south"
+
+
 def tap_groups(boxes, gap):
     """Pin shapes of one edge grouped into taps, fingers no more than the finger gap apart."""
     taps = []
@@ -485,7 +489,7 @@ def check_taps(die_box, core_box, settings):
     for name, net in nets.items():
         sides, faults = {"north": [], "south": []}, []
         for layer_name, box in rail_pins(net):
-            side = "north" if die_box[3] - box[3] < box[1] - die_box[1] else "south"
+            side = tap_side(box, die_box)
             sides[side].append(box)
             if layer_name != TOP_METALS[1]:
                 faults.append(f"{side} pin at x {microns(box[0]):.1f} um is on {layer_name}")
@@ -516,7 +520,7 @@ def check_taps(die_box, core_box, settings):
                   for shape in supply_shapes(other_net, TOP_METALS[1]) + [box for _, box in rail_pins(other_net, TOP_METALS[1])]]
         pins, faults, blocked = rail_pins(net, TOP_METALS[1]), [], 0
         for _, box in pins:
-            south = box[1] - die_box[1] < die_box[3] - box[3]
+            south = tap_side(box, die_box) == "south"
             where = f"{'south' if south else 'north'} finger at x {microns(box[0]):.1f} um"
             reach = box[1] - die_box[1] if south else die_box[3] - box[3]
             path = (box[0], die_box[1], box[2], box[3]) if south else (box[0], box[1], box[2], die_box[3])
