@@ -468,6 +468,52 @@ holds no power figures. Those paths are signed off inside the block, and the hie
 timed flat from both levels' netlists and parasitics. The power of each level is given in the runs
 table (Runs).
 
+Pin openings and clock tree figures
+===================================
+
+Each abstract covers its outline with obstructions on every layer that its level uses, and then
+opens every pin shape, signal and supply, in the obstruction of the pin's own layer. The opening
+leaves the kit's minimum spacing of that layer around the shape, as the technology LEF gives it,
+so a router that keeps clear of obstructions still reaches every pin. At the top this opens the
+TopMetal2 tap fingers as well as the signal pins, and in the partition its TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pins opened
+     - Spacing around each shape
+   * - Metal3, Metal4
+     - signal pins (Metal4 alone in the partition)
+     - 0.21 um
+   * - TopMetal1
+     - supply straps of the partition
+     - 1.64 um
+   * - TopMetal2
+     - supply tap fingers of the top
+     - 2.0 um
+
+The opening is the minimum spacing only. On Metal1 to Metal5 the kit asks for up to 0.6 um
+beside wide shapes over long runs, so a wire that runs along the side of an opening must keep
+that distance from the obstruction. The views check reads each abstract back and fails when a pin
+shape overlaps an obstruction of its own layer or comes closer to it than the layer's spacing.
+
+The minimum and maximum clock tree paths of each Liberty view are measured in the session that
+writes the view, with the same constraints, parasitics and corner as its arcs and with a source
+latency of zero. For each edge of each clock port, the minimum clock tree path is the earliest
+early-derated arrival of that edge at any register clock pin of the clock, and the maximum is the
+latest late-derated arrival. Only clock paths count, so the ``scan_en`` path through the top's
+clock muxes to each partition's ``test_clk`` does not. At the top a partition's clock pin counts
+with the partition's own clock tree paths, so the figures reach the registers inside the
+partitions. ``tck`` also reaches the divider registers of the test clocks inverted, so its view
+has a group of each timing sense, and both carry the same bounds. The timing arcs of the view are
+those that ``write_timing_model`` writes.
+
+The same session lists the clock arrival at every register clock pin in
+``build/views/work/LEVEL/clock_arrivals_CORNER.rpt``. The views check fails when a clock tree path
+of a view differs by more than 1 ps from the earliest or latest arrival in that list, or when
+either is missing.
+
 Sign-off
 ========
 
@@ -475,8 +521,9 @@ Both levels sign off in release 1.1 (rel6-signoff-chan and rel6-signoff-top give
 every check of the project's own passes, the shift phase check included (scan group 0 within
 0.498 ns at the slow corner, every pair of groups at least 8.471 ns apart). Run rel6-signoff-top
 reads the layout of run rel6-eco-top, and the views of run rel6 (rel6-views) are built from it.
-The clock tree figures of the views are not bounds over the clock's sinks (the project's run
-record views-corners-1), so read the insertion delays with that in mind.
+The views of run rel6 were written before their clock tree figures were measured, so those
+figures are not bounds over the clock's sinks (the project's run record views-corners-1). The
+partition insertion delays above come from such views as well.
 
 Rebuilding the views
 ====================

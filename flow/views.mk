@@ -28,7 +28,8 @@ views_run = $(if $(VIEWS_SIGNOFF),$(VIEWS_SIGNOFF)/$(1),$(VIEWS_WORK)/$(1)/signo
 views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v _lvs.v \
   $(foreach corner,$(views_corners),_$(corner).lib _$(views_spef_$(corner)).spef) \
   $(foreach mode,$(views_modes),_$(mode).sdc))
-views_checks = $(VIEWS_WORK)/$(1)/corners.done $(foreach corner,$(views_corners),$(VIEWS_WORK)/$(1)/flat_$(corner).done)
+views_checks = $(VIEWS_WORK)/$(1)/corners.done $(VIEWS_WORK)/$(1)/pin_clearance.done \
+  $(foreach corner,$(views_corners),$(VIEWS_WORK)/$(1)/flat_$(corner).done)
 
 # The top reads the partition's views, and sign-off at the top its abstract
 views_below_jacksmelt = channelizer
@@ -79,6 +80,12 @@ $(VIEWS_DIR)/$(1)/$(1).lef: scripts/views/abstract.tcl scripts/views/common.tcl 
 	@$(call views_logged,$(VIEWS_WORK)/$(1)/lef.log,$(call views_env,$(1)) VIEWS_OUTPUT=$$@ \
 	  $(views_openroad)/abstract.tcl)
 
+# Check that every pin clears the obstructions of its own layer
+$(VIEWS_WORK)/$(1)/pin_clearance.done: scripts/views/pin_clearance.tcl scripts/views/common.tcl $(VIEWS_DIR)/$(1)/$(1).lef
+	@$(call views_logged,$(VIEWS_WORK)/$(1)/pin_clearance.log,$(call views_env,$(1)) VIEWS_LEF=$(VIEWS_DIR)/$(1)/$(1).lef \
+	  $(views_openroad)/pin_clearance.tcl)
+	@touch $$@
+
 # Write each timing view in a session of its own
 $(VIEWS_DIR)/$(1)/$(1)_%.lib: scripts/views/timing_model.tcl scripts/views/common.tcl $(call views_layout,$(1)) $(VIEWS_WORK)/$(1)/extracted.done \
   $(foreach below,$(views_below_$(1)),$(VIEWS_DIR)/$(below)/$(below)_%.lib)
@@ -87,7 +94,7 @@ $(VIEWS_DIR)/$(1)/$(1)_%.lib: scripts/views/timing_model.tcl scripts/views/commo
 	  VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$$(views_spef_$$*).spef $(views_openroad)/timing_model.tcl)
 
 $(VIEWS_WORK)/$(1)/corners.done: scripts/views/liberty.py $(foreach corner,$(views_corners),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib)
-	@$(call views_logged,$(VIEWS_WORK)/$(1)/corners.log,python3 scripts/views/liberty.py $(1) $(VIEWS_DIR)/$(1))
+	@$(call views_logged,$(VIEWS_WORK)/$(1)/corners.log,python3 scripts/views/liberty.py $(1) $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1))
 	@touch $$@
 
 # Resolve each mode's constraints, then check them against the committed ones

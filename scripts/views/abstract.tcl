@@ -88,40 +88,81 @@ proc rect_line {rect} {
     return "     RECT  [join [lmap value $microns { regsub {\.?0+$} $value {} }] { }] ;"
 }
 
-if {[llength $keep_outs]} {
-    set handle [open $output]
-    set lines [split [read $handle] \n]
-    close $handle
-    set written {}
-    set in_obstructions 0
-    set cut 0
-    foreach line $lines {
-        if {[string match "  OBS*" $line]} { set in_obstructions 1 }
-        if {$in_obstructions && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
-            set rects [list [lmap value [list $x0 $y0 $x1 $y1] { expr {int(round($value * $dbu))} }]]
-            foreach keep_out $keep_outs {
-                set rects [concat {*}[lmap rect $rects { subtract $rect $keep_out }]]
-            }
-            if {[llength $rects] != 1} { incr cut }
-            foreach rect $rects { lappend written [rect_line $rect] }
-            continue
+# Clear every pin shape of its own layer's obstruction
+# write_abstract_lef covers the pins too, and a router that keeps out of an
+# obstruction on the pin's layer cannot reach them. Each pin shape, supplies
+# included, is opened with the layer's minimum spacing around it.
+set clearances {}
+set spacings {}
+set pin_shapes {}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} { fail "pin [$port getName] has a shape without a layer" }
+            set name [$layer getName]
+            set spacing [$layer getSpacing]
+            if {$spacing <= 0} { fail "the technology gives $name no minimum spacing" }
+            dict set spacings $name $spacing
+            dict incr pin_shapes $name
+            dict lappend clearances $name [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
         }
-        if {$in_obstructions && $line eq "  END"} {
+    }
+}
+
+# Rewrite the obstructions
+set handle [open $output]
+set lines [split [read $handle] \n]
+close $handle
+set written {}
+set in_obstructions 0
+set layer ""
+set cut 0
+set pieces {}
+foreach line $lines {
+    if {[string match "  OBS*" $line]} { set in_obstructions 1 }
+    if {$in_obstructions} { regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer }
+    if {$in_obstructions && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+        set rects [list [lmap value [list $x0 $y0 $x1 $y1] { expr {int(round($value * $dbu))} }]]
+        foreach keep_out $keep_outs {
+            set rects [concat {*}[lmap rect $rects { subtract $rect $keep_out }]]
+        }
+        if {[llength $rects] != 1} { incr cut }
+        if {[dict exists $clearances $layer]} {
+            foreach clearance [dict get $clearances $layer] {
+                set rects [concat {*}[lmap rect $rects { subtract $rect $clearance }]]
+            }
+        }
+        dict incr pieces $layer [llength $rects]
+        foreach rect $rects { lappend written [rect_line $rect] }
+        continue
+    }
+    if {$in_obstructions && $line eq "  END"} {
+        if {[llength $keep_outs]} {
             set outline [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
             foreach keep_out $keep_outs {
                 set outline [concat {*}[lmap rect $outline { subtract $rect $keep_out }]]
             }
             lappend written "    LAYER OVERLAP ;"
             foreach rect $outline { lappend written [rect_line $rect] }
-            set in_obstructions 0
         }
-        lappend written $line
+        set in_obstructions 0
     }
-    if {!$cut} { fail "no obstruction of $output covers the keep-outs" }
-    set handle [open $output w]
-    puts -nonewline $handle [join $written \n]
-    close $handle
-    say "$cut obstructions cut around the keep-outs"
+    lappend written $line
+}
+if {[llength $keep_outs] && !$cut} { fail "no obstruction of $output covers the keep-outs" }
+set handle [open $output w]
+puts -nonewline $handle [join $written \n]
+close $handle
+if {[llength $keep_outs]} { say "$cut obstructions cut around the keep-outs" }
+dict for {name count} $pin_shapes {
+    set spacing [format %.3f [expr {double([dict get $spacings $name]) / $dbu}]]
+    if {![dict exists $pieces $name]} {
+        say "$name: $count pin shapes, no obstruction on the layer"
+        continue
+    }
+    say "$name: $count pin shapes cleared by $spacing um, obstruction now [dict get $pieces $name] rectangles"
 }
 
 # Read the abstract back

@@ -47,8 +47,93 @@ def arcs(path, level, corner):
     return found
 
 
+def clock_tree_paths(path):
+    """{(pin, min or max, rise or fall): [values]} of the clock tree paths of one view"""
+    found = {}
+    pin = side = edge = None
+    for line in open(path):
+        line = line.strip()
+        match = re.match(r'pin\("?([^")]+)"?\)', line)
+        if match:
+            pin, side = match.group(1), None
+            continue
+        if line.startswith("timing()"):
+            side = None
+            continue
+        match = re.match(r"timing_type : (min|max)_clock_tree_path;", line)
+        if match:
+            side = match.group(1)
+            continue
+        match = re.match(r"cell_(rise|fall)\(", line)
+        if match:
+            edge = match.group(1)
+            continue
+        match = re.match(r'values\("([-0-9.e]+)"\);', line)
+        if match and side:
+            found.setdefault((pin, side, edge), []).append(float(match.group(1)))
+    return found
+
+
+def clock_arrivals(path):
+    """{(port, min or max, rise or fall): latency} over the register clock pins in one report"""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"{path} is missing or empty")
+    found = {}
+    pins = 0
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 6 or not all(re.fullmatch(r"-|-?[0-9]+\.[0-9]+", word) for word in words[2:]):
+            fail(f"{path} line {number} is not 'port pin min_rise max_rise min_fall max_fall'")
+        pins += 1
+        port = words[0]
+        for (side, edge), text in zip([("min", "rise"), ("max", "rise"), ("min", "fall"), ("max", "fall")], words[2:]):
+            if text == "-":
+                continue
+            pick = min if side == "min" else max
+            key = (port, side, edge)
+            found[key] = pick(found.get(key, float(text)), float(text))
+    if not pins:
+        fail(f"{path} lists no register clock pin")
+    return found, pins
+
+
+def check_clock_trees(level, directory, work):
+    """Each view's clock tree paths against the clock arrivals that its session reported"""
+    for corner in CORNERS:
+        view = os.path.join(directory, f"{level}_{corner}.lib")
+        report = os.path.join(work, f"clock_arrivals_{corner}.rpt")
+        written = clock_tree_paths(view)
+        measured, pins = clock_arrivals(report)
+        ports = sorted({key[0] for key in measured})
+        for port in ports:
+            for side in ("min", "max"):
+                for edge in ("rise", "fall"):
+                    key = (port, side, edge)
+                    if key not in measured:
+                        fail(f"{report} gives no {side} {edge} arrival of {port}")
+                    if key not in written:
+                        fail(f"{view} has no {side}_clock_tree_path {edge} value on {port}")
+            say(f"{level} {port} at {corner}: clock tree paths rise {written[(port, 'min', 'rise')][0]:.4f} to "
+                f"{written[(port, 'max', 'rise')][0]:.4f} ns, fall {written[(port, 'min', 'fall')][0]:.4f} to "
+                f"{written[(port, 'max', 'fall')][0]:.4f} ns")
+        unreported = sorted({key[0] for key in written} - set(ports))
+        if unreported:
+            fail(f"{view} has clock tree paths on {', '.join(unreported)}, which {report} does not give")
+        differing = [(key, value) for key in sorted(measured) for value in written[key]
+                     if abs(value - measured[key]) > 0.001]
+        for (port, side, edge), value in differing:
+            say(f"{level} {port} {side} {edge} at {corner}: view {value:.4f} ns, "
+                f"register clock pins {measured[(port, side, edge)]:.4f} ns")
+        if differing:
+            fail(f"{len(differing)} clock tree path values of {view} differ from {report} by more than 1 ps")
+        count = sum(len(values) for values in written.values())
+        say(f"{level} at {corner}: {count} clock tree path values within 1 ps of {report} ({pins} clock pin arrivals)")
+
+
 def main():
-    level, directory = sys.argv[1:3]
+    level, directory, work = sys.argv[1:4]
     views = {corner: arcs(os.path.join(directory, f"{level}_{corner}.lib"), level, corner) for corner in CORNERS}
     keys = set(views["slow"])
     for corner in CORNERS[1:]:
@@ -68,6 +153,9 @@ def main():
         if kind == "max_clock_tree_path":
             say(f"{level} {pin} insertion delay " + ", ".join(f"{views[corner][(pin, related, kind)]:.3f}" for corner in CORNERS) + " ns")
     say(f"{level}: {len(keys)} delays fall from slow to typical to fast")
+
+    # Clock tree paths must be the measured latency
+    check_clock_trees(level, directory, work)
 
 
 main()
