@@ -119,6 +119,11 @@ workload = "test=$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# Functional power of the whole top at the typical corner, partitions and RAMs included
+[[goal]]
+figure = "power_mw"
+max = 370.0
+
 # Four-state reset simulation on an RTL whose stream_valid keeps its value in reset
 [[fault]]
 name = "unreset_stream_valid"
