@@ -84,6 +84,89 @@ proc top_registers {} {
   return $registers
 }
 
+# Core clock mux at the trunk's split
+# The tree builder leaves the mux where placement put it, up to 700 um off
+# the trunk, so the sample clock doubled back through it. It goes to the
+# centre channel's mid-height between the partitions' clock pins, where the
+# partition trunk splits, and so the two sides share the trunk up to there.
+set pin_x {}
+set pin_y {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PARTITION_MASTER) } {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend pin_x $x
+    lappend pin_y $y
+  }
+}
+set split_x [expr { ([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2 }]
+set split_y [expr { ([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2 }]
+[$block findInst $core_root] setLocation $split_x $split_y
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+puts [format "Core clock mux at (%.1f, %.1f)" [ord::dbu_to_microns $split_x] [ord::dbu_to_microns $split_y]]
+
+# Remove the tree builder's balance chains
+# The tree builder lines every register up with the partitions' registers by
+# chains of drive-16 buffers, 1.1 ns ahead of the partition pins and 0.8 ns
+# ahead of the ungated register tree at the slow corner, with a register tree
+# that crosses the whole die. Without them the partitions' registers sit at
+# the top registers' target, and the leaf trim below evens out the rest. A
+# chain buffer is one whose input and output nets each have a single load
+# within 60 um.
+proc net_span { net } {
+  set box [$net getTermBBox]
+  return [ord::dbu_to_microns [expr { [$box dx] + [$box dy] }]]
+}
+proc single_short { net } {
+  return [expr { $net ne "NULL" && [llength [$net getITerms]] == 2 && [net_span $net] < 60 }]
+}
+set chain {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    continue
+  }
+  if { [single_short [[$inst findITerm A] getNet]] && [single_short $output] } {
+    lappend chain [$inst getName]
+  }
+}
+puts "Clock balance chains: [llength $chain] buffers removed"
+if { [llength $chain] } {
+  remove_buffers {*}$chain
+}
+estimate_parasitics -placement
+
+# Match the partitions' clock pins
+# Without the chains the pins nearest the split arrive first, up to 0.27 ns
+# before the farthest at the slow corner. A drive-4 buffer at each pin more
+# than 0.1 ns early adds about 0.2 ns.
+proc partition_pin_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $::env(PARTITION_MASTER) } {
+      dict set arrivals [$inst getName] [sta::pin_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+set_propagated_clock [all_clocks]
+set arrivals [partition_pin_arrivals]
+set last [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {name arrival} $arrivals {
+  if { $arrival < $last - 0.1 } {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/clk] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_clock_match
+  }
+}
+estimate_parasitics -placement
+puts [format "Partition clock pins: %s ns before the match, %s ns after" \
+  [join [lmap value [dict values $arrivals] { format %.3f $value }]] \
+  [join [lmap value [dict values [partition_pin_arrivals]] { format %.3f $value }]]]
+
 # Give far clock sinks a buffer of their own
 # The tree builder hangs a few registers on upper branch nets, up to 1.3 mm from
 # the branch buffer, and their clock slew broke the 150 ps typical-corner limit
@@ -101,12 +184,60 @@ foreach inst [top_registers] {
   if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [distance $inst $driver] < $far_limit } {
     continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/CLK] \
+  insert_buffer -buffer_cell $::env(CTS_FAR_BUFFER) -load_pins [get_pins [$inst getName]/CLK] \
     -location [location_of $inst] \
     -buffer_name far_clock_$count
   incr count
 }
 puts "Clock sinks over $far_limit um from their branch buffer: $count"
+
+# A leaf of its own for registers on a branch buffer
+# The tree builder hangs single registers on upper branch buffers, up to
+# 0.5 ns before the leaves below the same buffer, where no leaf trim can
+# reach them. A drive-2 buffer beside them takes them.
+set count 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [string match *sdfrbpq* [[$load getMaster] getName]] } {
+      lappend registers $load
+    } else {
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1 } {
+          incr branches
+        }
+      }
+    }
+  }
+  if { ![llength $registers] || !$branches } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign [$register getLocation] register_x register_y
+    incr x $register_x
+    incr y $register_y
+  }
+  set x [ord::dbu_to_microns [expr { $x / [llength $registers] }]]
+  set y [ord::dbu_to_microns [expr { $y / [llength $registers] }]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap register $registers { get_pins [$register getName]/CLK }] \
+    -location [list $x $y] -buffer_name branch_leaf_$count
+  incr count
+}
+puts "Registers on branch buffers: $count leaves added"
 
 # Drive long macro clock wires
 # Each RAM's clock gate stands with its register tree, and the coefficient RAM's
@@ -126,7 +257,7 @@ foreach inst [$block getInsts] {
     if { [string match sg13g2_tie* [[$driver getMaster] getName]] || $reach < 100 } {
       continue
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+    insert_buffer -buffer_cell $::env(CTS_FAR_BUFFER) -net [[$iterm getNet] getName] \
       -location [location_of $driver] -buffer_name [$inst getName]_clock_driver
     puts [format "Clock driver for %s beside %s, %.0f um from the pin" [$inst getName] \
       [$driver getName] $reach]
@@ -170,29 +301,75 @@ proc leaf_window { leaves } {
 }
 
 # Raise the early leaves
-# Group 0 shifts on the sample clock's tree, and the stock tree left its gated
-# solver branch 0.4 ns early and the far fold RAM leaves 0.5 ns late, 1.014 ns
-# of skew at the slow corner against 0.6 ns (signoff-top-3). One delay cell a
-# pass goes ahead of each early leaf buffer until its registers are within the
-# target of the latest, with margin left for routing. Each cell's delay is
-# taken as the median of what it added in the pass before.
-set skew_target 0.4
-set delays [dict create sg13g2_dlygate4sd3_1 0.8 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_8 0.12]
+# Group 0 shifts on the sample clock's tree, whose ungated registers arrive
+# up to 0.8 ns before the gated trees at the slow corner. First the latest
+# leaves are upsized once. Then one small delay cell a pass goes ahead of each
+# early leaf buffer until its registers are within the target of the latest.
+# Each cell's delay is taken as the median of what it added in the pass
+# before, and a cell that takes its leaf past the latest is made smaller or
+# taken out again.
+set skew_target $::env(CTS_SKEW_TARGET)
+set delays [dict create sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.1]
+lassign [leaf_window [core_leaves $core_root]] earliest latest
+puts [format "Sample clock leaves: arrivals %.3f to %.3f ns before the trim" $earliest $latest]
+set stronger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
+set resized 0
+dict for {leaf pins} [core_leaves $core_root] {
+  set master [[[$block findInst $leaf] getMaster] getName]
+  set last [tcl::mathfunc::max {*}[lmap pin $pins { sta::pin_property $pin arrival_max_rise }]]
+  if { $last > $latest - 0.15 && [dict exists $stronger $master] } {
+    replace_cell [get_cells $leaf] [dict get $stronger $master]
+    incr resized
+  }
+}
+estimate_parasitics -placement
 lassign [leaf_window [core_leaves $core_root]] earliest latest
 set floor [expr { $latest - $skew_target }]
-puts [format "Sample clock leaves: arrivals %.3f to %.3f ns before the trim" $earliest $latest]
+puts [format "Sample clock leaves: %d late leaves upsized, arrivals %.3f to %.3f ns" $resized $earliest $latest]
+
+# A leaf buffer that also drives a branch of the tree is left alone, because
+# a delay ahead of it moves the whole branch below it. Dummy loads and the
+# buffers of far sinks do not count as branches.
+proc drives_registers_only { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential] } {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        foreach load [[$output getNet] getITerms] {
+          if { [$load isInputSignal] && ![[[$load getInst] getMaster] isSequential] } {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+proc only_registers { leaf } {
+  return [drives_registers_only [[[[ord::get_db_block] findInst $leaf] findITerm X] getNet]]
+}
+
+proc leaf_arrivals { pins } {
+  return [lmap pin $pins { sta::pin_property $pin arrival_max_rise }]
+}
 set cells 0
-for {set pass 0} {$pass < 6} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   set inserted {}
   dict for {leaf pins} [core_leaves $core_root] {
-    set arrivals [lmap pin $pins { sta::pin_property $pin arrival_max_rise }]
+    if { ![only_registers $leaf] } {
+      continue
+    }
+    set arrivals [leaf_arrivals $pins]
     set first [tcl::mathfunc::min {*}$arrivals]
     set short [expr { min($floor - $first, $latest - 0.05 - [tcl::mathfunc::max {*}$arrivals]) }]
     foreach {cell delay} $delays {
       if { $delay <= $short } {
+        set name skew_delay_$cells
         insert_buffer -buffer_cell $cell -load_pins [get_pins $leaf/A] \
-          -location [location_of [$block findInst $leaf]] -buffer_name skew_delay_$cells
-        lappend inserted [list $cell $first $pins]
+          -location [location_of [$block findInst $leaf]] -buffer_name $name
+        lappend inserted [list [[[[$block findInst $leaf] findITerm A] getNet] getFirstOutput] $cell $first $pins]
         incr cells
         break
       }
@@ -202,22 +379,41 @@ for {set pass 0} {$pass < 6} {incr pass} {
     break
   }
   estimate_parasitics -placement
+
+  # Measure each new cell, and undo the ones that overshoot
   set added [dict create]
+  set undone 0
   foreach item $inserted {
-    lassign $item cell first pins
-    set arrivals [lmap pin $pins { sta::pin_property $pin arrival_max_rise }]
+    lassign $item driver cell first pins
+    set arrivals [leaf_arrivals $pins]
     dict lappend added $cell [expr { [tcl::mathfunc::min {*}$arrivals] - $first }]
+    if { [tcl::mathfunc::max {*}$arrivals] > $latest + 0.02 } {
+      set inst [$driver getInst]
+      if { $cell eq "sg13g2_buf_2" } {
+        remove_buffers [$inst getName]
+      } else {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_2
+      }
+      incr undone
+    }
   }
   dict for {cell values} $added {
     dict set delays $cell [lindex [lsort -real $values] [expr { [llength $values] / 2 }]]
   }
-  lassign [leaf_window [core_leaves $core_root]] earliest now_latest
-  puts [format "Sample clock trim, pass %d: %d cells, arrivals %.3f to %.3f ns, delays %s" $pass \
-    [llength $inserted] $earliest $now_latest [dict map {cell delay} $delays { format %.3f $delay }]]
+  if { $undone } {
+    estimate_parasitics -placement
+  }
+  lassign [leaf_window [core_leaves $core_root]] now_earliest now_latest
+  puts [format "Sample clock trim, pass %d: %d cells, %d undone, arrivals %.3f to %.3f ns, delays %s" $pass \
+    [llength $inserted] $undone $now_earliest $now_latest [dict map {cell delay} $delays { format %.3f $delay }]]
 }
 lassign [leaf_window [core_leaves $core_root]] earliest latest
 puts [format "Sample clock leaves: arrivals %.3f to %.3f ns, skew %.3f ns" $earliest $latest \
   [expr { $latest - $earliest }]]
+if { $latest - $earliest > $::env(CTS_WINDOW_LIMIT) } {
+  error [format "Sample clock leaves spread %.3f ns at the slow corner, over group 0's window of %.2f ns" \
+    [expr { $latest - $earliest }] $::env(CTS_WINDOW_LIMIT)]
+}
 
 # Rising-edge register clock pins of the ring and core trees
 set sinks [dict create $ring_root {} $core_root {}]

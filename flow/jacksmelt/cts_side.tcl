@@ -12,6 +12,7 @@ if { $side eq "ring" } {
 } else {
   load_design 4_0_ring.odb 3_place.sdc
 }
+source $::env(FLOW_DIR)/jacksmelt/cts_settings.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 repair_clock_inverters
 
@@ -20,7 +21,7 @@ if { $side eq "ring" } {
   delete_clock [get_clocks {clk tck}]
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 }
 
 # Test clock net only, as far as the shift gates and clock muxes
@@ -31,7 +32,7 @@ if { $side eq "test" } {
   delete_clock [get_clocks {clk ring_clk}]
   clock_tree_synthesis -sink_clustering_enable \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets tck -dont_use_dummy_load \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -clk_nets tck -dont_use_dummy_load \
     -no_insertion_delay
 }
 

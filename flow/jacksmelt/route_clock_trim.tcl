@@ -12,8 +12,8 @@
 set block [ord::get_db_block]
 set core_root u_test_clocks.u_core_mux.u_cell
 set trim_window 0.4
-set trim_slower [dict create sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1]
-set trim_faster [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8]
+set trim_slower [dict create sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1]
+set trim_faster [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2]
 
 # Clock source of a net, through buffers, delay cells and clock gates
 proc trim_root { net } {
@@ -125,7 +125,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Added delay of each step at the slow corner, as the tree step measured them
-set trim_delay [dict create sg13g2_buf_8 0.12 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd3_1 0.8]
+set trim_delay [dict create sg13g2_buf_2 0.1 sg13g2_dlygate4sd1_1 0.21 sg13g2_dlygate4sd3_1 0.8]
 
 # The window, fixed from the first measurement
 # It ends at the 98th percentile of the registers, or later where a leaf stays
