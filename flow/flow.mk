@@ -42,7 +42,8 @@ flow_inputs_floorplan = $(call flow_stage_inputs,$(1),floorplan)
 flow_inputs_place = $(call flow_stage_inputs,$(1),place)
 flow_inputs_detail = $(call flow_stage_inputs,$(1),detail)
 flow_inputs_cts = $(call flow_stage_inputs,$(1),cts)
-flow_inputs_route = $(call flow_stage_inputs,$(1),route)
+# The route hook's leaf trim shares the ECO's window guard
+flow_inputs_route = $(call flow_stage_inputs,$(1),route) $(wildcard $(FLOW_DIR)/$(1)/eco_window.tcl)
 flow_inputs_final = $(call flow_stage_inputs,$(1),final) \
   $(if $(filter jacksmelt,$(1)),$(flow_partition_gds))
 flow_inputs_abstract-place = $(FLOW_DIR)/common/abstract.tcl

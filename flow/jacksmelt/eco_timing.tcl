@@ -68,88 +68,161 @@ repair_timing -hold -hold_margin 0.1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Last endpoints of sign-off run signoff-grid-1
-# These are the misses that the repairs above leave on the routed layout of
-# top-grid-1, each fixed at its driver or its load.
-proc eco_instance { name } {
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst eq "NULL" } {
-    error "ECO: no instance $name in this layout"
-  }
-  return $inst
-}
-proc eco_location { inst } {
-  lassign [$inst getLocation] x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 # Drive the fold engine's clock gate enable
 # A drive-2 NAND drove 287 fF to the gate's enable pin with 1.4 ns of slew.
-set gate_pin [[eco_instance u_fold_engine.u_clock_gate.u_cell] findITerm GATE]
-set enable [$gate_pin getNet]
-set driver [[$enable getFirstOutput] getInst]
+set block [ord::get_db_block]
+set gate [$block findInst u_fold_engine.u_clock_gate.u_cell]
+if { $gate eq "NULL" } {
+  error "ECO: no fold engine clock gate in this layout"
+}
+set enable [[$gate findITerm GATE] getNet]
+lassign [[[$enable getFirstOutput] getInst] getLocation] x y
 insert_buffer -buffer_cell sg13g2_buf_16 -net [$enable getName] -buffer_name eco_gate_enable \
-  -location [eco_location $driver]
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 
-# Stronger output drivers on two scan outputs in func
-# Each ended in a drive-1 buffer after the flow's shift hold delay, and
-# scan_out[18] missed its 3.0 ns output budget by 0.202 ns.
-foreach port {scan_out[0] scan_out[18]} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set last [[$net getFirstOutput] getInst]
-  foreach iterm [$last getITerms] {
-    if { [$iterm isInputSignal] } {
-      set source [[[$iterm getNet] getFirstOutput] getInst]
-      if { [[$source getMaster] getName] eq "sg13g2_buf_1" } {
-        replace_cell [get_cells [$source getName]] sg13g2_buf_4
-        puts "ECO: [$source getName] sg13g2_buf_1 -> sg13g2_buf_4 before $port"
+# Pins over their limits in sta's checks, by driver
+proc eco_limit_drivers { checks } {
+  sta::redirect_string_begin
+  report_check_types {*}$checks -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    if { [string first / $name] < 0 } {
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+    } else {
+      set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [lsearch -exact $drivers $driver] < 0 } {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# A buffer beside a driver that cannot be sized, to take its net
+proc eco_buffer_driver { driver master } {
+  global buffers
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $master -net [[$driver getNet] getName] -buffer_name eco_limit \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "ECO: $master after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  incr buffers
+}
+
+# Drivers over their capacitance or slew limit
+# Each driver that the limit checks name on the sign-off parasitics moves up
+# one drive strength a round, three rounds at most. A RAM, partition or
+# delay cell has no larger drive and gets a drive-4 buffer beside its pin.
+# Clock nets are only reported, because a larger clock driver moves leaves.
+set buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [eco_limit_drivers {-max_capacitance -max_slew}]
+  puts "ECO: [llength $drivers] drivers over their capacitance or slew limit"
+  if { ![llength $drivers] } {
+    break
+  }
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$driver getNet] getSigType] eq "CLOCK" } {
+      puts "ECO: clock driver [$inst getName] $master left over its limit"
+      continue
+    }
+    set larger ""
+    if { [regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> family drive] && ![string match *dlygate* $family] } {
+      foreach size {2 4 8 16} {
+        if { $size > $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL" } {
+          set larger ${family}_$size
+          break
+        }
       }
+    }
+    if { $larger ne "" } {
+      replace_cell [get_cells [$inst getName]] $larger
+      puts "ECO: [$inst getName] $master -> $larger"
+    } elseif { $round == 0 } {
+      eco_buffer_driver $driver sg13g2_buf_4
     }
   }
 }
 
-# Hold at the partition scan inputs in shift
-# u_chan3/scan_in[1] missed by 0.547 ns at the slow corner and five other
-# inputs by up to 0.132 ns at the fast corner.
-foreach {partition bit} {2 0 2 1 3 0 3 1 3 2 3 3} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
-    -load_pins [get_pins [format {u_chan%d/scan_in[%d]} $partition $bit]] -buffer_name eco_scan_hold
-}
-
-# Hold at four ADC lane registers in func, up to 0.031 ns at the fast corner
-foreach {lane bit} {2 49 0 54 3 48 3 53} {
-  set inst [eco_instance [format {u_adc_capture.lane_pipe\[%d\]\[%d\]$_DFF_P_} $lane $bit]]
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$inst getName]/D] \
-    -buffer_name eco_lane_hold
-}
-
-# Capacitance over 300 fF on a fanout buffer
-# The electrical repair splits the loads of place19613 with drive-1 fanout
-# buffers whose routed wire exceeds their limit (fanout28700 in eco-top-5,
-# fanout28702 in eco-top-6b); each becomes a drive-4 buffer.
-set source [eco_instance place19613]
-foreach iterm [[[$source findITerm X] getNet] getITerms] {
-  set load [$iterm getInst]
-  if { [$iterm isInputSignal] && [string match fanout* [$load getName]] \
-         && [[$load getMaster] getName] eq "sg13g2_buf_1" } {
-    replace_cell [get_cells [$load getName]] sg13g2_buf_4
-    puts "ECO: [$load getName] sg13g2_buf_1 -> sg13g2_buf_4 after place19613"
+# RAM outputs near their load limits
+# An output over three quarters of its 64 fF limit, or over its fanout
+# limit, gets a drive-4 buffer beside the pin. The ECO's own reroute took one
+# fold RAM output over its limit after the check (signoff-top-6).
+set ram_cap_limit 0.064
+set ram_fanout [eco_limit_drivers -max_fanout]
+set rams [get_cells -filter "ref_name=~RM_IHPSG13_*"]
+foreach pin [get_pins -of_objects $rams -filter "direction==output"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+  set text [sta::redirect_string_end]
+  if { ![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load] } {
+    error "ECO: no load read for [get_full_name $pin]"
+  }
+  if { $load > 0.75 * $ram_cap_limit || [lsearch -exact $ram_fanout $iterm] >= 0 } {
+    eco_buffer_driver $iterm sg13g2_buf_4
   }
 }
+puts "ECO: $buffers buffers beside drivers without a larger size"
 
-# A fold RAM output over its 64 fF limit after the reroute (signoff-top-6)
-set ram [eco_instance [format {u_fold_engine.g_ram\[%d\].u_fold_ram.u_macro} 1]]
-set pin [$ram findITerm {A_DOUT[20]}]
-lassign [$pin getAvgXY] found x y
-insert_buffer -buffer_cell sg13g2_buf_4 -net [[$pin getNet] getName] -buffer_name eco_ram_output \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 4000 }]]]
-
-# The last scan output driver of drive 2
-set net [[[ord::get_db_block] findBTerm {scan_out[0]}] getNet]
-set last [[$net getFirstOutput] getInst]
-if { [[$last getMaster] getName] eq "sg13g2_buf_2" } {
-  replace_cell [get_cells [$last getName]] sg13g2_buf_4
-  puts "ECO: [$last getName] sg13g2_buf_2 -> sg13g2_buf_4 before scan_out\[0\]"
+# Delay cells at the endpoints still short of hold
+# Endpoints under 0.05 ns of hold at either corner take delay cells at their
+# data pin, chosen from the shortfall by what each cell adds at the fast
+# corner (0.24, 0.085 and 0.04 ns on release 1.1's layout), until they reach
+# 0.1 ns, four cells at most. A cell that takes the endpoint's setup under
+# 0.05 ns is taken out again. Clock pins and ports are only reported. The
+# later files call this again after their own changes.
+proc eco_hold_delays { } {
+  set floor 0.05
+  set target 0.1
+  set cells {sg13g2_dlygate4sd3_1 0.24 sg13g2_dlygate4sd1_1 0.085 sg13g2_buf_1 0.04}
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $floor] {
+    set pin [get_property $path endpoint]
+    if { [lsearch -exact $endpoints $pin] < 0 } {
+      lappend endpoints $pin
+    }
+  }
+  puts "ECO: [llength $endpoints] endpoints under $floor ns of hold"
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    if { [sta::Pin_is_top_level_port $pin] || [get_property $pin is_clock] } {
+      puts "ECO: hold at $name left to sign-off, slack [get_property $pin slack_min]"
+      continue
+    }
+    set before [get_property $pin slack_min]
+    set added {}
+    while { [get_property $pin slack_min] < $target && [llength $added] < 4 } {
+      set short [expr { $target - [get_property $pin slack_min] }]
+      set cell sg13g2_buf_1
+      foreach {master gain} $cells {
+        if { $gain <= $short } {
+          set cell $master
+          break
+        }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold
+      if { [get_property $pin slack_max] < $floor } {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        remove_buffers [get_cells [[$driver getInst] getName]]
+        puts "ECO: $cell at $name taken out again, setup would fall under $floor ns"
+        break
+      }
+      lappend added $cell
+    }
+    puts [format "ECO: hold at %s %.3f -> %.3f ns (%s)" $name $before [get_property $pin slack_min] $added]
+  }
 }
+eco_hold_delays
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

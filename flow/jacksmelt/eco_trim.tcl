@@ -1,23 +1,23 @@
 # Useful skew and hold delays on the last setup paths
 
-# Paths within 0.3 ns of missing setup after the repairs, as pairs of start
-# and end instances under their odb names. The flow's merged constraints read
-# these paths about 0.2 ns better than the func mode at sign-off.
-proc eco_failing_pairs { count } {
-  sta::redirect_string_begin
-  report_checks -path_delay max -group_path_count $count -slack_max 0.3 -format short
-  set text [sta::redirect_string_end]
-  set pairs {}
-  set start ""
-  foreach line [split $text "\n"] {
-    if { [regexp {^Startpoint: (\S+)} $line -> name] } {
-      set start $name
-    } elseif { [regexp {^Endpoint: (\S+)} $line -> name] && $start ne "" } {
-      lappend pairs [string map {[ \\[ ] \\]} $start] [string map {[ \\[ ] \\]} $name]
-      set start ""
+source [file join [file dirname [info script]] eco_window.tcl]
+
+# Pairs of start and end registers on the worst setup paths
+# Ports at either end are left out.
+proc eco_failing_pairs { count margin args } {
+  set pairs [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                  -slack_max $margin {*}$args] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if { [sta::Pin_is_top_level_port $start] || [sta::Pin_is_top_level_port $end] } {
+      continue
     }
+    set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set capture [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    dict set pairs "[$launch getName] [$capture getName]" [list $launch $capture]
   }
-  return $pairs
+  return [dict values $pairs]
 }
 proc eco_is_delay { inst } {
   return [string match sg13g2_dlygate* [[$inst getMaster] getName]]
@@ -25,14 +25,33 @@ proc eco_is_delay { inst } {
 proc eco_output_slack { inst kind } {
   return [get_property [get_pins "[$inst getName]/X"] slack_$kind]
 }
+
+# Registers of a leaf, by their clock pins
+proc eco_leaf_sinks { leaf } {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  return $sinks
+}
+proc eco_leaf_pins { leaf } {
+  set pins {}
+  foreach sink [eco_leaf_sinks $leaf] {
+    if { [$sink findITerm CLK] ne "NULL" } {
+      lappend pins [get_pins "[$sink getName]/CLK"]
+    }
+  }
+  return $pins
+}
+
 # Worst setup and hold at the registers of a leaf; a leaf that also clocks a
 # RAM or a gate reads as unusable
 proc eco_sink_slacks { leaf } {
   set setup 1e9
   set hold 1e9
-  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-    if { ![$iterm isInputSignal] } { continue }
-    set sink [$iterm getInst]
+  foreach sink [eco_leaf_sinks $leaf] {
     if { [$sink findITerm D] eq "NULL" || [$sink findITerm Q] eq "NULL" } {
       return {-1e9 -1e9}
     }
@@ -43,6 +62,28 @@ proc eco_sink_slacks { leaf } {
     }
   }
   return [list $setup $hold]
+}
+
+# Trim cells ahead of a leaf buffer, nearest first
+# A buffer or delay cell whose output drives only the next cell toward the
+# leaf serves that leaf alone. A leaf hung straight from a branch net has
+# none and cannot be moved here.
+proc eco_trim_cells { leaf } {
+  set cells {}
+  set inst $leaf
+  while { 1 } {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend cells $inst
+  }
+  return $cells
 }
 
 # Shorter hold delay on a data path, kept only where hold still holds
@@ -70,37 +111,45 @@ proc eco_trim_data_delay { inst } {
 # A launching leaf's delay cells become drive-8 buffers (earlier launch); a
 # capturing leaf's buffers become delay cells (later capture). Each step
 # stays only while it raises the worst setup slack into and out of the
-# leaf's registers and leaves their hold at 0.08 ns or more.
+# leaf's registers and leaves their hold at 0.08 ns or more. The steps kept
+# are listed for group 0's window.
 proc eco_trim_clock { leaf from to } {
-  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  global moves
   lassign [eco_sink_slacks $leaf] setup hold
-  while { $driver ne "NULL" && [string match skew_delay* [[$driver getInst] getName]] } {
-    set inst [$driver getInst]
+  set changes {}
+  foreach inst [eco_trim_cells $leaf] {
     set old [[$inst getMaster] getName]
-    if { [string match $from $old] } {
-      replace_cell [get_cells [$inst getName]] $to
-      lassign [eco_sink_slacks $leaf] after_setup after_hold
-      if { $after_setup <= $setup + 0.01 || $after_hold < min(0.08, $hold) } {
-        replace_cell [get_cells [$inst getName]] $old
-        puts "ECO: [$inst getName] $old kept: setup $setup -> $after_setup, hold $hold -> $after_hold\
-          at [$leaf getName]"
-        return
-      }
-      puts "ECO: [$inst getName] $old -> $to at [$leaf getName]: setup $setup -> $after_setup,\
-        hold $hold -> $after_hold"
-      set setup $after_setup
-      set hold $after_hold
+    if { ![string match $from $old] } {
+      continue
     }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    replace_cell [get_cells [$inst getName]] $to
+    lassign [eco_sink_slacks $leaf] after_setup after_hold
+    if { $after_setup <= $setup + 0.01 || $after_hold < min(0.08, $hold) } {
+      replace_cell [get_cells [$inst getName]] $old
+      puts "ECO: [$inst getName] $old kept: setup $setup -> $after_setup, hold $hold -> $after_hold\
+        at [$leaf getName]"
+      break
+    }
+    puts "ECO: [$inst getName] $old -> $to at [$leaf getName]: setup $setup -> $after_setup,\
+      hold $hold -> $after_hold"
+    lappend changes [$inst getName] $old
+    set setup $after_setup
+    set hold $after_hold
+  }
+  if { [llength $changes] } {
+    lappend moves [list $leaf $changes]
+  }
+}
+proc eco_trim_undo { changes } {
+  foreach {name master} $changes {
+    replace_cell [get_cells $name] $master
   }
 }
 
 # A pair's data delays, launching leaf and capturing leaf
-proc eco_fix_pair { start end } {
+proc eco_fix_pair { launch capture } {
   global done
-  set launch [[ord::get_db_block] findInst $start]
-  set capture [[ord::get_db_block] findInst $end]
-  if { $launch eq "NULL" || $capture eq "NULL" || [$launch findITerm Q] eq "NULL" } {
+  if { [$launch findITerm Q] eq "NULL" } {
     return
   }
   set candidates {}
@@ -124,28 +173,77 @@ proc eco_fix_pair { start end } {
   set leaf [[[$launch findITerm CLK] getNet] getFirstOutput]
   if { $leaf ne "NULL" && [lsearch -exact $done [[$leaf getInst] getName]] < 0 } {
     lappend done [[$leaf getInst] getName]
-    eco_trim_clock [$leaf getInst] sg13g2_dlygate* sg13g2_buf_8
+    eco_trim_clock [$leaf getInst] sg13g2_dlygate* sg13g2_buf_2
   }
   if { [$capture findITerm CLK] ne "NULL" } {
     set leaf [[[$capture findITerm CLK] getNet] getFirstOutput]
     if { $leaf ne "NULL" && [lsearch -exact $done [[$leaf getInst] getName]] < 0 } {
       lappend done [[$leaf getInst] getName]
-      eco_trim_clock [$leaf getInst] sg13g2_buf_8 sg13g2_dlygate4sd1_1
+      eco_trim_clock [$leaf getInst] sg13g2_buf_2 sg13g2_dlygate4sd1_1
     }
   }
 }
 
+# Group 0's window before the trim
+set window [window_measure]
+set ::eco_window_start [window_report "before the useful skew trim" $window]
+set moves {}
 set done {}
-foreach {start end} [eco_failing_pairs 50] {
-  eco_fix_pair $start $end
+
+# Probe of the guard, never in a run of record
+# ECO_WINDOW_FORCE puts a long delay cell ahead of the leaf of group 0's
+# latest register. It is tried as a move first, which the guard must undo,
+# and then forced in, which must stop the stage.
+if { [info exists ::env(ECO_WINDOW_FORCE)] } {
+  lassign [window_spread $window] spread earliest latest
+  set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $latest]]]
+  set probe_leaf [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "[$probe_leaf getName]/A"] \
+    -buffer_name eco_window_probe
+  set probe [[[$probe_leaf findITerm A] getNet] getFirstOutput]
+  puts "ECO: probe [[$probe getInst] getName] sg13g2_dlygate4sd3_1 ahead of [$probe_leaf getName]"
+  lappend moves [list $probe_leaf [list probe [[$probe getInst] getName]]]
 }
 
-# Last endpoints of the trial run eco-top-6d
-# The fold engine's write path from product_im[1][1] reads more than 0.3 ns
-# of slack in the flow's view but missed by 0.169 ns at sign-off.
-eco_fix_pair {u_fold_engine.product_im\[1\]\[1\]$_DFF_P_} \
-  {u_fold_engine.g_ram\[1\].u_fold_ram.write_data_q\[29\]$_SDFF_PN0_}
-eco_fix_pair {u_fold_engine.product_im\[1\]\[1\]$_DFF_P_} \
-  {u_fold_engine.g_ram\[1\].u_fold_ram.write_data_q\[28\]$_SDFF_PN0_}
+# Setup paths within 0.3 ns after the repairs
+# The flow's merged constraints read these paths about 0.2 ns better than
+# the func mode at sign-off, and the fold RAM write paths up to 0.4 ns
+# better, so those are taken to 0.5 ns.
+foreach pair [eco_failing_pairs 50 0.3] {
+  eco_fix_pair {*}$pair
+}
+foreach pair [eco_failing_pairs 50 0.5 -to [get_cells u_fold_engine.g_ram*.u_fold_ram.write_data_q*]] {
+  eco_fix_pair {*}$pair
+}
+
+# Hold every leaf move to group 0's window
+# The moves were judged in the flow's mode; here they are taken again in
+# order in shift mode, and a move that takes the window over its limit is
+# undone.
+window_shift_mode
+set kept 0
+foreach move $moves {
+  lassign $move leaf changes
+  if { [lindex $changes 0] eq "probe" } {
+    set undo [list remove_buffers [get_cells [lindex $changes 1]]]
+    set label "probe cell ahead of [$leaf getName]"
+  } else {
+    set undo [list eco_trim_undo $changes]
+    set label "trim of [$leaf getName] ([expr { [llength $changes] / 2 }] cells)"
+  }
+  if { [window_keep window [eco_leaf_pins $leaf] $undo $label] } {
+    puts [format "ECO: %s kept, group 0 %.3f ns" $label [lindex [window_spread $window] 0]]
+    incr kept
+  }
+}
+window_flow_mode
+puts "ECO: $kept of [llength $moves] leaf moves kept in group 0's window"
+
+if { [info exists ::env(ECO_WINDOW_FORCE)] } {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "[$probe_leaf getName]/A"] \
+    -buffer_name eco_window_probe
+  puts "ECO: probe delay cell forced in ahead of [$probe_leaf getName]"
+}
+window_check "the useful skew trim" $::eco_window_start
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -8,7 +8,10 @@
 # global routes, and its trim cells are resized one step at a time: late
 # leaves take faster cells or lose their last buffer, early leaves take
 # slower cells or one more delay cell, until every leaf's registers lie in a
-# window of 0.4 ns around the latest leaf that cannot be made earlier.
+# window of 0.4 ns around the latest leaf that cannot be made earlier. Every
+# step is also held to group 0's shift window, which shares the leaves.
+source [file join [file dirname [info script]] eco_window.tcl]
+
 set block [ord::get_db_block]
 set core_root u_test_clocks.u_core_mux.u_cell
 set trim_window 0.4
@@ -59,14 +62,23 @@ proc trim_leaves { core_root } {
 }
 
 # Trim cells ahead of a leaf buffer, nearest first
-proc trim_cells { leaf } {
+# A buffer or delay cell whose output drives only the next cell toward the
+# leaf serves that leaf alone. Only the masters the trim knows are counted,
+# so a leaf fed straight from a branch net has none.
+proc trim_cells { leaf masters } {
   set cells {}
-  set driver [[[[ord::get_db_block] findInst $leaf] findITerm A] getNet]
-  set driver [$driver getFirstOutput]
-  while { $driver ne "NULL" && [string match skew_delay* [[$driver getInst] getName]] } {
-    lappend cells [$driver getInst]
-    set driver [[[$driver getInst] findITerm A] getNet]
-    set driver [$driver getFirstOutput]
+  set inst [[ord::get_db_block] findInst $leaf]
+  while { 1 } {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![dict exists $masters [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend cells $inst
   }
   return $cells
 }
@@ -111,6 +123,10 @@ proc trim_remove { name } {
   odb::dbNet_destroy $output
 }
 
+proc trim_resize { name master } {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
 # Route the changed nets, as the flow's own repair does
 proc trim_reroute { } {
   detailed_placement
@@ -118,11 +134,14 @@ proc trim_reroute { } {
   estimate_parasitics -global_routing
 }
 
+# Group 0's window before the trim
+estimate_parasitics -global_routing
+set window_start [window_report "before the leaf trim" [window_measure]]
+
 # Functional mode: the sample clock on every top register
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 
 # Added delay of each step at the slow corner, as the tree step measured them
 set trim_delay [dict create sg13g2_buf_2 0.1 sg13g2_dlygate4sd1_1 0.21 sg13g2_dlygate4sd3_1 0.8]
@@ -137,7 +156,7 @@ dict for {leaf pins} $leaves {
   set arrivals [trim_arrivals $pins]
   lappend all {*}$arrivals
   set removable 0.0
-  foreach cell [trim_cells $leaf] {
+  foreach cell [trim_cells $leaf $trim_delay] {
     set removable [expr { $removable + [dict get $trim_delay [[$cell getMaster] getName]] }]
   }
   set floor_latest [expr { max($floor_latest, [tcl::mathfunc::max {*}$arrivals] - $removable) }]
@@ -157,7 +176,7 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
     set arrivals [trim_arrivals $pins]
     set first [tcl::mathfunc::min {*}$arrivals]
     set last [tcl::mathfunc::max {*}$arrivals]
-    set cells [trim_cells $leaf]
+    set cells [trim_cells $leaf $trim_delay]
     set best {}
     set best_delta 0.0
     if { $last > $high + 0.03 } {
@@ -170,7 +189,7 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
           set step [list resize [$cell getName] [dict get $trim_faster $master]]
         } else {
           set delta [dict get $trim_delay $master]
-          set step [list remove [$cell getName]]
+          set step [list remove [$cell getName] $master]
         }
         if { $delta <= $limit && $delta > $best_delta } {
           set best $step
@@ -198,24 +217,44 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
       }
     }
     if { [llength $best] } {
-      lappend steps $best
+      lappend steps [list $leaf $pins $best]
     }
   }
   if { ![llength $steps] } {
     break
   }
+
+  # Make the steps in shift mode, each kept only while group 0 stays inside
+  # its window
   global_route -start_incremental
+  window_shift_mode
+  set window [window_read {} [window_pins]]
+  set kept 0
   foreach step $steps {
-    lassign $step kind name master
+    lassign $step leaf pins change
+    lassign $change kind name master
     switch $kind {
-      resize { [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master] }
-      remove { trim_remove $name }
+      resize {
+        set old [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        trim_resize $name $master
+        set undo [list trim_resize $name $old]
+      }
+      remove {
+        trim_remove $name
+        set undo [list trim_insert $leaf $master $name]
+      }
       insert {
-        trim_insert $name $master skew_delay_route_$inserted
+        set name skew_delay_route_$inserted
+        trim_insert $leaf $master $name
         incr inserted
+        set undo [list trim_remove $name]
       }
     }
+    incr kept [window_keep window $pins $undo "$kind $name at $leaf"]
   }
+  window_flow_mode
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
   global_connect
   trim_reroute
   set all {}
@@ -223,8 +262,11 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
     lappend all {*}[trim_arrivals $pins]
   }
   set all [lsort -real $all]
-  puts [format "Clock trim pass %d: %d leaves changed, arrivals %.3f to %.3f ns" $pass [llength $steps] \
-    [lindex $all 0] [lindex $all end]]
+  puts [format "Clock trim pass %d: %d of %d leaf steps kept, arrivals %.3f to %.3f ns" $pass $kept \
+    [llength $steps] [lindex $all 0] [lindex $all end]]
+  if { !$kept } {
+    break
+  }
 }
 set all {}
 dict for {leaf pins} [trim_leaves $core_root] {
@@ -233,3 +275,4 @@ dict for {leaf pins} [trim_leaves $core_root] {
 set all [lsort -real $all]
 puts [format "Clock trim: arrivals %.3f to %.3f ns, %d delay cells added" [lindex $all 0] [lindex $all end] $inserted]
 unset_case_analysis [get_ports {test_mode scan_en}]
+window_check "the leaf trim at global routing" $window_start

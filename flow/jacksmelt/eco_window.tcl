@@ -1,0 +1,120 @@
+# Group 0 shift window
+
+# Settings are global because the route stage sources its hooks inside a proc
+set ::window_limit 0.5
+set ::window_scene slow
+set ::window_clock group0_window
+set ::window_gate {u_test_clocks.g_group\[0\].u_shift_gate.u_cell/GCLK}
+
+# Shift mode with a clock of its own at group 0's shift gate
+# The generated shift clock carries its source latency from tck, which differs
+# between the two corners in session, so a plain clock at the gate output is
+# timed instead. The caller sets its own mode again afterwards.
+proc window_shift_mode { } {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  create_clock -name $::window_clock -period 50.0 -add [get_pins $::window_gate]
+  set_propagated_clock [get_clocks $::window_clock]
+}
+
+proc window_flow_mode { } {
+  delete_clock [get_clocks $::window_clock]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
+# Register clock pins of group 0
+# Every register clock pin of the top but the clock gates, the RAMs and the
+# partitions, as the shift phase script counts them. Pins the gate's clock
+# does not reach (the phase divider on tck) drop out when read.
+proc window_pins { } {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match *lgcp* $master] || [string match RM_IHPSG13* $master]
+         || $master eq $::env(PARTITION_MASTER) } {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Late rising arrivals at the slow corner, by pin name
+proc window_read { arrivals pins } {
+  set pattern "\\($::window_clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)"
+  foreach pin $pins {
+    sta::redirect_string_begin
+    report_arrival -scene $::window_scene -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if { [regexp $pattern $text -> early late] } {
+      dict set arrivals [get_full_name $pin] $late
+    }
+  }
+  return $arrivals
+}
+
+# Spread of the late arrivals, with the earliest and latest pins
+proc window_spread { arrivals } {
+  set earliest ""
+  set latest ""
+  dict for {pin arrival} $arrivals {
+    if { $earliest eq "" || $arrival < [dict get $arrivals $earliest] } {
+      set earliest $pin
+    }
+    if { $latest eq "" || $arrival > [dict get $arrivals $latest] } {
+      set latest $pin
+    }
+  }
+  if { $earliest eq "" } {
+    error "Window: the clock at $::window_gate reaches no register of group 0"
+  }
+  set spread [expr { [dict get $arrivals $latest] - [dict get $arrivals $earliest] }]
+  return [list $spread $earliest $latest]
+}
+
+# Measure the whole window, in shift mode
+proc window_measure { } {
+  window_shift_mode
+  set arrivals [window_read {} [window_pins]]
+  window_flow_mode
+  return $arrivals
+}
+
+proc window_report { label arrivals } {
+  lassign [window_spread $arrivals] spread earliest latest
+  puts [format "Window %s: group 0 %.3f ns over %d registers at the %s corner, limit %.3f ns\
+    (earliest %s %.3f ns, latest %s %.3f ns)" $label $spread [dict size $arrivals] $::window_scene \
+    $::window_limit $earliest [dict get $arrivals $earliest] $latest [dict get $arrivals $latest]]
+  return $spread
+}
+
+# Keep a leaf move only while the window stays within the limit, or narrows
+# Run in shift mode after the move. The leaf's own registers are read again;
+# the others keep their last reading, and the check at the end of the stage
+# reads every register. An undone move is read again as well.
+proc window_keep { arrivals_name pins undo label } {
+  upvar 1 $arrivals_name arrivals
+  set before [lindex [window_spread $arrivals] 0]
+  set trial [window_read $arrivals $pins]
+  set after [lindex [window_spread $trial] 0]
+  if { $after <= $::window_limit || $after <= $before } {
+    set arrivals $trial
+    return 1
+  }
+  uplevel 1 $undo
+  set arrivals [window_read $arrivals $pins]
+  puts [format "Window: %s undone, group 0 %.3f -> %.3f ns, limit %.3f ns" $label $before $after \
+    $::window_limit]
+  return 0
+}
+
+# Stop the stage on a window over the limit
+# A window that came in over the limit stops the stage only if the stage
+# widened it.
+proc window_check { stage { start 0.0 } } {
+  set spread [window_report "after $stage" [window_measure]]
+  if { $spread > max($::window_limit, $start + 0.005) } {
+    error [format "Window: %s leaves group 0's shift window at %.3f ns, over its limit of %.3f ns" \
+      $stage $spread $::window_limit]
+  }
+}
