@@ -90,10 +90,20 @@ proc eco_limit_drivers { checks } {
     if { ![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
       continue
     }
+    # The report prints hierarchy brackets escaped in some names and bare in others
     if { [string first / $name] < 0 } {
-      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      set port [[ord::get_db_block] findBTerm $name]
+      set net [expr { $port eq "NULL" ? "NULL" : [$port getNet] }]
     } else {
-      set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet]
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      set net [expr { $pin eq "" ? "NULL" : [[sta::sta_to_db_pin $pin] getNet] }]
+    }
+    if { $net eq "NULL" } {
+      puts "ECO: $name from the limit report not found, left to the repair"
+      continue
     }
     set driver [$net getFirstOutput]
     if { $driver ne "NULL" && [lsearch -exact $drivers $driver] < 0 } {
