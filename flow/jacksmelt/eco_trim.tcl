@@ -184,9 +184,13 @@ proc eco_fix_pair { launch capture } {
   }
 }
 
-# Group 0's window before the trim
+# Group 0's window before the trim, with the ring registers brought to the
+# core tree on the sign-off parasitics
+set ::eco_window_start [window_report "before the ECO's trims" [window_measure]]
+set ring_steps [window_ring_follow u_test_clocks.u_ring_mux.u_cell {} {}]
+puts "ECO: $ring_steps delay gates at the ring clock mux's test input"
 set window [window_measure]
-set ::eco_window_start [window_report "before the useful skew trim" $window]
+window_report "before the useful skew trim" $window
 set moves {}
 set done {}
 

@@ -118,3 +118,78 @@ proc window_check { stage { start 0.0 } } {
       $stage $spread $::window_limit]
   }
 }
+
+# Clock source of a net, through buffers, delay cells and clock gates
+proc window_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match *lgcp* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+}
+
+# Earliest and latest arrival in shift of the ring and of the core registers
+proc window_ring_spans { ring_root } {
+  set sides [dict create]
+  foreach pin [window_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set root [window_root [[$inst findITerm CLK] getNet]]
+    dict set sides [get_full_name $pin] [expr { $root eq $ring_root ? "ring" : "core" }]
+  }
+  set spans [dict create ring {1e9 -1e9} core {1e9 -1e9}]
+  dict for {name arrival} [window_measure] {
+    set side [dict get $sides $name]
+    lassign [dict get $spans $side] low high
+    dict set spans $side [list [expr { min($low, $arrival) }] [expr { max($high, $arrival) }]]
+  }
+  return [concat [dict get $spans ring] [dict get $spans core]]
+}
+
+# A delay gate at the ring clock mux's test input, which carries group 0's
+# clock in shift and capture only
+proc window_ring_delay { ring_root name } {
+  set block [ord::get_db_block]
+  set mux [$block findInst $ring_root]
+  set pin [$mux findITerm A1]
+  set net [$pin getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] $name]
+  set input [odb::dbNet_create $block ${name}_net]
+  $input setSigType CLOCK
+  $pin disconnect
+  $pin connect $input
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $input
+  lassign [$mux getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# Bring the ring registers to the core registers in shift
+# A step is made while the ring's earliest arrival is more than 0.15 ns
+# before the core's and its latest more than 0.25 ns before the core's.
+# The caller's script runs around each step.
+proc window_ring_follow { ring_root before after } {
+  for { set step 0 } { $step < 4 } { incr step } {
+    lassign [window_ring_spans $ring_root] ring_low ring_high core_low core_high
+    puts [format "Window: ring registers %.3f to %.3f ns in shift, core %.3f to %.3f ns" \
+      $ring_low $ring_high $core_low $core_high]
+    if { $core_low - $ring_low < 0.15 || $core_high - $ring_high < 0.25 } {
+      return $step
+    }
+    uplevel 1 $before
+    window_ring_delay $ring_root window_ring_delay_$step
+    uplevel 1 $after
+  }
+  return $step
+}
+

@@ -276,62 +276,12 @@ set all [lsort -real $all]
 puts [format "Clock trim: arrivals %.3f to %.3f ns, %d delay cells added" [lindex $all 0] [lindex $all end] $inserted]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Bring the ring branch back to the core tree in shift
+# Bring the ring registers back to the core tree in shift
 # The trim above moves the core tree's early leaves later on the global
 # routes, while the ring registers keep the head delay that the tree step
-# gave them, and trial B read the ring registers 0.8 ns before the core's
-# latest at the slow corner in shift. One drive-1 delay gate a step goes
-# after the ring clock mux until the ring registers' mean arrival is within
-# 0.15 ns of the core registers' mean.
-proc ring_head_insert { driver_name master name } {
-  set block [ord::get_db_block]
-  set driver [$block findInst $driver_name]
-  set net [[$driver findITerm X] getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set head [odb::dbNet_create $block ${name}_net]
-  $head setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] ne $driver } {
-      $iterm disconnect
-      $iterm connect $head
-    }
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $head
-  lassign [$driver getLocation] x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
-
-proc ring_core_means { ring_root } {
-  set sides [dict create]
-  foreach pin [window_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set root [trim_root [[$inst findITerm CLK] getNet]]
-    dict set sides [get_full_name $pin] [expr { $root eq $ring_root ? "ring" : "core" }]
-  }
-  set sums [dict create ring {0.0 0} core {0.0 0}]
-  dict for {name arrival} [window_measure] {
-    set side [dict get $sides $name]
-    lassign [dict get $sums $side] sum count
-    dict set sums $side [list [expr { $sum + $arrival }] [incr count]]
-  }
-  return [lmap side {ring core} {
-    lassign [dict get $sums $side] sum count
-    expr { $count ? $sum / $count : 0.0 }
-  }]
-}
-
-set ring_root u_test_clocks.u_ring_mux.u_cell
-for { set step 0 } { $step < 4 } { incr step } {
-  lassign [ring_core_means $ring_root] ring_mean core_mean
-  puts [format "Ring branch in shift: mean %.3f ns, core %.3f ns" $ring_mean $core_mean]
-  if { $core_mean - $ring_mean < 0.15 } {
-    break
-  }
-  global_route -start_incremental
-  ring_head_insert $ring_root sg13g2_dlygate4sd1_1 ring_head_$step
-  global_connect
-  trim_reroute
-}
+# gave them: trial eco-1 read a ring register 0.37 ns before the core's
+# earliest at the slow corner in shift, and group 0 at 0.823 ns.
+set ring_steps [window_ring_follow u_test_clocks.u_ring_mux.u_cell \
+  { global_route -start_incremental } { global_connect; trim_reroute }]
+puts "Ring registers in shift: $ring_steps delay gates at the ring clock mux's test input"
 window_check "the leaf trim at global routing" $window_start
