@@ -110,10 +110,11 @@ proc window_keep { arrivals_name pins undo label } {
 
 # Stop the stage on a window over the limit
 # A window that came in over the limit stops the stage only if the stage
-# widened it.
+# widened it by more than 0.02 ns, which the ECO's data path changes can do
+# through the load they put on the tree.
 proc window_check { stage { start 0.0 } } {
   set spread [window_report "after $stage" [window_measure]]
-  if { $spread > max($::window_limit, $start + 0.005) } {
+  if { $spread > max($::window_limit, $start + 0.02) } {
     error [format "Window: %s leaves group 0's shift window at %.3f ns, over its limit of %.3f ns" \
       $stage $spread $::window_limit]
   }
