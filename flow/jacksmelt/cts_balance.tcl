@@ -139,6 +139,47 @@ if { [llength $chain] } {
 }
 estimate_parasitics -placement
 
+# Split clock nets over the fanout limit
+# With drive-16 buffers the tree builder drove 16 branch buffers from the root
+# of the solver's gated tree (trial cts-2), over the kit's fanout limit of 8.
+# The loads of such a net are split by position into groups of at most 8, each
+# behind a buffer of the driver's own size at the group's centre.
+set split 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match sg13g2_buf_* $master] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set groups [expr { ([llength $loads] + 7) / 8 }]
+  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+  set loads [lsort -integer -index 0 $loads]
+  for { set start 0 } { $start < [llength $loads] } { incr start $size } {
+    set group [lrange $loads $start [expr { $start + $size - 1 }]]
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+    insert_buffer -buffer_cell $master -buffer_name clock_split \
+      -load_pins [lmap load $group { get_pins "[[lindex $load 2] getName]/[lindex $load 3]" }] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  incr split
+}
+puts "Clock nets over the fanout limit: $split split"
+estimate_parasitics -placement
+
 # Match the partitions' clock pins
 # Without the chains the pins nearest the split arrive first, up to 0.27 ns
 # before the farthest at the slow corner. A drive-4 buffer at each pin more

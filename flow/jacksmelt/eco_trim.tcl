@@ -189,6 +189,7 @@ proc eco_fix_pair { launch capture } {
 set ::eco_window_start [window_report "before the ECO's trims" [window_measure]]
 set ring_steps [window_ring_follow u_test_clocks.u_ring_mux.u_cell {} {}]
 puts "ECO: $ring_steps delay gates at the ring clock mux's test input"
+window_trim u_test_clocks.u_ring_mux.u_cell
 set window [window_measure]
 window_report "before the useful skew trim" $window
 set moves {}

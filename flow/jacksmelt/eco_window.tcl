@@ -194,3 +194,135 @@ proc window_ring_follow { ring_root before after } {
   return $step
 }
 
+
+# Trim the tree's outlying leaves on the sign-off parasitics
+# The leaf trims before routing judged the tree on estimated wire, and on the
+# extracted wire trial eco-2 read group 0 over 0.86 ns at the slow corner: a
+# few fold RAM leaves 0.3 ns late and about a hundred registers 0.2 ns early
+# around a body of 0.4 ns. Each leaf outside the body is moved one step at a
+# time, a late leaf by taking out or shortening its nearest trim cell or else
+# by a stronger leaf buffer, an early leaf by a drive-2 buffer or a drive-1
+# delay gate ahead of it. A step stays only while group 0 stays within the
+# limit or narrows. The body ends at the 98th percentile of the arrivals.
+proc window_leaf_of { pin } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  set leaf [$driver getInst]
+  if { ![string match sg13g2_buf_* [[$leaf getMaster] getName]] } {
+    return ""
+  }
+  return $leaf
+}
+
+proc window_trim_cell { leaf } {
+  set net [[$leaf findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+    return ""
+  }
+  set cell [$driver getInst]
+  if { [[$cell getMaster] getName] ni {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1} } {
+    return ""
+  }
+  return $cell
+}
+
+proc window_trim { ring_root } {
+  set pins [dict create]
+  set leaves [dict create]
+  set ring {}
+  foreach pin [window_pins] {
+    set leaf [window_leaf_of $pin]
+    if { $leaf eq "" } {
+      continue
+    }
+    dict set pins [get_full_name $pin] $pin
+    if { [window_root [[$leaf findITerm A] getNet]] eq $ring_root } {
+      lappend ring [get_full_name $pin]
+    } else {
+      dict lappend leaves [$leaf getName] [get_full_name $pin]
+    }
+  }
+  set block [ord::get_db_block]
+  set stronger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
+  set faster [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2]
+  set kept 0
+  set tried 0
+  window_shift_mode
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set arrivals [window_read {} [dict values $pins]]
+    set sorted [lsort -real [dict values $arrivals]]
+    set high [lindex $sorted [expr { int(0.98 * ([llength $sorted] - 1)) }]]
+    set low [expr { $high - 0.45 }]
+    puts [format "Window trim, pass %d: %d leaves and the ring, body %.3f to %.3f ns, group 0 %.3f ns" $pass \
+      [dict size $leaves] $low $high [lindex [window_spread $arrivals] 0]]
+    set pass_kept 0
+
+    # The ring registers as one branch, at the ring clock mux's test input
+    set values [lmap pin $ring { dict get $arrivals $pin }]
+    if { [llength $values] && [tcl::mathfunc::min {*}$values] < $low - 0.03
+         && [tcl::mathfunc::max {*}$values] < $high - 0.15 } {
+      set name window_ring_delay_${pass}
+      window_ring_delay $ring_root $name
+      incr tried
+      set undo [list remove_buffers [get_cells $name]]
+      if { [window_keep arrivals [lmap pin $ring { dict get $pins $pin }] $undo "delay gate at the ring clock mux"] } {
+        incr pass_kept
+      }
+    }
+
+    dict for {name names} $leaves {
+      set leaf [$block findInst $name]
+      set values [lmap pin $names { dict get $arrivals $pin }]
+      set first [tcl::mathfunc::min {*}$values]
+      set last [tcl::mathfunc::max {*}$values]
+      set leaf_pins [lmap pin $names { dict get $pins $pin }]
+      if { $last > $high + 0.03 } {
+        set cell [window_trim_cell $leaf]
+        if { $cell ne "" && [dict exists $faster [[$cell getMaster] getName]] } {
+          set old [[$cell getMaster] getName]
+          replace_cell [get_cells [$cell getName]] [dict get $faster $old]
+          set undo [list replace_cell [get_cells [$cell getName]] $old]
+          set label "[$cell getName] $old to [dict get $faster $old] ahead of $name"
+        } elseif { $cell ne "" } {
+          set cell_name [$cell getName]
+          remove_buffers [get_cells $cell_name]
+          set undo [list insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/A] \
+            -buffer_name window_restore]
+          set label "$cell_name taken out ahead of $name"
+        } elseif { [dict exists $stronger [[$leaf getMaster] getName]] } {
+          set old [[$leaf getMaster] getName]
+          replace_cell [get_cells $name] [dict get $stronger $old]
+          set undo [list replace_cell [get_cells $name] $old]
+          set label "$name $old to [dict get $stronger $old]"
+        } else {
+          continue
+        }
+      } elseif { $first < $low - 0.03 && $last < $high - 0.15 } {
+        set master [expr { $low - $first > 0.25 && $last < $high - 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2" }]
+        lassign [$leaf getLocation] x y
+        insert_buffer -buffer_cell $master -load_pins [get_pins $name/A] -buffer_name window_delay \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set cell [[[$leaf findITerm A] getNet] getFirstOutput]
+        set undo [list remove_buffers [get_cells [[$cell getInst] getName]]]
+        set label "$master ahead of $name"
+      } else {
+        continue
+      }
+      incr tried
+      if { [window_keep arrivals $leaf_pins $undo $label] } {
+        incr pass_kept
+      }
+    }
+    incr kept $pass_kept
+    if { !$pass_kept } {
+      break
+    }
+  }
+  window_flow_mode
+  puts "Window trim: $kept of $tried steps kept"
+  return $kept
+}
