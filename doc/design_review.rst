@@ -7,7 +7,10 @@ Every fault that was shown with a failing case is listed below with its fix and 
 that covers it. Findings R1 to R15 come from the first review of the plan and S1 to S4 from the
 second, and S5 from the first global routing of the top. G1 to G6 come from the review of the
 grid that was amended after the first routed top read 2.86% of static drop. P1 to P3 come from
-the review of the plan's amendment after release 1.0 (group 0's shift skew and the supply taps). The bench runs are described in the specification, section Verification plan.
+the review of the plan's amendment after release 1.0 (group 0's shift skew and the supply taps).
+C1 to C4 come from the review of the amendment for release 1.2 (the top's clock network), and D1
+to D7 from a review of how the built tree departs from that amendment, held with only the
+requirements and the changed plan in hand. The bench runs are described in the specification, section Verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +232,98 @@ the review of the plan's amendment after release 1.0 (group 0's shift skew and t
      - Each segment keeps a via down to one of its rail's TopMetal1 straps or a tap, and one with
        neither is left out.
      - Grid connectivity check at floorplan, the top's grid check and LVS: probe taps-1, run rel6
+   * - C1
+     - The trunk must cross the channel junction that the signal router already filled, where the
+       lane clock once went 3.75 mm round ``u_chan0``. A branch detoured that way misses the 0.1 ns
+       pin match by about 0.55 ns.
+     - Serious
+     - The plan reserved junction tracks for the trunk. The built tree instead routes every clock
+       net on Metal4 and Metal5 only, and its partition trunk splits at the centre channel's
+       mid-height, with the four pins matched after the tree step (departure D5).
+     - Pin arrivals of each partition clock at both corners after routing, and the trunk's routed
+       length: trial cts-2 (within 0.13 ns slow, 0.04 ns fast before routing), run rel7
+   * - C2
+     - The stock local trees (clusters of 8, a buffer every 100 um, drive-16 cells) cost 8.42 uW a
+       register, 39 mW for the top's registers before any trunk.
+     - Serious
+     - Leaves of at most 8 sinks (the kit's fanout limit) on drive-4 buffers, drive-16 buffers only
+       in the trunk, at most 600 um apart, and trims of drive-1 delay gates and drive-2 buffers
+       (departure D1). The target is derived in the specification, section Clocking.
+     - Clock power breakdown of release 1.1 (base-1-power) and of the trial trees (trials tree-1 to
+       cts-2), sign-off's power check on trial eco-2 (clock network 18.88 mW, 357.74 mW in all) and
+       on run rel7
+   * - C3
+     - Local trees hung from the partitions' ``clk`` trunk get no pulse in shift or capture, where
+       ``clk`` is held at 0, so group 0's chains neither shift nor capture.
+     - Serious
+     - Every top register stays on ``core_clk``, the output of the core clock mux, which takes the
+       raw ``clk`` at the trunk's split point, so the common point of the top's registers and the
+       partitions' ``clk`` is that split point.
+     - Scan shift simulation through all 20 chains on the final netlist, and the partition
+       boundary paths in the flat timing: run rel7
+   * - C4
+     - With group 0 at 0.5 ns of skew and trees near 5 ns after ``tck``, a difference of 1.5 ns
+       between group 0's tree and a partition's ``test_clk`` path leaves 7.5 ns between groups
+       against the 8 ns rule.
+     - Minor
+     - The capture balance sets each partition's ``test_clk`` branch to the core tree's mean
+       arrival less the partition's insertion delay, so the trees differ by well under 1.0 ns.
+     - Shift phase script at both corners: run rel7
+   * - D1
+     - Leaves of 8 sinks on drive-4 buffers at the partition's 8.4 uW a register would miss the
+       29 mW clock target and the 370 mW total.
+     - Serious
+     - The partition's figure comes from drive-16 leaves. The top's drive-4 leaves and small trim
+       cells were measured on trial trees before the full tree was built (13.2 mW against 42.0 mW
+       for release 1.1's tree with the same probe).
+     - Trials tree-1 to cts-2, sign-off's power check on trial eco-2 (18.88 mW), and the goal on
+       ``power_mw``: run rel7
+   * - D2
+     - Delay cells kept at the heads of the ring and ``test_clk`` branches, sized for release 1.1's
+       6.4 to 7.4 ns core tree, would put the partitions' test clocks about 2.5 ns after group 0.
+     - Serious
+     - The capture balance measures the new core tree at each run and sizes those branches from
+       it (the partition pins at 3.17 to 3.27 ns in capture in trial cts-2, against the core
+       tree's mean less 2.31 ns of insertion). They are test-mode branches and carry no
+       functional clock.
+     - Shift phase script at both corners (every pair of groups at least 8 ns apart), capture
+       hold at the top: run rel7
+   * - D3
+     - Removing the tree builder's balance chains brings back the skew that they corrected.
+     - Serious
+     - The chains lined every register up with a register tree that crossed the whole die. After
+       they are removed the leaf trim and the pin match even out the ungated, gated and partition
+       registers, and the stage stops if the window is over 0.5 ns.
+     - Register arrivals by tree after the tree step (trial cts-2: 3.55 to 4.05 ns for the top's
+       registers, partition pins 1.71 to 1.84 ns plus 2.31 ns of insertion), boundary setup and
+       hold at both corners: run rel7
+   * - D4
+     - Moving the core clock mux after the tree is built adds a round trip to the west column.
+     - Serious
+     - The tree builder moves the mux back to its own branch point when it is placed before
+       (trial tree-10 read the same tree as tree-9), so it is moved after. The register tree's root
+       sits at the centre of its sinks either way, and the move took 0.16 ns off the latest
+       register (tree-9 against tree-11).
+     - Latest ``clk`` register arrival at the slow corner: run rel7
+   * - D5
+     - A trunk whose tracks are not reserved can be detoured at the junction, and the 0.1 ns pin
+       match is only measured after routing.
+     - Serious
+     - Not fixed by reserved tracks. The clock nets route on Metal4 and Metal5 only, and the pin
+       arrivals are measured on the routed layout.
+     - Pin arrivals at both corners after routing: trial route-2, run rel7
+   * - D6
+     - Group 0's window is closed at the slow corner only at the tree step.
+     - Minor
+     - The trims are judged at the slow corner, where the window is widest (0.494 ns slow against
+       0.273 ns fast in trial cts-2). The shift phase script judges both corners.
+     - Shift phase script at both corners: run rel7
+   * - D7
+     - The guard on later trims stops a stage but does not restore the window, and useful skew can
+       spend the separation between groups.
+     - Serious
+     - Every leaf move is undone when the window after it is over 0.5 ns, and each stage that
+       moves leaves checks the window at its end.
+     - The guard's undo and stop on a forced bad trim (probe of the ECO with ``ECO_WINDOW_FORCE``
+       on base-1's layout: the forced cell took group 0 from 0.877 to 1.577 ns and was undone, and
+       forced in it stopped the stage at 1.601 ns), shift phase script: run rel7

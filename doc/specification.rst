@@ -465,7 +465,7 @@ Clock trees
 
 The top's trees are built in four steps. The first three are separate calls of the tree
 builder, because it cannot build the ring clock in the same call as the sample clock, and the
-fourth balances the test paths.
+fourth shapes the sample clock tree for power, latency and group 0's window.
 
 .. list-table::
    :header-rows: 1
@@ -480,19 +480,89 @@ fourth balances the test paths.
      - ``tck`` as far as the shift gates, the clock muxes and the divider flops
      - one short net, with no balancing against the trees behind the muxes
    * - 3
-     - ``clk`` from the core clock mux, with the gated branches of the fold engine, the solver
-       and the RAM wrappers, and the partitions' ``clk`` pins
-     - by the tree builder, with each partition's insertion delay taken from its timing view
+     - ``clk`` from the port, with the core clock mux, the gated branches of the fold engine, the
+       solver and the RAM wrappers, and the partitions' ``clk`` pins
+     - by the tree builder, on drive-16 trunk buffers at most 600 um apart and drive-4 leaves of
+       at most 8 sinks within 80 um
    * - 4
-     - heads of the ring tree and of each partition's ``test_clk``
-     - delay cells, so that in capture every branch reaches its registers with the core tree's
-       mean latency at the slow corner
+     - the sample clock tree after step 3, and the heads of the ring tree and of each partition's
+       ``test_clk``
+     - the core clock mux moved to the trunk's split, the builder's balance chains removed, the
+       partition pins matched, leaf trims of drive-1 delay gates and drive-2 buffers, and delay
+       cells at the ring and ``test_clk`` heads for capture
 
-Step 4 matters only in test mode. In capture, ``tck`` reaches the core registers through the deep
-core tree, but the ring registers and the partitions through short paths, and without the delay
-cells every path between those branches and the core would miss hold by about 2.5 ns at the slow
-corner. The partition's insertion delay for that step is measured in functional mode, as the
-difference between the core tree's mean latency and the latency at the partition's ``clk`` pin.
+The tree is built with the tree wire's resistance and capacitance of Metal4 and Metal5
+(0.66 ohm/um, 0.157 fF/um), because the top routes every clock net on those two layers. The
+kit's fanout limit of 8 bounds each leaf, so the leaves carry 8 sinks, not more.
+
+Step 4 works as follows, and you can follow each part in the tree step's log:
+
+- The core clock mux (``u_test_clocks.u_core_mux``, drive 2) goes to the centre channel's
+  mid-height between the four partitions' ``clk`` pins, where the partition trunk splits. The
+  trunk from the ``clk`` pin to that point is then shared by the top's registers and the
+  partitions.
+- The tree builder's latency balance chains, which line every register up with a register tree
+  that crosses the whole die, are removed: every clock buffer whose input and output nets each
+  have a single load within 60 um.
+- A partition ``clk`` pin more than 0.1 ns earlier than the latest takes a drive-4 buffer.
+- Registers hung directly on a branch buffer take a drive-2 leaf of their own.
+- The latest leaves are upsized once, then each leaf that drives registers alone and arrives more
+  than 0.35 ns before the latest takes a drive-1 delay gate or a drive-2 buffer ahead of it, one a
+  pass. The stage stops if the leaves still spread over 0.5 ns at the slow corner.
+- In capture every group runs on ``tck``. The ring registers share group 0's tree head with the
+  core registers, and each partition takes its clock from its group's mux, so delay cells at the
+  head of each of those branches bring it to the core tree's mean latency at the slow corner.
+
+The leaf trim at global routing and the useful skew of the timing ECO may move a leaf again. Each
+move is kept only while group 0's window in shift (the late arrivals of every top register at
+the slow corner) stays within 0.5 ns or narrows, and each stage stops when it leaves the window
+over 0.5 ns and wider than it came in.
+
+Target latency
+~~~~~~~~~~~~~~
+
+The partitions' registers arrive at their ``clk`` pin's arrival plus the partition's insertion
+delay, 1.78 to 2.42 ns at the slow corner (the partition's timing view). The top's registers
+exchange data with them every cycle, so the top's registers share one target latency, equal to
+the partitions' register latency. The trunk from the ``clk`` pin (at x = 440 um on the south
+edge) to the split runs about 3.4 mm, and from the split to each pin pair about 575 um, with a
+drive-16 repeater at most every 600 um, which puts the pins near 1.7 ns and the target near
+4.0 ns at the slow corner.
+
+Clock power
+~~~~~~~~~~~
+
+The clock network's power at the typical corner is about the switched capacitance times V\ :sup:`2`
+f (0.192 mW per pF at 1.2 V and 133 MHz) plus the cells' internal power.
+
+.. list-table:: Clock power budget of the top, functional load, typical corner
+   :header-rows: 1
+
+   * - Part
+     - Capacitance
+     - mW
+   * - Register clock pins (4,672 at 2.94 fF)
+     - 13.7 pF
+     - 2.6
+   * - Leaf wire (about 660 leaves within 80 um)
+     - about 11 pF
+     - 2.1
+   * - Trunk wire, leaf and trim inputs, repeater inputs
+     - about 25 pF
+     - 4.8
+   * - Internal power of the leaves, trims and trunk buffers
+     -
+     - about 6
+   * - Allowance for extraction, workload and later trims
+     -
+     - about 13
+   * - Budget
+     -
+     - 29
+
+Release 1.1's tree spent 58.42 mW, of which 36.2 mW in drive-16 leaf and tree buffers and
+21.4 mW in 2,910 trim cells (run base-1-power). The budget holds only with drive-4 leaves and small
+trim cells.
 
 Port timing
 -----------

@@ -28,7 +28,8 @@ top's follow the same pattern.
        partition, placed four times.
    * - ``channelizer.lef``
      - The abstract: outline, signal pins, supply pins and an obstruction over
-       every layer that the level uses. At the top, the obstructions and an
+       every layer that the level uses, with every pin shape opened in the
+       obstruction of its own layer. At the top, the obstructions and an
        ``OVERLAP`` outline leave the PLL keep-out open.
    * - ``channelizer_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
@@ -108,11 +109,15 @@ removes the file that it was writing.
        or the written stream differs in geometry from the flow's
    * - LEF
      - a supply port has no pin shape, a keep-out holds an instance, pin or
-       grid shape, or the abstract, read back, lacks a pin or obstructions
+       grid shape, the abstract, read back, lacks a pin or obstructions, or
+       a pin shape lies in, or closer than its layer's minimum spacing to, an
+       obstruction of its own layer
    * - Liberty
-     - the parasitics name a net or pin that the database lacks, or any clock
+     - the parasitics name a net or pin that the database lacks, any clock
        insertion or clock-to-output delay does not fall from slow to typical
-       to fast
+       to fast, or a clock's minimum or maximum clock tree path differs by
+       more than 1 ps from the earliest or latest arrival at that clock's
+       register clock pins in the same session
    * - Netlist, SPEF
      - the sign-off run did not read the present database, or its parasitics
        check did not pass

@@ -732,6 +732,60 @@ its own extraction. Area is cells and macros, in square micrometres.
      - 0
      - 0
      - both SIGNOFF PASS and release bars PASS; every own check passes, shift phases 0.498 / 0.311 ns; IR 1.011% / 0.930% (``rel6.rst``)
+   * - base-1, base-1-power
+     - jacksmelt
+     - release 1.1's flow files rebuilt at ``3964933`` (8 threads); sign-off's power check with the partition at its own 75.193 mW (chan-signoff-7, SIGNOFF PASS, 32 checks)
+     -
+     -
+     -
+     - 0
+     -
+     - 398.75 mW and 58.42 mW clock, rel6's figures; clock network by class (``tree.rst``)
+   * - tree-1 to tree-13 (trials)
+     - jacksmelt
+     - the sample clock tree alone on the placed top, no repair (2 threads)
+     -
+     -
+     -
+     -
+     -
+     - latest register 7.87 -> 4.24 ns (estimates), clock probe 42.0 -> 10.6 mW (``tree.rst``)
+   * - cts-1, cts-2 (trials)
+     - jacksmelt
+     - the top's tree stage with the new tree (4 threads)
+     - +0.003
+     - 0
+     - +0.103
+     -
+     -
+     - latest register 4.046 ns, group 0 0.494 / 0.273 ns (estimates) (``tree.rst``)
+   * - route-1, route-2 (trials)
+     - jacksmelt
+     - routing of cts-1 (stopped at the leaf trim's cell list) and of cts-2 (8 threads)
+     - +0.062
+     - 0
+     - +0.047
+     - 0
+     -
+     - route-1 stopped; route-2 routed, leaf trim 407 cells (``tree.rst``)
+   * - eco-1, eco-2, eco-2-signoff (trials)
+     - jacksmelt
+     - the ECO by query on route-2 (eco-1 stopped on a pin name), sign-off's parasitics, slack, clocks, electrical and power checks (4 threads)
+     - +0.044
+     - 0
+     - +0.060
+     - 0
+     -
+     - 357.74 mW, clock 18.88 mW; electrical FAIL (fanout 16 at a clock root); shift phase script FAIL, group 0 0.844 / 0.565 ns, pairs at least 8.332 ns (``tree.rst``)
+   * - window-2, window-3 (probes)
+     - jacksmelt
+     - ring registers and outlying leaves of group 0 on eco-2's sign-off parasitics
+     -
+     -
+     -
+     -
+     -
+     - no ring step; leaf trim 0.859 -> 0.736 ns (``tree.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
