@@ -241,7 +241,8 @@ requirements and the changed plan in hand. The bench runs are described in the s
        net on Metal4 and Metal5 only, and its partition trunk splits at the centre channel's
        mid-height, with the four pins matched after the tree step (departure D5).
      - Pin arrivals of each partition clock at both corners after routing, and the trunk's routed
-       length: trial cts-2 (within 0.13 ns slow, 0.04 ns fast before routing), run rel7
+       length: trial cts-2 (within 0.13 ns slow, 0.04 ns fast before routing), run rel7 on sign-off's
+       parasitics (0.147 ns slow, 0.058 ns fast: not met at the slow corner)
    * - C2
      - The stock local trees (clusters of 8, a buffer every 100 um, drive-16 cells) cost 8.42 uW a
        register, 39 mW for the top's registers before any trunk.
@@ -251,7 +252,7 @@ requirements and the changed plan in hand. The bench runs are described in the s
        (departure D1). The target is derived in the specification, section Clocking.
      - Clock power breakdown of release 1.1 (base-1-power) and of the trial trees (trials tree-1 to
        cts-2), sign-off's power check on trial eco-2 (clock network 18.88 mW, 357.74 mW in all) and
-       on run rel7
+       on run rel7 (clock network 18.87 mW)
    * - C3
      - Local trees hung from the partitions' ``clk`` trunk get no pulse in shift or capture, where
        ``clk`` is held at 0, so group 0's chains neither shift nor capture.
@@ -304,14 +305,14 @@ requirements and the changed plan in hand. The bench runs are described in the s
        (trial tree-10 read the same tree as tree-9), so it is moved after. The register tree's root
        sits at the centre of its sinks either way, and the move took 0.16 ns off the latest
        register (tree-9 against tree-11).
-     - Latest ``clk`` register arrival at the slow corner: run rel7
+     - Latest ``clk`` register arrival at the slow corner: run rel7 (4.132 ns against 4.0 ns)
    * - D5
      - A trunk whose tracks are not reserved can be detoured at the junction, and the 0.1 ns pin
        match is only measured after routing.
      - Serious
      - Not fixed by reserved tracks. The clock nets route on Metal4 and Metal5 only, and the pin
        arrivals are measured on the routed layout.
-     - Pin arrivals at both corners after routing: trial route-2, run rel7
+     - Pin arrivals at both corners after routing: run rel7 (0.147 ns slow, 0.058 ns fast)
    * - D6
      - Group 0's window is closed at the slow corner only at the tree step.
      - Minor

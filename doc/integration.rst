@@ -450,6 +450,31 @@ signoff-chan-4; release 1.0, runs rel2 and rel3 and release 1.1 rebuilt the same
 empty build folder (rel1-chan to rel3-chan and rel6-chan, signed off as rel1-signoff-chan to
 rel3-signoff-chan and rel6-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
 
+Top clock arrivals of the branch head
+=====================================
+
+The top's tree was rebuilt for release 1.2 (specification, section Clock trees), and no view of
+that layout has been written yet. Run rel7 read its arrivals on sign-off's parasitics with the
+tree probe, late rising edges, source latency zero.
+
+.. list-table:: Top clock arrivals, run rel7
+   :header-rows: 1
+
+   * - Arrival
+     - Slow corner
+     - Fast corner
+   * - ``clk`` at the four partition ``clk`` pins
+     - 1.486 to 1.633 ns
+     - 0.691 to 0.749 ns
+   * - ``clk`` at the top's registers
+     - 3.420 to 4.132 ns
+     - 1.480 to 2.006 ns
+   * - ``ring_clk`` at the ring registers
+     - 2.532 to 2.920 ns
+     - 1.039 to 1.216 ns
+
+Add the partition's own insertion delay to the pin arrival for the partition's registers.
+
 Timing views
 ============
 

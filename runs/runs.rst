@@ -786,6 +786,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - no ring step; leaf trim 0.859 -> 0.736 ns (``tree.rst``)
+   * - rel7-chan, rel7-top, rel7-signoff-chan, rel7-signoff-top
+     - both
+     - ``make signoff RECORD=--record`` of ``484a1e5`` (the new top clock tree) on a clean clone, empty build, 8 threads
+     - +0.048
+     -
+     - -0.003
+     - 0
+     - 0
+     - partition SIGNOFF PASS (31); top SIGNOFF FAIL, slack only (capture hold, fast, -0.003 ns), 357.71 mW, goal PASS; clock network 18.87 mW; group 0 0.783 ns in the ECO (``rel7.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -843,6 +852,9 @@ grt-2, route-trim-1 and detour-1, in ``clock-route.rst``), run rel2
 shift-skew-1 (``rel3.rst``), the taps at the die edge (taps-1, in
 ``taps.rst``), group 0's shift window (window-1, in ``window.rst``) and
 runs rel5 and rel6, whose layouts are those of record (``rel6.rst``). The
+top's new clock tree for release 1.2 has its trials, the breakdown of
+release 1.1's clock power and the window guard's probes in ``tree.rst``,
+and its first whole run in ``rel7.rst``. The
 worst paths of the runs of record are in ``worst-paths.rst``. The placed top
 is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
 its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
