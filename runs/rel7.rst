@@ -122,7 +122,9 @@ Not run or not finished at landing
 ----------------------------------
 
 At landing the run had finished the top's sign-off and was in the project's
-own checks (``make own-checks``), with ``make grid-drop`` and ``make
+own checks: the scan shift simulation through all 20 chains (15,272 cells,
+3 loads, 2 captures), the scan input check and the chain check had passed,
+and the rest (flat timing, shift phases, IR sum) had not finished, with ``make grid-drop`` and ``make
 release`` (release bars, views, pictures) still to come, so none of their
 results is recorded here. The shift phase script was run on trial eco-2
 (0.844 ns slow, 0.565 ns fast, FAIL), not on rel7. The typical-corner
