@@ -13,6 +13,10 @@ their builds were discarded.
 Flow
 ----
 
+The top's routed layout after its ECO is pictured in ``jacksmelt_rel7.png``
+(``flow/common/picture.tcl`` on rel7-top's database).
+
+
 The tree step of the top (rel7-top) logged::
 
     Core clock mux at (2137.0, 1685.4)
