@@ -139,6 +139,138 @@ if { [llength $chain] } {
 }
 estimate_parasitics -placement
 
+# Feed each side of a partition from its own side
+# The tree builder draws nets straight across the partitions, which the
+# router must go round. Two branch nets from the channel under partition 2
+# fed fold RAM 1's leaves above it over 3,000 um of routed wire for 1,430 um
+# of estimate, and those leaves came 0.35 ns late on sign-off parasitics
+# (run rel7). A branch buffer whose net from its driver must cross a
+# partition moves to the nearest branch net of the same tree on its own
+# side whose arrival is within 0.2 ns of its old driver's; the split below
+# keeps the fanout limit.
+set ::partition_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PARTITION_MASTER) } {
+    set box [$inst getBBox]
+    lappend ::partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc segment_crosses { x1 y1 x2 y2 } {
+  foreach box $::partition_boxes {
+    lassign $box left bottom right top
+    if { $y1 == $y2 && $y1 > $bottom && $y1 < $top && min($x1, $x2) < $right && max($x1, $x2) > $left } {
+      return 1
+    }
+    if { $x1 == $x2 && $x1 > $left && $x1 < $right && min($y1, $y2) < $top && max($y1, $y2) > $bottom } {
+      return 1
+    }
+  }
+  return 0
+}
+# Both L-shaped routes between two points cross a partition
+proc route_crosses { first second } {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  set across [expr { [segment_crosses $x1 $y1 $x2 $y1] || [segment_crosses $x2 $y1 $x2 $y2] }]
+  set up [expr { [segment_crosses $x1 $y1 $x1 $y2] || [segment_crosses $x1 $y2 $x2 $y2] }]
+  return [expr { $across && $up }]
+}
+# Driver of a net that reaches the root through buffers alone
+proc buffer_source { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+# Branch nets of the core tree: buffer driven, buffer loads only
+proc core_branch_nets { core_root } {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || [buffer_source $net] ne $core_root } {
+      continue
+    }
+    # Dummy loads drive nothing and do not count
+    set loads {}
+    set branch 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set driven 0
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set driven 1
+        }
+      }
+      if { !$driven } {
+        continue
+      }
+      if { ![string match sg13g2_buf_* [[$load getMaster] getName]] } {
+        set branch 0
+      }
+      lappend loads $load
+    }
+    if { $branch && [llength $loads] } {
+      lappend nets [list $inst $loads]
+    }
+  }
+  return $nets
+}
+set_propagated_clock [all_clocks]
+set moved 0
+set branches [core_branch_nets $core_root]
+set output_arrival [dict create]
+foreach item $branches {
+  set driver [lindex $item 0]
+  dict set output_arrival [$driver getName] [sta::pin_property [get_pins [$driver getName]/X] arrival_max_rise]
+}
+foreach item $branches {
+  lassign $item driver loads
+  set old [dict get $output_arrival [$driver getName]]
+  foreach load $loads {
+    if { ![route_crosses $driver $load] } {
+      continue
+    }
+    set input [sta::pin_property [get_pins [$load getName]/A] arrival_max_rise]
+    set best ""
+    set best_distance [distance $driver $load]
+    foreach other $branches {
+      set candidate [lindex $other 0]
+      set arrival [dict get $output_arrival [$candidate getName]]
+      if { $candidate eq $driver || abs($arrival - $old) > 0.2 || $arrival >= $input
+           || [route_crosses $candidate $load] || [distance $candidate $load] >= $best_distance } {
+        continue
+      }
+      set best $candidate
+      set best_distance [distance $candidate $load]
+    }
+    if { $best eq "" } {
+      puts "Clock branch [$load getName] crosses a partition from [$driver getName], no branch on its side"
+      continue
+    }
+    set iterm [$load findITerm A]
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    puts [format "Clock branch %s from %s to %s, %.0f um from its new driver" [$load getName] \
+      [$driver getName] [$best getName] $best_distance]
+    incr moved
+  }
+}
+puts "Clock branches across a partition: $moved moved"
+estimate_parasitics -placement
+
 # Split clock nets over the fanout limit
 # With drive-16 buffers the tree builder drove 16 branch buffers from the root
 # of the solver's gated tree (trial cts-2), over the kit's fanout limit of 8.

@@ -16,12 +16,6 @@ for {set group 1} {$group < 5} {incr group} {
   set_input_delay {*}$reference -min 0.0 -add_delay [get_ports $inputs]
 }
 
-# Changes ahead of the repair, whose hold repair then covers them
-# Group 0's clock mux drives 317 fF of wire to the ring and core muxes; the
-# drive-2 mux moves group 0 earlier in capture, which the hold repair below
-# meets with data delays (signoff-top-6 made the swap after the repair).
-replace_cell [get_cells {u_test_clocks.g_group\[0\].u_group_mux.u_cell}] sg13g2_mux2_2
-
 # Scan outputs behind loaded delay cells
 # The shift hold delays before scan_out[0] each drove 127 fF of wire with a
 # 0.8 ns slew; a drive-8 buffer beside each takes the wire.
