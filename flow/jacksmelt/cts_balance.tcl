@@ -340,6 +340,57 @@ puts [format "Partition clock pins: %s ns before the match, %s ns after" \
   [join [lmap value [dict values $arrivals] { format %.3f $value }]] \
   [join [lmap value [dict values [partition_pin_arrivals]] { format %.3f $value }]]]
 
+# Size the pin buffers
+# A partition's clock pin loads its buffer heavily, so the buffer's size moves
+# the pin by up to 0.4 ns. In run rel8's tree a drive-4 match buffer left
+# partition 3's pin 0.13 ns after the others on estimates (0.147 ns on
+# sign-off parasitics in rel7), where a drive-8 buffer brings the four pins
+# within 0.03 ns. The buffer that drives each pin alone takes in turn the
+# size that leaves the pins closest, and the latest pin breaks a tie.
+proc pin_spread {} {
+  set values [dict values [partition_pin_arrivals]]
+  return [list [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }] \
+    [tcl::mathfunc::max {*}$values]]
+}
+proc better { first second } {
+  lassign $first spread latest
+  lassign $second old_spread old_latest
+  return [expr { $spread < $old_spread - 0.002 || (abs($spread - $old_spread) <= 0.002 && $latest < $old_latest - 0.002) }]
+}
+set pin_buffers {}
+foreach name [dict keys $arrivals] {
+  set net [[[$block findInst $name] findITerm clk] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if { [string match sg13g2_buf_* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 2 } {
+    lappend pin_buffers $driver
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  foreach inst $pin_buffers {
+    set best [[$inst getMaster] getName]
+    set best_spread [pin_spread]
+    foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if { $master eq $best } {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $master
+      estimate_parasitics -placement
+      set spread [pin_spread]
+      if { [better $spread $best_spread] } {
+        set best $master
+        set best_spread $spread
+      }
+    }
+    if { [[$inst getMaster] getName] ne $best } {
+      replace_cell [get_cells [$inst getName]] $best
+      estimate_parasitics -placement
+    }
+  }
+}
+puts [format "Partition clock pins: %s ns after sizing %d pin buffers (%s)" \
+  [join [lmap value [dict values [partition_pin_arrivals]] { format %.3f $value }]] [llength $pin_buffers] \
+  [join [lmap inst $pin_buffers { [$inst getMaster] getName }]]]
+
 # Give far clock sinks a buffer of their own
 # The tree builder hangs a few registers on upper branch nets, up to 1.3 mm from
 # the branch buffer, and their clock slew broke the 150 ps typical-corner limit

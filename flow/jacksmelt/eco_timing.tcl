@@ -56,7 +56,47 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Electrical and timing repair on the sign-off parasitics
+# The resizer has no parasitics for the nets it makes here and takes them as
+# wireless: in run rel8 its fanout repair strung three drive-1 buffers 1,000
+# um across the fold RAMs' clear net, each driving 140 to 180 fF, and func
+# setup missed by 0.773 ns at sign-off where the ECO read +0.121 ns. Each
+# buffer it adds is sized afterwards from the span of the net it drives.
+set eco_before_repair [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set eco_before_repair [$inst getName] 1
+}
 repair_design -slew_margin 10 -cap_margin 10
+proc eco_net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 2 } {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+}
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $eco_before_repair [$inst getName]] || ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] } {
+    continue
+  }
+  set span [eco_net_span [[$inst findITerm X] getNet]]
+  set size [expr { $span > 400 ? 8 : $span > 100 ? 4 : $drive }]
+  if { $size > $drive } {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_$size
+    puts [format "ECO: %s %s -> sg13g2_buf_%d for %.0f um of net" [$inst getName] $master $size $span]
+    incr sized
+  }
+}
+puts "ECO: $sized buffers of the electrical repair sized by their net span"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 report_worst_slack -max -digits 3
@@ -157,25 +197,34 @@ for {set round 0} {$round < 3} {incr round} {
 # RAM outputs near their load limits
 # An output over three quarters of its 64 fF limit, or over its fanout
 # limit, gets a drive-4 buffer beside the pin. The ECO's own reroute took one
-# fold RAM output over its limit after the check (signoff-top-6).
-set ram_cap_limit 0.064
-set ram_fanout [eco_limit_drivers -max_fanout]
-set rams [get_cells -filter "ref_name=~RM_IHPSG13_*"]
-foreach pin [get_pins -of_objects $rams -filter "direction==output"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { [$iterm getNet] eq "NULL" } {
-    continue
-  }
-  sta::redirect_string_begin
-  report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
-  set text [sta::redirect_string_end]
-  if { ![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load] } {
-    error "ECO: no load read for [get_full_name $pin]"
-  }
-  if { $load > 0.75 * $ram_cap_limit || [lsearch -exact $ram_fanout $iterm] >= 0 } {
-    eco_buffer_driver $iterm sg13g2_buf_4
+# fold RAM output over its limit after the check (signoff-top-6). A net that
+# a change has cut from its extracted wire is read at 0.2 fF for each um of
+# its span, and the check runs again after the ECO's last change, since the
+# coefficient RAM's read data bit 6 reached 68.45 fF after a later change in
+# run rel8.
+proc eco_ram_outputs { } {
+  set ram_cap_limit 0.064
+  set ram_fanout [eco_limit_drivers -max_fanout]
+  set rams [get_cells -filter "ref_name=~RM_IHPSG13_*"]
+  foreach pin [get_pins -of_objects $rams -filter "direction==output"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+    set text [sta::redirect_string_end]
+    if { ![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load] } {
+      error "ECO: no load read for [get_full_name $pin]"
+    }
+    # A net the ECO changed has lost its extracted wire
+    set wire [expr { 0.0002 * [eco_net_span [$iterm getNet]] }]
+    if { max($load, $wire) > 0.75 * $ram_cap_limit || [lsearch -exact $ram_fanout $iterm] >= 0 } {
+      eco_buffer_driver $iterm sg13g2_buf_4
+    }
   }
 }
+eco_ram_outputs
 puts "ECO: $buffers buffers beside drivers without a larger size"
 
 # Delay cells at the endpoints still short of hold

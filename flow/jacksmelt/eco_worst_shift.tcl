@@ -1,3 +1,6 @@
+# RAM outputs after the last change
+eco_ram_outputs
+
 # Group 0's shift window after the changes
 
 # The sizes above touch launching registers and the trim touched leaves, so
