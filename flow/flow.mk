@@ -173,8 +173,9 @@ FLOW_SIGNOFF ?= signoff
 flow_eco_dir = $(FLOW_BUILD)/$(1)/eco
 flow_eco_base = $(call flow_eco_dir,$(1))/base
 flow_eco_spef = $(call flow_eco_base,$(1))/parasitics
-flow_eco_edits = $(sort $(wildcard $(FLOW_DIR)/$(1)/eco*.tcl))
-flow_inputs_eco = $(FLOW_DIR)/common/eco.tcl $(call flow_eco_edits,$(1))
+flow_eco_again_file = $(wildcard $(FLOW_DIR)/$(1)/eco_again.tcl)
+flow_eco_edits = $(filter-out $(call flow_eco_again_file,$(1)),$(sort $(wildcard $(FLOW_DIR)/$(1)/eco*.tcl)))
+flow_inputs_eco = $(FLOW_DIR)/common/eco.tcl $(call flow_eco_edits,$(1)) $(call flow_eco_again_file,$(1))
 flow_previous_eco = final
 flow_vars_eco = WORK_HOME=$(call flow_eco_dir,$(1)) RESULTS_DIR=$(call flow_eco_dir,$(1))/results \
   LOG_DIR=$(call flow_eco_dir,$(1))/logs REPORTS_DIR=$(call flow_eco_dir,$(1))/reports \
@@ -182,6 +183,18 @@ flow_vars_eco = WORK_HOME=$(call flow_eco_dir,$(1)) RESULTS_DIR=$(call flow_eco_
   RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
   ECO_SOURCE_DIR=$(FLOW_BUILD)/$(1)/results ECO_EDITS="$(call flow_eco_edits,$(1))" \
   ECO_SPEF="slow $(call flow_eco_spef,$(1))/slow_1p08V_125C.spef fast $(call flow_eco_spef,$(1))/fast_1p32V_m40C.spef"
+
+# A second pass, where the level has a file for it, on the first pass's own
+# sign-off parasitics: $(1) level, $(2) pass, $(3) more ORFS steps
+flow_eco_pass_dir = $(call flow_eco_dir,$(1))/pass$(2)
+define flow_eco_again
+cd $(FLOW_REPO) && $(FLOW_SIGNOFF) run signoff/$(1).toml -j $(FLOW_CORES) --only parasitics \
+	  -D results=$(call flow_eco_dir,$(1))/results --out $(call flow_eco_pass_dir,$(1),$(2))
+	$(call flow_orfs,$(1),run do-6_report $(3),$(call flow_vars_eco,$(1)) RUN_LOG_NAME_STEM=6_0_eco_pass$(2) \
+	  ECO_SOURCE_DIR=$(call flow_eco_dir,$(1))/results ECO_EDITS="$(call flow_eco_again_file,$(1))" \
+	  ECO_SPEF="slow $(call flow_eco_pass_dir,$(1),$(2))/parasitics/slow_1p08V_125C.spef fast $(call flow_eco_pass_dir,$(1),$(2))/parasitics/fast_1p32V_m40C.spef")
+endef
+flow_eco_second = $(call flow_eco_again,$(1),2,do-gds)
 
 define flow_eco_rule
 $(call flow_stamp_rule,$(1),eco)
@@ -192,7 +205,8 @@ $(FLOW_BUILD)/$(1)/stamps/eco.done: $(FLOW_BUILD)/$(1)/stamps/eco.hash \
 	rm -rf $(call flow_eco_dir,$(1))
 	cd $(FLOW_REPO) && $(FLOW_SIGNOFF) run signoff/$(1).toml -j $(FLOW_CORES) --only parasitics \
 	  -D results=$(FLOW_BUILD)/$(1)/results --out $(call flow_eco_base,$(1))
-	$$(call flow_orfs,$(1),run do-6_report do-gds,$(call flow_vars_eco,$(1)))
+	$$(call flow_orfs,$(1),run do-6_report $(if $(call flow_eco_again_file,$(1)),,do-gds),$(call flow_vars_eco,$(1)))
+	$(if $(call flow_eco_again_file,$(1)),$$(call flow_eco_second,$(1)))
 	@cp $$< $$@
 
 .PHONY: flow-$(1)-eco
