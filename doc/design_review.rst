@@ -241,8 +241,10 @@ requirements and the changed plan in hand. The bench runs are described in the s
        net on Metal4 and Metal5 only, and its partition trunk splits at the centre channel's
        mid-height, with the four pins matched after the tree step (departure D5).
      - Pin arrivals of each partition clock at both corners after routing, and the trunk's routed
-       length: trial cts-2 (within 0.13 ns slow, 0.04 ns fast before routing), run rel7 on sign-off's
-       parasitics (0.147 ns slow, 0.058 ns fast: not met at the slow corner)
+       length: trial cts-2 (within 0.13 ns slow, 0.04 ns fast before routing), runs rel7 and rel8 on
+       sign-off's parasitics (0.147 and 0.150 ns slow, 0.058 and 0.060 ns fast: not met at the slow
+       corner); the pin buffers sized at the tree step in trial D (0.028 ns on estimates), not yet
+       measured after routing
    * - C2
      - The stock local trees (clusters of 8, a buffer every 100 um, drive-16 cells) cost 8.42 uW a
        register, 39 mW for the top's registers before any trunk.
@@ -269,7 +271,8 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - Minor
      - The capture balance sets each partition's ``test_clk`` branch to the core tree's mean
        arrival less the partition's insertion delay, so the trees differ by well under 1.0 ns.
-     - Shift phase script at both corners: run rel7
+     - Shift phase script at both corners: run rel8 (group 0 0.578 ns slow, 0.289 ns fast; every
+       pair of groups at least 8.845 ns apart slow, 9.512 ns fast)
    * - D1
      - Leaves of 8 sinks on drive-4 buffers at the partition's 8.4 uW a register would miss the
        29 mW clock target and the 370 mW total.
@@ -318,7 +321,8 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - Minor
      - The trims are judged at the slow corner, where the window is widest (0.494 ns slow against
        0.273 ns fast in trial cts-2). The shift phase script judges both corners.
-     - Shift phase script at both corners: run rel7
+     - Shift phase script at both corners: run rel8 (group 0 0.578 ns slow, 0.289 ns fast; every
+       pair of groups at least 8.845 ns apart slow, 9.512 ns fast)
    * - D7
      - The guard on later trims stops a stage but does not restore the window, and useful skew can
        spend the separation between groups.

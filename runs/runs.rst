@@ -795,6 +795,69 @@ its own extraction. Area is cells and macros, in square micrometres.
      - 0
      - 0
      - partition SIGNOFF PASS (31); top SIGNOFF FAIL, slack only (capture hold, fast, -0.003 ns), 357.71 mW, goal PASS; clock network 18.87 mW; group 0 0.783 ns in the ECO (``rel7.rst``)
+   * - rel8-chan, rel8-top, rel8-signoff-chan, rel8-signoff-top
+     - both
+     - ``make signoff RECORD=--record`` of ``08b1030`` (group 0's mux sized at the tree step, branches fed from their own side) on a clean clone, empty build, 8 threads
+     - -0.773
+     - -32.38
+     - +0.027
+     - 0
+     - 0
+     - partition SIGNOFF PASS (31); top SIGNOFF FAIL (30 pass): func setup at the slow corner (91 endpoints, the ECO's drive-1 fanout buffers) and one RAM output at 68.45 fF; 356.29 mW, goal PASS; clock network 17.46 mW; ``clk`` latest register 3.828 ns slow; group 0 0.586 ns in the ECO (``rel8.rst``)
+   * - D (trial)
+     - jacksmelt
+     - rel8's placement, tree step with the partition pin buffers sized, 4 threads, stopped in detailed routing
+     -
+     -
+     -
+     -
+     -
+     - pins 1.743, 1.743, 1.715, 1.725 ns on estimates (spread 0.028 ns, rel8 0.124 ns); group 0 0.467 ns at global routing (``rel8.rst``)
+   * - E (trial)
+     - jacksmelt
+     - as D, with a drive-16 buffer taking group 0's clock to the ring mux, 4 threads, stopped after the tree step
+     -
+     -
+     -
+     -
+     -
+     - the core tree's capture mean fell from 4.545 to 3.868 ns and partitions 2 and 3 came 0.19 and 0.22 ns after their target in capture; not pursued
+   * - eco-8a (trial)
+     - jacksmelt
+     - the ECO of ``aa27f8b`` alone on rel8's routed top; sign-off's parasitics, slack and electrical checks (6 threads)
+     - -0.130
+     - -0.146
+     - +0.027
+     -
+     -
+     - electrical PASS; setup misses at 2 fold RAM write data registers
+   * - eco-8b (trial)
+     - jacksmelt
+     - a second ECO pass (sizes and pin swaps to 0.1 ns, then hold) on eco-8a with eco-8a's sign-off parasitics; the same checks
+     - -0.022
+     - -0.022
+     - +0.028
+     -
+     -
+     - electrical PASS; one endpoint misses setup
+   * - eco-8c (trial)
+     - jacksmelt
+     - as eco-8b with a setup margin of 0.25 ns (91 sizes, 33 pin swaps)
+     - -0.122
+     - -0.122
+     - +0.027
+     -
+     -
+     - electrical PASS; the same endpoint misses setup by more
+   * - eco-8d (trial)
+     - jacksmelt
+     - a third pass (margin 0.1 ns) on eco-8b with eco-8b's sign-off parasitics: 8 pin swaps
+     - -0.039
+     - -0.039
+     - +0.030
+     -
+     -
+     - electrical PASS; the same endpoint, worse than eco-8b; the flow keeps one further pass (``ecb6d10``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -854,7 +917,8 @@ shift-skew-1 (``rel3.rst``), the taps at the die edge (taps-1, in
 runs rel5 and rel6, whose layouts are those of record (``rel6.rst``). The
 top's new clock tree for release 1.2 has its trials, the breakdown of
 release 1.1's clock power and the window guard's probes in ``tree.rst``,
-and its first whole run in ``rel7.rst``. The
+its first whole run in ``rel7.rst``, and its second, with the trials that
+followed it, in ``rel8.rst``. The
 worst paths of the runs of record are in ``worst-paths.rst``. The placed top
 is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
 its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
