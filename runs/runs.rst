@@ -957,3 +957,7 @@ tap items, the lane branch guard and the window swaps) in 761 s at 4 cores
 with an empty HOME, beside runs rel5 and rel6, and again on commit
 ``7746ae2`` (the records of release 1.1) in 558 s at 8 cores with an empty
 HOME; the commits after it change records only.
+In the session of run rel8, it passed all ten steps on commit ``9639de0``
+(the records of rel8, with the ECO's second pass of ``ecb6d10``) in 1,958 s
+at 6 cores with an empty HOME, beside run rel9; the commit after it changes
+records only.
