@@ -12,6 +12,9 @@ reconnected to the nearest branch net of the core tree on its own side.
 Flow
 ----
 
+The top's routed layout after its ECO is pictured in ``jacksmelt_rel8.png``
+(``flow/common/picture.tcl`` on rel8-top's database).
+
 The tree step (rel8-top) logged::
 
     Clock branch wire22602 from clkbuf_6_38_0_core_clk_regs to delaybuf_17_clk, 239 um from its new driver
