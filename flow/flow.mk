@@ -185,16 +185,15 @@ flow_vars_eco = WORK_HOME=$(call flow_eco_dir,$(1)) RESULTS_DIR=$(call flow_eco_
   ECO_SPEF="slow $(call flow_eco_spef,$(1))/slow_1p08V_125C.spef fast $(call flow_eco_spef,$(1))/fast_1p32V_m40C.spef"
 
 # A second pass, where the level has a file for it, on the first pass's own
-# sign-off parasitics: $(1) level, $(2) pass, $(3) more ORFS steps
-flow_eco_pass_dir = $(call flow_eco_dir,$(1))/pass$(2)
+# sign-off parasitics
+flow_eco_pass2 = $(call flow_eco_dir,$(1))/pass2
 define flow_eco_again
 cd $(FLOW_REPO) && $(FLOW_SIGNOFF) run signoff/$(1).toml -j $(FLOW_CORES) --only parasitics \
-	  -D results=$(call flow_eco_dir,$(1))/results --out $(call flow_eco_pass_dir,$(1),$(2))
-	$(call flow_orfs,$(1),run do-6_report $(3),$(call flow_vars_eco,$(1)) RUN_LOG_NAME_STEM=6_0_eco_pass$(2) \
+	  -D results=$(call flow_eco_dir,$(1))/results --out $(call flow_eco_pass2,$(1))
+	$(call flow_orfs,$(1),run do-6_report do-gds,$(call flow_vars_eco,$(1)) RUN_LOG_NAME_STEM=6_0_eco_pass2 \
 	  ECO_SOURCE_DIR=$(call flow_eco_dir,$(1))/results ECO_EDITS="$(call flow_eco_again_file,$(1))" \
-	  ECO_SPEF="slow $(call flow_eco_pass_dir,$(1),$(2))/parasitics/slow_1p08V_125C.spef fast $(call flow_eco_pass_dir,$(1),$(2))/parasitics/fast_1p32V_m40C.spef")
+	  ECO_SPEF="slow $(call flow_eco_pass2,$(1))/parasitics/slow_1p08V_125C.spef fast $(call flow_eco_pass2,$(1))/parasitics/fast_1p32V_m40C.spef")
 endef
-flow_eco_second = $(call flow_eco_again,$(1),2,do-gds)
 
 define flow_eco_rule
 $(call flow_stamp_rule,$(1),eco)
@@ -206,7 +205,7 @@ $(FLOW_BUILD)/$(1)/stamps/eco.done: $(FLOW_BUILD)/$(1)/stamps/eco.hash \
 	cd $(FLOW_REPO) && $(FLOW_SIGNOFF) run signoff/$(1).toml -j $(FLOW_CORES) --only parasitics \
 	  -D results=$(FLOW_BUILD)/$(1)/results --out $(call flow_eco_base,$(1))
 	$$(call flow_orfs,$(1),run do-6_report $(if $(call flow_eco_again_file,$(1)),,do-gds),$(call flow_vars_eco,$(1)))
-	$(if $(call flow_eco_again_file,$(1)),$$(call flow_eco_second,$(1)))
+	$(if $(call flow_eco_again_file,$(1)),$$(call flow_eco_again,$(1)))
 	@cp $$< $$@
 
 .PHONY: flow-$(1)-eco
