@@ -9,7 +9,9 @@
 # gives back hold where the sizes took it. On rel8's routed top it left one
 # endpoint 0.022 ns short (trial eco-8b); a third pass made only pin swaps,
 # whose rerouted wire its view did not see, and left it 0.039 ns short
-# (trial eco-8d), so the flow runs one.
+# (trial eco-8d), so the flow runs one. Hold is repaired to 0.1 ns, as in
+# the first pass, since the first pass's later trims left register paths
+# at +0.062 ns against release 1.1's +0.066 ns (trial eco-9a).
 source [file join [file dirname [info script]] eco_window.tcl]
 puts "ECO pass: timing on the last pass's sign-off parasitics"
 set window_start [window_report "before this pass" [window_measure]]
@@ -19,7 +21,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gat
   -skip_buffer_removal
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -277,5 +277,67 @@ proc eco_hold_delays { } {
   }
 }
 eco_hold_delays
+
+# Removal of the reset ports at the slow corner
+# In capture the reset ports count from tck's register nearest the mean,
+# and each view takes a different register. Sign-off takes it among the
+# top's own registers, flat timing among every register, the partitions'
+# earlier ones too: at the ring reset synchronizer flat timing read 0.289 ns
+# less removal slack than sign-off in run rel8 (-0.096 ns) and 0.24 ns less
+# on rel9's routed top (-0.055 ns), where this view, on the merged
+# constraints, read 0.15 ns more than sign-off. Each reset pin that a reset
+# port reaches under 0.75 ns of removal in this view at the slow corner
+# takes delay cells at its pin, chosen by what each adds there (0.6, 0.22
+# and 0.1 ns), until it reaches 0.75 ns, four cells at most, which leaves
+# flat timing about 0.3 ns. A cell that takes recovery under 1 ns is taken
+# out again. The last file calls this after the window trims, which move
+# the ring.
+proc eco_scene_slack { pin scene delay } {
+  set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1 \
+    -endpoint_path_count 1]
+  if { ![llength $paths] } {
+    error "ECO: no $delay path to [get_full_name $pin] at $scene"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc eco_reset_removal { } {
+  set target 0.75
+  set recovery 1.0
+  set cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_1 0.1}
+  set endpoints {}
+  foreach path [find_timing_paths -from [get_ports {rst_n ring_rst_n}] -path_delay min -scenes slow \
+                  -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+    set pin [get_property $path endpoint]
+    if { [lsearch -exact $endpoints $pin] < 0 } {
+      lappend endpoints $pin
+    }
+  }
+  puts "ECO: [llength $endpoints] reset pins under $target ns of removal at the slow corner"
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    set before [eco_scene_slack $pin slow min]
+    set added {}
+    while { [eco_scene_slack $pin slow min] < $target && [llength $added] < 4 } {
+      set short [expr { $target - [eco_scene_slack $pin slow min] }]
+      set cell sg13g2_buf_1
+      foreach {master gain} $cells {
+        if { $gain <= $short } {
+          set cell $master
+          break
+        }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_reset
+      if { [get_property $pin slack_max] < $recovery } {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        remove_buffers [get_cells [[$driver getInst] getName]]
+        puts "ECO: $cell at $name taken out again, recovery would fall under $recovery ns"
+        break
+      }
+      lappend added $cell
+    }
+    puts [format "ECO: removal at %s %.3f -> %.3f ns at the slow corner (%s)" $name $before \
+      [eco_scene_slack $pin slow min] $added]
+  }
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -1,6 +1,9 @@
 # RAM outputs after the last change
 eco_ram_outputs
 
+# Reset removal after the trims
+eco_reset_removal
+
 # Group 0's shift window after the changes
 
 # The sizes above touch launching registers and the trim touched leaves, so
