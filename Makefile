@@ -165,6 +165,11 @@ shift-phases:
 ir-sum:
 	python3 scripts/ir_sum.py
 
+# Clock arrivals at every register, flat, func and capture at both corners (a figure, not a check)
+.PHONY: clock-arrivals
+clock-arrivals:
+	sta -no_init -no_splash -exit scripts/clock_arrivals.tcl
+
 # Results document from the runs named in runs/record.toml
 .PHONY: results
 results:

@@ -858,6 +858,51 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - electrical PASS; the same endpoint, worse than eco-8b; the flow keeps one further pass (``ecb6d10``)
+   * - rel9-chan, rel9-top, rel9-signoff-chan
+     - both
+     - ``make signoff RECORD=--record`` of ``aa27f8b`` (ECO buffers sized by net span, partition pin buffers sized) on a clean clone, empty build, 8 threads; stopped by the session's end in the top's ECO
+     -
+     -
+     -
+     -
+     -
+     - partition SIGNOFF PASS (31); top routed, no sign-off; group 0 0.467 ns at global routing; its routed top kept for the trials below (``rel9.rst``)
+   * - rel10
+     - both
+     - ``make signoff RECORD=--record`` of ``b696901``; stopped in the partition's tree step (no fix for flat timing's removal miss), its script's ``make release`` ran on until 06:39
+     -
+     -
+     -
+     -
+     -
+     - decided nothing (``rel9.rst``)
+   * - eco-9a (trial)
+     - jacksmelt
+     - the ECO of ``b696901`` (both passes) on rel9's routed top; sign-off's parasitics, slack and electrical checks; flat timing, shift phases and clock arrivals on its export
+     - +0.044
+     - 0
+     - +0.032
+     -
+     -
+     - electrical and slack PASS; flat timing FAIL, removal at the ring reset synchronizer -0.055 ns (capture, slow); group 0 0.524 / 0.315 ns; ``clk`` latest top register 3.807 ns slow (``rel9.rst``)
+   * - eco-9a2 (trial)
+     - jacksmelt
+     - as eco-9a with a first reset removal step (0.45 ns in the ECO's view); stopped in the first pass
+     -
+     -
+     -
+     -
+     -
+     - the ECO's view read the synchronizer 0.15 ns above sign-off's; replaced by eco-9b's 0.75 ns
+   * - eco-9b (trial)
+     - jacksmelt
+     - the ECO of ``f94f787`` (reset removal after the trims, second pass hold to 0.1 ns) on rel9's routed top; the same checks
+     - +0.047
+     - 0
+     - +0.099
+     -
+     -
+     - electrical and slack PASS; flat timing PASS, reset removal +0.398 ns and more (``rel9.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
