@@ -243,8 +243,9 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - Pin arrivals of each partition clock at both corners after routing, and the trunk's routed
        length: trial cts-2 (within 0.13 ns slow, 0.04 ns fast before routing), runs rel7 and rel8 on
        sign-off's parasitics (0.147 and 0.150 ns slow, 0.058 and 0.060 ns fast: not met at the slow
-       corner); the pin buffers sized at the tree step in trial D (0.028 ns on estimates), not yet
-       measured after routing
+       corner); the pin buffers sized at the tree step in trial D (0.028 ns on estimates) and run
+       rel11, release 1.2 (the first cell inside each partition within 0.081 ns slow and 0.003 ns
+       fast, ``make clock-arrivals``: met)
    * - C2
      - The stock local trees (clusters of 8, a buffer every 100 um, drive-16 cells) cost 8.42 uW a
        register, 39 mW for the top's registers before any trunk.
@@ -253,8 +254,9 @@ requirements and the changed plan in hand. The bench runs are described in the s
        in the trunk, at most 600 um apart, and trims of drive-1 delay gates and drive-2 buffers
        (departure D1). The target is derived in the specification, section Clocking.
      - Clock power breakdown of release 1.1 (base-1-power) and of the trial trees (trials tree-1 to
-       cts-2), sign-off's power check on trial eco-2 (clock network 18.88 mW, 357.74 mW in all) and
-       on run rel7 (clock network 18.87 mW)
+       cts-2), sign-off's power check on trial eco-2 (clock network 18.88 mW, 357.74 mW in all), on
+       run rel7 (clock network 18.87 mW) and on run rel11, release 1.2 (17.60 mW in 1,843 cells,
+       356.48 mW in all)
    * - C3
      - Local trees hung from the partitions' ``clk`` trunk get no pulse in shift or capture, where
        ``clk`` is held at 0, so group 0's chains neither shift nor capture.
@@ -263,7 +265,7 @@ requirements and the changed plan in hand. The bench runs are described in the s
        raw ``clk`` at the trunk's split point, so the common point of the top's registers and the
        partitions' ``clk`` is that split point.
      - Scan shift simulation through all 20 chains on the final netlist, and the partition
-       boundary paths in the flat timing: run rel7
+       boundary paths in the flat timing: runs rel7 and rel11 (release 1.2)
    * - C4
      - With group 0 at 0.5 ns of skew and trees near 5 ns after ``tck``, a difference of 1.5 ns
        between group 0's tree and a partition's ``test_clk`` path leaves 7.5 ns between groups
@@ -272,7 +274,9 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - The capture balance sets each partition's ``test_clk`` branch to the core tree's mean
        arrival less the partition's insertion delay, so the trees differ by well under 1.0 ns.
      - Shift phase script at both corners: run rel8 (group 0 0.578 ns slow, 0.289 ns fast; every
-       pair of groups at least 8.845 ns apart slow, 9.512 ns fast)
+       pair of groups at least 8.845 ns apart slow, 9.512 ns fast) and run rel11, release 1.2
+       (group 0 0.525 ns slow, 0.315 ns fast; every pair at least 8.894 ns apart slow,
+       9.498 ns fast)
    * - D1
      - Leaves of 8 sinks on drive-4 buffers at the partition's 8.4 uW a register would miss the
        29 mW clock target and the 370 mW total.
@@ -322,7 +326,9 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - The trims are judged at the slow corner, where the window is widest (0.494 ns slow against
        0.273 ns fast in trial cts-2). The shift phase script judges both corners.
      - Shift phase script at both corners: run rel8 (group 0 0.578 ns slow, 0.289 ns fast; every
-       pair of groups at least 8.845 ns apart slow, 9.512 ns fast)
+       pair of groups at least 8.845 ns apart slow, 9.512 ns fast) and run rel11, release 1.2
+       (group 0 0.525 ns slow, 0.315 ns fast; every pair at least 8.894 ns apart slow,
+       9.498 ns fast)
    * - D7
      - The guard on later trims stops a stage but does not restore the window, and useful skew can
        spend the separation between groups.

@@ -450,28 +450,39 @@ signoff-chan-4; release 1.0, runs rel2 and rel3 and release 1.1 rebuilt the same
 empty build folder (rel1-chan to rel3-chan and rel6-chan, signed off as rel1-signoff-chan to
 rel3-signoff-chan and rel6-signoff-chan). Its outline, signal pins and logic are those of the earlier layout.
 
-Top clock arrivals of the branch head
-=====================================
+Top clock arrivals
+==================
 
-The top's tree was rebuilt for release 1.2 (specification, section Clock trees), and no view of
-that layout has been written yet. Run rel7 read its arrivals on sign-off's parasitics with the
-tree probe, late rising edges, source latency zero.
+The top's tree was rebuilt for release 1.2 (specification, section Clock trees). Run rel11, the
+release run, read its arrivals flat on sign-off's parasitics with ``make clock-arrivals``
+(``scripts/clock_arrivals.tcl``): late rising edges, source latency zero, each counted from the
+clock edge that launches it, RAMs and clock gates left out. A partition pin is read at the first
+cell inside the partition.
 
-.. list-table:: Top clock arrivals, run rel7
+.. list-table:: Top clock arrivals, run rel11
    :header-rows: 1
 
    * - Arrival
      - Slow corner
      - Fast corner
    * - ``clk`` at the four partition ``clk`` pins
-     - 1.486 to 1.633 ns
-     - 0.691 to 0.749 ns
+     - 1.543 to 1.624 ns
+     - 0.724 to 0.727 ns
    * - ``clk`` at the top's registers
-     - 3.420 to 4.132 ns
-     - 1.480 to 2.006 ns
+     - 3.283 to 3.808 ns
+     - 1.421 to 1.736 ns
+   * - ``clk`` at the partitions' registers
+     - 3.516 to 4.093 ns
+     - 1.575 to 1.787 ns
    * - ``ring_clk`` at the ring registers
-     - 2.532 to 2.920 ns
-     - 1.039 to 1.216 ns
+     - 2.533 to 2.927 ns
+     - 1.036 to 1.220 ns
+   * - ``tck`` at the four partition ``test_clk`` pins, capture
+     - 1.763 to 2.301 ns
+     - 0.811 to 0.985 ns
+   * - ``tck`` at the top's registers, capture (the test clock divider's five at 0.26 to 0.62 ns)
+     - latest 4.844 ns
+     - latest 1.970 ns
 
 Add the partition's own insertion delay to the pin arrival for the partition's registers.
 

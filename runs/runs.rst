@@ -903,6 +903,24 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - electrical and slack PASS; flat timing PASS, reset removal +0.398 ns and more (``rel9.rst``)
+   * - rel11-chan, rel11-top, rel11-signoff-chan, rel11-signoff-top
+     - both
+     - ``make signoff RECORD=--record`` of ``f94f787`` (reset removal in the ECO, second pass hold to 0.1 ns) on a clean clone, empty build, 8 threads; then ``make release``, ``make grid-drop`` and ``make views`` on the same build: the release run of release 1.2
+     - +0.047
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (31 and 32), 356.48 mW, goal PASS; clock network 17.60 mW; ``clk`` latest top register 3.808 ns slow; every own check PASS; group 0 0.525 / 0.315 ns; release bars PASS (32 and 33) (``rel11.rst``)
+   * - rel6-rebuild (probe)
+     - both
+     - ``make layout-jacksmelt`` of ``41a4ea6`` (release 1.1) on a clean clone, empty build, 8 threads at low priority beside rel11; sign-off's parasitics of both levels; ``make clock-arrivals`` of the branch head on its exports
+     -
+     -
+     -
+     -
+     -
+     - rebuilt 06:39 to 10:25; 2,340 hold cells in the top's final netlist; the clock arrivals on it were still running at landing
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1005,4 +1023,8 @@ HOME; the commits after it change records only.
 In the session of run rel8, it passed all ten steps on commit ``9639de0``
 (the records of rel8, with the ECO's second pass of ``ecb6d10``) in 1,958 s
 at 6 cores with an empty HOME, beside run rel9; the commit after it changes
-records only.
+records only. In the session of release 1.2, it passed all ten steps on
+commit ``666fc7d`` (the clock arrivals script, its ``make`` target and the
+records of rel9, two commits after the release commit ``f94f787``) in
+2,846 s at 6 cores with an empty HOME, beside run rel11; the commits after
+it change records and documents only.
