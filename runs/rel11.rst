@@ -130,11 +130,11 @@ named by the resizer's hold repair (``hold``), the ECO's hold step
      - 1.623, 1.624, 1.543, 1.571 ns, within 0.081 ns (within 0.003 ns)
      - within 0.1 ns (the plan)
    * - ``ring_clk`` at its latest register, slow
-     - not read (see Open)
+     - 5.504 ns
      - 2.927 ns
      - no later
    * - ``tck`` at its latest register, slow, capture
-     - not read (see Open)
+     - 7.590 ns (top), 8.159 ns (partitions)
      - 4.844 ns (top), 4.749 ns (partitions)
      - no later
    * - Group 0 in shift, shift phase script, slow and fast

@@ -920,7 +920,7 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      -
-     - rebuilt 06:39 to 10:25; 2,340 hold cells in the top's final netlist; the clock arrivals on it were still running at landing
+     - rebuilt 06:39 to 10:25; 2,340 hold cells in the top's final netlist; ``make clock-arrivals``: ``ring_clk`` latest 5.504 ns, ``tck`` 7.590 ns (top) and 8.159 ns (partitions), slow
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
