@@ -8,6 +8,17 @@ exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
 Runs of record
 --------------
 
+On the layouts of run rel11, release 1.2 (exports of rel11-signoff-chan and
+rel11-signoff-top), every own check passes: the four-state reset (3,664
+samples, none unknown), scan shift through all 20 chains, the scan inputs,
+the chains (4 x 1,168 and 662 or 663), flat timing (setup +0.047 ns func
+slow, reset removal +0.398 ns and more), the shift phases (group 0 0.525 ns
+slow and 0.315 ns fast, pairs at least 8.894 ns apart), the IR sum
+(1.4016% at 1.25 times the load) and the grid drop at both levels and loads
+(``rel11.rst``). ``RESET X PASS``, ``scan_shift: PASS``, ``flat_timing:
+PASS``, ``shift_phases: PASS: 5 groups at 2 corners`` and ``ir_sum: PASS``
+are the scripts' last lines in that run.
+
 On the layouts of run rel6, release 1.1 (exports of rel6-signoff-chan and
 rel6-signoff-top):
 
