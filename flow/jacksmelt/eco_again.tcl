@@ -25,5 +25,253 @@ repair_timing -hold -hold_margin 0.1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Margins of release 1.1
+# Run rel11 kept every margin of release 1.1 but three, all at the slow
+# corner: port register skew of 0.222 ns against 0.212 ns (func, at the PPS
+# register), capture recovery of +0.303 ns against +0.345 ns (a reset pin
+# behind a drive-1 buffer with seven loads) and capture hold of +0.108 ns
+# against +0.180 ns (four paths from a partition's outputs, launched by a test
+# clock that comes early against the top's tree in capture). Each step below
+# works at the slow corner of this view, with a margin for the reroute, and
+# undoes a change that takes another check under its floor. This view reads
+# clk about 5% later than sign-off (the flow's derate) and recovery 0.15 ns
+# below it (another reference register). With 0.15 ns of skew and 0.42 ns of
+# recovery the steps changed 31 cells, and the reroute around them cost func
+# setup 0.014 ns (trial eco-h1); the settings below changed 14 and left setup
+# as it was, with sign-off at 0.175 ns, +0.441 ns and +0.203 ns (trial eco-h2,
+# both on run rel11's routed top).
+set eco_margin_skew 0.17
+set eco_margin_recovery 0.3
+set eco_margin_hold 0.2
+set eco_margin_hold_floor 0.12
+set eco_margin_setup_floor 0.5
+
+# Slack at one pin, one scene and one delay
+# The search gives a path for each path group, such as clk and tck.
+proc eco_pin_slack { pin scene delay } {
+  set slack 1e9
+  foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1 \
+                  -endpoint_path_count 1] {
+    set slack [expr { min($slack, [get_property $path slack]) }]
+  }
+  return $slack
+}
+
+# Late rising arrival of a clock at a pin, empty where the clock does not reach
+proc eco_clock_arrival { pin clock scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late] } {
+    return ""
+  }
+  return $late
+}
+
+# Registers at the data ports, through buffers, inverters and delay cells
+proc eco_port_registers { } {
+  set control {clk ring_clk tck test_mode scan_en rst_n ring_rst_n}
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$bterm getName] in $control || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    set todo [list $net]
+    set seen [dict create]
+    while { [llength $todo] } {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if { [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { $input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
+          foreach other [$inst getITerms] {
+            if { ($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" } {
+              lappend todo [$other getNet]
+            }
+          }
+        } elseif { [$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL" } {
+          dict set registers [$inst getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Early port registers take a buffer at their clock pin
+# A register more than eco_margin_skew before the port registers' mean on
+# clk takes up to two drive-2 buffers at its clock pin, until it is within
+# 0.1 ns of the mean. A buffer that takes hold at one of the register's data
+# pins under the hold floor, or setup from the register under the setup
+# floor, is taken out again.
+proc eco_port_clocks { } {
+  set arrivals [dict create]
+  foreach name [eco_port_registers] {
+    set pin [get_pins -of_objects [get_cells $name] -filter "name==CLK"]
+    set arrival [eco_clock_arrival $pin clk slow]
+    if { $arrival ne "" } {
+      dict set arrivals $name [list $pin $arrival]
+    }
+  }
+  if { ![dict size $arrivals] } {
+    error "ECO: clk reaches no port register"
+  }
+  set sum 0.0
+  dict for {name entry} $arrivals {
+    set sum [expr { $sum + [lindex $entry 1] }]
+  }
+  set mean [expr { $sum / [dict size $arrivals] }]
+  puts [format "ECO: %d port registers, clk at %.3f ns on average at the slow corner" [dict size $arrivals] $mean]
+  dict for {name entry} $arrivals {
+    lassign $entry pin before
+    if { $before >= $mean - $::eco_margin_skew } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set data [get_pins -of_objects $cell -filter "direction==input"]
+    set added 0
+    while { [eco_clock_arrival $pin clk slow] < $mean - 0.1 && $added < 2 } {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name eco_port_clock
+      set hold 1e9
+      foreach input $data {
+        if { ![get_property $input is_clock] } {
+          set hold [expr { min($hold, [get_property $input slack_min]) }]
+        }
+      }
+      set setup 1e9
+      set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $paths] } {
+        set setup [get_property [lindex $paths 0] slack]
+      }
+      if { $hold < $::eco_margin_hold_floor || $setup < $::eco_margin_setup_floor } {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        remove_buffers [get_cells [[$driver getInst] getName]]
+        puts [format "ECO: clock buffer at %s taken out again, hold %.3f ns, setup %.3f ns" $name $hold $setup]
+        break
+      }
+      incr added
+    }
+    puts [format "ECO: port register %s clk %.3f -> %.3f ns at the slow corner, mean %.3f ns, %d buffers" \
+      $name $before [eco_clock_arrival $pin clk slow] $mean $added]
+  }
+}
+eco_port_clocks
+report_worst_slack -max -digits 3
+
+# Reset recovery at the slow corner
+# Each reset pin under eco_margin_recovery of recovery from a reset port
+# has the drive-1 and drive-2 buffers on its path sized up, nearest the pin
+# first, one size a step and four steps at most. A step that takes hold or
+# removal at a load of the sized buffer under the hold floor is undone.
+proc eco_reset_recovery { } {
+  set endpoints {}
+  foreach path [find_timing_paths -from [get_ports {rst_n ring_rst_n}] -path_delay max -scenes slow \
+                  -group_path_count 100 -endpoint_path_count 1 -slack_max $::eco_margin_recovery] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  puts "ECO: [llength $endpoints] reset pins under $::eco_margin_recovery ns of recovery at the slow corner"
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    set before [eco_pin_slack $pin slow max]
+    set steps 0
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while { [eco_pin_slack $pin slow max] < $::eco_margin_recovery && $steps < 4 && $net ne "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> family drive] } {
+        break
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          set net [$iterm getNet]
+        }
+      }
+      if { $drive > 2 } {
+        continue
+      }
+      set larger sg13g2_${family}_[expr { 2 * $drive }]
+      replace_cell [get_cells [$inst getName]] $larger
+      set hold 1e9
+      foreach load [get_pins -of_objects [get_nets [[$driver getNet] getName]] -filter "direction==input"] {
+        set hold [expr { min($hold, [get_property $load slack_min]) }]
+      }
+      if { $hold < $::eco_margin_hold_floor } {
+        replace_cell [get_cells [$inst getName]] $master
+        puts [format "ECO: %s %s -> %s undone, hold %.3f ns at its loads" [$inst getName] $master $larger $hold]
+        continue
+      }
+      puts "ECO: [$inst getName] $master -> $larger for recovery at $name"
+      incr steps
+    }
+    puts [format "ECO: recovery at %s %.3f -> %.3f ns at the slow corner" $name $before \
+      [eco_pin_slack $pin slow max]]
+  }
+}
+eco_reset_recovery
+report_worst_slack -max -digits 3
+
+# Hold at the slow corner
+# Endpoints under eco_margin_hold of hold at the slow corner take delay
+# cells at their data pin, chosen by what each adds there (0.6, 0.22 and
+# 0.1 ns), four at most. A cell that takes the endpoint's setup under the
+# setup floor is taken out again. Clock pins and ports are only reported.
+proc eco_slow_hold { } {
+  set cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_1 0.1}
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes slow -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $::eco_margin_hold] {
+    set pin [get_property $path endpoint]
+    if { [lsearch -exact $endpoints $pin] < 0 } {
+      lappend endpoints $pin
+    }
+  }
+  puts "ECO: [llength $endpoints] endpoints under $::eco_margin_hold ns of hold at the slow corner"
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    if { [sta::Pin_is_top_level_port $pin] || [get_property $pin is_clock] } {
+      puts [format "ECO: slow hold at %s left to sign-off, slack %.3f" $name [eco_pin_slack $pin slow min]]
+      continue
+    }
+    set before [eco_pin_slack $pin slow min]
+    set added {}
+    while { [eco_pin_slack $pin slow min] < $::eco_margin_hold && [llength $added] < 4 } {
+      set short [expr { $::eco_margin_hold - [eco_pin_slack $pin slow min] }]
+      set cell sg13g2_buf_1
+      foreach {master gain} $cells {
+        if { $gain <= $short } {
+          set cell $master
+          break
+        }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_slow_hold
+      if { [get_property $pin slack_max] < $::eco_margin_setup_floor } {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        remove_buffers [get_cells [[$driver getInst] getName]]
+        puts "ECO: $cell at $name taken out again, setup would fall under $::eco_margin_setup_floor ns"
+        break
+      }
+      lappend added $cell
+    }
+    puts [format "ECO: slow hold at %s %.3f -> %.3f ns (%s)" $name $before [eco_pin_slack $pin slow min] $added]
+  }
+}
+eco_slow_hold
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Group 0's shift window after the sizes
 window_check "this pass" $window_start
