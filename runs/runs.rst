@@ -921,6 +921,24 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - rebuilt 06:39 to 10:25; 2,340 hold cells in the top's final netlist; ``make clock-arrivals``: ``ring_clk`` latest 5.504 ns, ``tck`` 7.590 ns (top) and 8.159 ns (partitions), slow
+   * - eco-h1 (trial)
+     - jacksmelt
+     - the ECO's second pass with the margins step (skew 0.15 ns, recovery 0.42 ns, hold floor 0.1 ns) on rel11's routed top, from rel11's first-pass result and second-pass parasitics; sign-off's electrical, parasitics, slack and clocks checks; flat timing, shift phases and clock arrivals on its exports
+     - +0.033
+     - 0
+     - +0.090
+     -
+     -
+     - electrical, slack and clocks PASS; port register skew 0.173 ns and capture setup +0.568 ns met; capture hold at the slow corner +0.108 ns (the step read the func path's slack), func setup 0.014 ns below rel11 after 31 changed cells (``margins.rst``)
+   * - eco-h2 (trial)
+     - jacksmelt
+     - as eco-h1 with skew 0.17 ns, recovery 0.3 ns, hold floor 0.12 ns and the slack reading mended; the same checks
+     - +0.047
+     - 0
+     - +0.099
+     -
+     -
+     - electrical, slack and clocks PASS; release 1.1's margins met at the slow corner (port register skew 0.175 ns, capture setup +0.441 ns, hold +0.203 ns); every other figure as rel11's; flat timing and shift phases PASS (``margins.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -981,7 +999,9 @@ runs rel5 and rel6, whose layouts are those of record (``rel6.rst``). The
 top's new clock tree for release 1.2 has its trials, the breakdown of
 release 1.1's clock power and the window guard's probes in ``tree.rst``,
 its first whole run in ``rel7.rst``, and its second, with the trials that
-followed it, in ``rel8.rst``. The
+followed it, in ``rel8.rst``, run rel9 and its ECO trials in ``rel9.rst``,
+release 1.2's run rel11 in ``rel11.rst``, and the trials of the ECO's
+margins step on rel11's routed top in ``margins.rst``. The
 worst paths of the runs of record are in ``worst-paths.rst``. The placed top
 is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
 its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
