@@ -17,6 +17,145 @@ puts "ECO pass: timing on the last pass's sign-off parasitics"
 set window_start [window_report "before this pass" [window_measure]]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Setup of release 1.1
+# Release 1.1 read +0.102 ns of func setup at the slow corner and rel11
+# +0.047 ns, on three kinds of path: u_solver's input select cone behind a
+# drive-1 AOI driving 39 fF with a 0.83 ns slew, a fold RAM write path
+# behind a drive-1 OAI with 0.55 ns, and the coefficient RAM's read data,
+# whose clock pin takes a 0.39 ns slew from a drive-4 buffer over 169 fF.
+# A drive-1 logic cell or register with more than 0.4 ns of slew on a path
+# under eco_setup_target takes a drive-4 buffer beside it, and a RAM clock
+# pin over 0.25 ns of slew has its driver sized up once. A change that does
+# not raise the slack through the pin, or takes hold under the floor where
+# it was above, is undone. The outputs are chosen before the pass's own
+# repair, whose pin swaps leave this view reading those paths above
+# sign-off (trial eco-h3 missed the input select cone so), and buffered
+# after it, since before it this view read each buffer as a loss of 0.02 to
+# 0.3 ns (trial eco-h4).
+set eco_setup_target 0.15
+set eco_setup_hold_floor 0.12
+set eco_setup_slew 0.4
+
+# A pin named as the timing report prints it
+proc eco_report_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $pin eq "" } {
+    error "ECO: $name from the timing report not found"
+  }
+  return $pin
+}
+
+# Least hold slack at the loads of the net on a pin
+proc eco_load_hold { pin } {
+  set hold 1e9
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set hold [expr { min($hold, [get_property $load slack_min]) }]
+  }
+  return $hold
+}
+
+# Drive-1 outputs over the slew setting on paths under the setup target
+proc eco_weak_outputs { } {
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $::eco_setup_target -fields {fanout cap slew} -digits 3
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((sg13g2_\w+)_1\)} \
+            $line -> slew name family] && $slew > $::eco_setup_slew && ![string match *dlygate* $family]
+         && [lsearch -exact $drivers $name] < 0 } {
+      lappend drivers $name
+    }
+  }
+  puts "ECO: [llength $drivers] drive-1 outputs over $::eco_setup_slew ns of slew on paths under $::eco_setup_target ns"
+  return $drivers
+}
+
+# A drive-4 buffer after each, kept where it raises the slack through the pin
+proc eco_weak_drivers { drivers } {
+  foreach name $drivers {
+    set pin [eco_report_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set before [get_property $pin slack_max]
+    set hold_before [eco_load_hold $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name eco_setup_drive \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+    if { [llength $buffer] != 1 } {
+      error "ECO: no single buffer after $name"
+    }
+    set output [get_pins -of_objects $buffer -filter "direction==output"]
+    set after [get_property $pin slack_max]
+    set hold [eco_load_hold $output]
+    if { $after <= $before || ($hold < $::eco_setup_hold_floor && $hold < $hold_before) } {
+      remove_buffers $buffer
+      puts [format "ECO: buffer after %s taken out again, setup %.3f -> %.3f ns, hold %.3f ns" $name $before \
+        $after $hold]
+      continue
+    }
+    puts [format "ECO: sg13g2_buf_4 after %s, setup %.3f -> %.3f ns at the slow corner" $name $before $after]
+  }
+}
+set eco_weak_list [eco_weak_outputs]
+
+# Least setup and hold slack through a RAM's data pins
+proc eco_ram_slacks { outputs inputs } {
+  set setup 1e9
+  set hold 1e9
+  foreach output $outputs {
+    set setup [expr { min($setup, [get_property $output slack_max]) }]
+    set hold [expr { min($hold, [get_property $output slack_min]) }]
+  }
+  foreach input $inputs {
+    if { ![get_property $input is_clock] } {
+      set setup [expr { min($setup, [get_property $input slack_max]) }]
+      set hold [expr { min($hold, [get_property $input slack_min]) }]
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc eco_ram_clocks { } {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+    if { ![get_property $pin is_clock] || [get_property $pin slew_max] < 0.25 } {
+      continue
+    }
+    set ram [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $ram -filter "direction==output"]
+    set inputs [get_pins -of_objects $ram -filter "direction==input"]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] || $drive >= 16 } {
+      puts "ECO: clock pin [get_full_name $pin] driven by $master, left"
+      continue
+    }
+    lassign [eco_ram_slacks $outputs $inputs] setup hold
+    set slew [get_property $pin slew_max]
+    set larger sg13g2_buf_[expr { 2 * $drive }]
+    replace_cell [get_cells [$inst getName]] $larger
+    lassign [eco_ram_slacks $outputs $inputs] setup_after hold_after
+    if { $setup_after <= $setup || ($hold_after < $::eco_setup_hold_floor && $hold_after < $hold) } {
+      replace_cell [get_cells [$inst getName]] $master
+      puts [format "ECO: %s %s -> %s undone, setup %.3f -> %.3f ns, hold %.3f ns" [$inst getName] $master \
+        $larger $setup $setup_after $hold_after]
+      continue
+    }
+    puts [format "ECO: %s %s -> %s, slew %.3f -> %.3f ns at %s, setup %.3f -> %.3f ns" [$inst getName] $master \
+      $larger $slew [get_property $pin slew_max] [get_full_name $pin] $setup $setup_after]
+  }
+}
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 report_worst_slack -max -digits 3
@@ -272,6 +411,14 @@ proc eco_slow_hold { } {
 eco_slow_hold
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Setup of release 1.1, after the repairs
+eco_weak_drivers $eco_weak_list
+report_worst_slack -max -digits 3
+eco_ram_clocks
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 
 # Group 0's shift window after the sizes
 window_check "this pass" $window_start
