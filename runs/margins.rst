@@ -1,5 +1,5 @@
-Trials eco-h1 and eco-h2: release 1.1's margins at the slow corner
-===================================================================
+Trials eco-h1 to eco-h5: release 1.1's margins and setup at the slow corner
+===========================================================================
 
 Release 1.2's targets ask for every margin of release 1.1 (run rel6) in
 every mode at both corners. Run rel11, the release run of release 1.2,
@@ -163,7 +163,132 @@ every figure but func setup and group 0's window is at release 1.1's or
 better. Func setup and the window stay where rel11 left them; the step
 does not work on them, and they keep their own rows in the pending list.
 
+Trials eco-h3 and eco-h4: func setup
+------------------------------------
+
+Func setup at the slow corner, +0.047 ns in rel11 and eco-h2 against
+release 1.1's +0.102 ns, has its own pending row after three attempts on
+the ECO's margin (``target-setup``). Nine endpoints of eco-h2 are under
++0.102 ns, on three kinds of path: six in ``u_solver``'s input select cone
+(``u_solver.input_select[1]`` to ``sum_im`` and ``model``, +0.047 to
++0.101 ns), behind ``_49156_``, a drive-1 AOI that drives 39 fF with a
+0.83 ns slew and takes 0.81 ns; the fold RAM 1 write data path
+(+0.068 ns), behind a drive-1 OAI with a 0.55 ns slew; and the coefficient
+RAM's read data (+0.076 and +0.101 ns), whose clock pin takes a 0.39 ns
+slew from a drive-4 buffer over 169 fF, which slows the RAM's clock to
+output (5.70 ns). A setup step in the second pass, after the margins
+step, gives each drive-1 output over 0.5 ns of slew on a path under
+0.15 ns in the ECO's view a drive-4 buffer beside it, and sizes up the
+driver of a RAM clock pin over 0.25 ns of slew once; each change is
+undone if the slack through the pin does not rise or hold at its loads
+falls under 0.12 ns where it was above.
+
+Trial eco-h3 (the step after the pass's repair, on rel11's routed top as
+above, 4 threads) logged::
+
+    ECO: 11 drive-1 outputs over 0.5 ns of slew on paths under 0.15 ns
+    ECO: sg13g2_buf_4 after _62785_/Y, setup 0.110 -> 0.438 ns at the slow corner
+    ECO: u_coef_store.u_coef_ram.u_macro_clock_driver22647 sg13g2_buf_4 -> sg13g2_buf_8, slew 0.392 -> 0.237 ns at u_coef_store.u_coef_ram.u_macro/A_CLK, setup 0.076 -> 0.217 ns
+    worst slack max 0.107
+    ECO: 42 instances new, resized or moved
+
+Sign-off (electrical, parasitics and slack PASS): the fold RAM write path
+and the coefficient RAM's read data rose above +0.11 ns, but the input
+select cone was not among the 11 outputs and read +0.040 ns
+(``sum_im[73]``), 0.007 ns below eco-h2 after the reroute. The pass's own
+repair had resized cells and swapped pins on that cone, and its view,
+which keeps the old parasitics on the swapped pins, read the cone above
+0.15 ns. Capture hold at the slow corner +0.188 ns, fast +0.099 ns; flat
+timing and the shift phase script PASS (group 0 0.525 and 0.314 ns).
+
+Trial eco-h4 moved the step before the pass's repair, where the view
+still agrees with sign-off. It chose 12 outputs, ``_49156_`` among them,
+and undid all 12: in that view every buffer read as a loss (``_49156_``
++0.034 to -0.172 ns, the others 0.02 to 0.32 ns), and the worst slack in
+session fell to -4.957 ns until they were taken out; after the pass's
+repair the same buffers read as gains (eco-h3). Why the view reads new
+nets so differently before and after the repair was not found (the ECO
+edits inside an incremental global route, which is one suspect). It was
+stopped in its detailed routing and decided only the order: outputs are
+chosen before the repair and buffered after it.
+
+Trial eco-h5
+------------
+
+As eco-h4's order: 12 outputs chosen before the repair, buffered after
+it. The step logged::
+
+    ECO: 12 drive-1 outputs over 0.5 ns of slew on paths under 0.15 ns
+    ECO: sg13g2_buf_4 after _49156_/Y, setup 0.167 -> 0.541 ns at the slow corner
+    ECO: sg13g2_buf_4 after _62785_/Y, setup 0.110 -> 0.438 ns at the slow corner
+    ECO: u_coef_store.u_coef_ram.u_macro_clock_driver22647 sg13g2_buf_4 -> sg13g2_buf_8, slew 0.392 -> 0.237 ns at u_coef_store.u_coef_ram.u_macro/A_CLK, setup 0.076 -> 0.217 ns
+
+Sign-off (electrical, parasitics and slack PASS): func setup at the slow
+corner +0.076 ns, at ``u_solver.model[46]``, then ``model[70]``
+(+0.088 ns) and ``model[22]`` (+0.100 ns): the input select cone's other
+branch, behind ``_55123_``, a drive-1 AOI with a 0.42 ns slew, under the
+step's 0.5 ns. Every other endpoint is above +0.11 ns. Capture setup
++0.448 ns, hold +0.188 ns at the slow corner (capture), +0.099 ns fast.
+
+Trial eco-h6
+------------
+
+As eco-h5 with the slew threshold at 0.4 ns: 19 outputs chosen, all kept,
+``_55123_`` among them (0.132 -> 0.195 ns in the view); 36 cells changed
+by the two steps, 50 with the pass's own. The changed flow file is the
+branch head's ``flow/jacksmelt/eco_again.tcl``.
+
+.. list-table:: Trial eco-h6 against run rel11 and release 1.1, the top (sign-off's checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (rel6)
+     - rel11
+     - eco-h6
+   * - Setup, slow: func, shift, capture
+     - +0.102, +4.138, +0.345 ns
+     - +0.047, +4.141, +0.303 ns
+     - +0.099, +4.141, +0.447 ns
+   * - Hold, slow: func, shift, capture
+     - +0.180 ns (worst)
+     - +0.134, +0.275, +0.108 ns
+     - +0.211, +0.275, +0.200 ns
+   * - Hold, typical and fast (worst of every mode)
+     - +0.121, +0.066 ns
+     - +0.143, +0.099 ns
+     - +0.166, +0.099 ns
+   * - Port register skew, func ``clk``: slow, typical, fast
+     - 0.212, 0.183, 0.180 ns
+     - 0.222, 0.174, 0.145 ns
+     - 0.175, 0.144, 0.121 ns
+   * - Port register skew, capture ``tck``, slow
+     - 0.325 ns
+     - 0.235 ns
+     - 0.236 ns
+
+Func setup misses release 1.1's +0.102 ns by 0.003 ns at
+``u_solver.model[46]`` (+0.099 ns), then ``model[70]`` (+0.111 ns); the
+fold RAM and coefficient RAM paths are above +0.12 ns. Flat timing (func setup +0.099 ns, capture
+setup +0.708 ns) and the shift phase script (group 0 0.525 ns slow,
+0.314 ns fast; every pair of groups at least 8.894 ns apart) PASS.
+
 Whole sign-off of eco-h2
 ------------------------
 
-Not yet run to its end when this record was written.
+``signoff run signoff/jacksmelt.toml -j 8`` in the trial's checkout (the
+branch head's files, build copied from rel11 with eco-h2's ECO result and
+rel11's partition sign-off), 13:31 to 14:59 UTC::
+
+    PASS  slack        57 of 57 items passed, 232 s
+    PASS  clocks       18 of 18 items passed, 329 s
+    PASS  power        4 of 4 items passed, 797 s
+    PASS  ir           2 of 2 items passed, 1006 s
+    PASS  lvs          12 of 12 items passed, 1285 s
+    PASS  drc          3 of 3 items passed, 3499 s
+    figures: ... power_mw=356.49 period_ns=7.518 setup_slack_ns=0.046537 hold_slack_ns=0.098912 ...
+    SIGNOFF PASS jacksmelt: 33 passed; not applicable: rebuilt
+
+Every check passed, the power goal among them. It is a whole sign-off of
+a trial's layout, not a release: the layout was not rebuilt from a clean
+checkout, and the shift-load power and IR runs and the project's own
+checks other than flat timing and shift phases were not run on it.

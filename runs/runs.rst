@@ -939,6 +939,42 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - electrical, slack and clocks PASS; release 1.1's margins met at the slow corner (port register skew 0.175 ns, capture setup +0.441 ns, hold +0.203 ns); every other figure as rel11's; flat timing and shift phases PASS (``margins.rst``)
+   * - eco-h3 (trial)
+     - jacksmelt
+     - as eco-h2 with a setup step after the margins step (drive-4 buffers after drive-1 outputs over 0.5 ns of slew on paths under 0.15 ns, RAM clock drivers over 0.25 ns of slew sized up), 4 threads; the same checks
+     - +0.040
+     - 0
+     - +0.099
+     -
+     -
+     - electrical and slack PASS; the fold RAM write path and the coefficient RAM's read data above +0.11 ns; the input select cone not chosen (the pass's repair left the view reading it above 0.15 ns), +0.040 ns (``margins.rst``)
+   * - eco-h4 (trial)
+     - jacksmelt
+     - the setup step before the pass's repair; stopped in detailed routing
+     -
+     -
+     -
+     -
+     -
+     - every buffer read as a loss before the repair and was taken out; decided the order (``margins.rst``)
+   * - eco-h5 (trial)
+     - jacksmelt
+     - outputs chosen before the repair, buffered after it; the same checks
+     - +0.076
+     - 0
+     - +0.099
+     -
+     -
+     - electrical and slack PASS; the cone's other branch (``u_solver.model[46]``) behind a drive-1 AOI at 0.42 ns of slew left at +0.076 ns (``margins.rst``)
+   * - eco-h6 (trial)
+     - jacksmelt
+     - as eco-h5 with a slew threshold of 0.4 ns (19 outputs); the same checks, then a whole sign-off of its result
+     - +0.099
+     - 0
+     - +0.099
+     -
+     -
+     - electrical and slack PASS; func setup +0.099 ns at ``u_solver.model[46]``, 0.003 ns short of release 1.1's +0.102 ns; every margin of release 1.1 else met (``margins.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1047,4 +1083,7 @@ records only. In the session of release 1.2, it passed all ten steps on
 commit ``666fc7d`` (the clock arrivals script, its ``make`` target and the
 records of rel9, two commits after the release commit ``f94f787``) in
 2,846 s at 6 cores with an empty HOME, beside run rel11; the commits after
-it change records and documents only.
+it change records and documents only. After release 1.2, it passed all ten
+steps on commit ``d8c2348`` (the ECO's margins step and the records of
+trials eco-h1 and eco-h2) in 1,542 s at 6 cores with an empty HOME, beside
+the trials; the CI does not reach the top's ECO.
