@@ -32,10 +32,15 @@ report_worst_slack -min -digits 3
 # repair, whose pin swaps leave this view reading those paths above
 # sign-off (trial eco-h3 missed the input select cone so), and buffered
 # after it, since before it this view read each buffer as a loss of 0.02 to
-# 0.3 ns (trial eco-h4).
+# 0.3 ns (trial eco-h4). That left u_solver.model[46] at +0.099 ns behind
+# a chain of 39 cells with no slow output (trial eco-h6), so drive-1 cells
+# with a drive-2 twin on the paths under eco_size_target, chosen the same
+# way, are sized up where it raises their slack: sign-off then read
+# +0.123 ns (trial eco-h7).
 set eco_setup_target 0.15
 set eco_setup_hold_floor 0.12
 set eco_setup_slew 0.4
+set eco_size_target 0.12
 
 # A pin named as the timing report prints it
 proc eco_report_pin { name } {
@@ -107,6 +112,56 @@ proc eco_weak_drivers { drivers } {
   }
 }
 set eco_weak_list [eco_weak_outputs]
+
+# Drive-1 cells with a drive-2 twin on paths under the size target
+proc eco_small_cells { } {
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $::eco_size_target -fields {fanout cap slew} -digits 3
+  set text [sta::redirect_string_end]
+  set cells {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s+\d+\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)/\S+\s+\((sg13g2_\w+)_1\)} \
+            $line -> name family] && ![string match *dlygate* $family]
+         && [[ord::get_db] findMaster ${family}_2] ne "NULL"
+         && [[[ord::get_db] findMaster ${family}_1] findMTerm CLK] eq "NULL" && [lsearch -exact $cells $name] < 0 } {
+      lappend cells $name
+    }
+  }
+  puts "ECO: [llength $cells] drive-1 cells with a drive-2 twin on paths under $::eco_size_target ns"
+  return $cells
+}
+set eco_small_list [eco_small_cells]
+
+# Each sized to drive 2, kept where it raises the slack through its output
+proc eco_size_cells { cells } {
+  set kept 0
+  foreach name $cells {
+    set cell [get_cells -quiet $name]
+    if { $cell eq "" } {
+      set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $cell eq "" } {
+      error "ECO: $name from the timing report not found"
+    }
+    set master [get_property $cell ref_name]
+    if { ![regexp {^(sg13g2_\w+)_1$} $master -> family] } {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set before [get_property $output slack_max]
+    set hold_before [eco_load_hold $output]
+    replace_cell $cell ${family}_2
+    set after [get_property $output slack_max]
+    set hold [eco_load_hold $output]
+    if { $after <= $before || ($hold < $::eco_setup_hold_floor && $hold < $hold_before) } {
+      replace_cell $cell $master
+      continue
+    }
+    incr kept
+  }
+  puts "ECO: $kept of [llength $cells] cells sized to drive 2"
+}
 
 # Least setup and hold slack through a RAM's data pins
 proc eco_ram_slacks { outputs inputs } {
@@ -414,6 +469,8 @@ report_worst_slack -min -digits 3
 
 # Setup of release 1.1, after the repairs
 eco_weak_drivers $eco_weak_list
+report_worst_slack -max -digits 3
+eco_size_cells $eco_small_list
 report_worst_slack -max -digits 3
 eco_ram_clocks
 report_worst_slack -max -digits 3
