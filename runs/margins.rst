@@ -1,4 +1,4 @@
-Trials eco-h1 to eco-h5: release 1.1's margins and setup at the slow corner
+Trials eco-h1 to eco-h7: release 1.1's margins and setup at the slow corner
 ===========================================================================
 
 Release 1.2's targets ask for every margin of release 1.1 (run rel6) in
@@ -272,6 +272,23 @@ fold RAM and coefficient RAM paths are above +0.12 ns. Flat timing (func setup +
 setup +0.708 ns) and the shift phase script (group 0 0.525 ns slow,
 0.314 ns fast; every pair of groups at least 8.894 ns apart) PASS.
 
+Trial eco-h7
+------------
+
+As eco-h6, and drive-1 cells with a drive-2 twin on the paths under
+0.12 ns, chosen before the pass's repair like the buffers, sized up after
+it where the slack through their output rises (41 of 52 kept; 91 cells
+changed with the pass's own). Sign-off (electrical, parasitics, slack and
+clocks PASS): func setup at the slow corner +0.123 ns (fold RAM 2 write
+data; ``u_solver.model[46]`` +0.166 ns), shift +4.141 ns, capture
++0.453 ns; hold at the slow corner +0.211 ns (func), +0.275 ns (shift),
++0.204 ns (capture), typical +0.165 ns, fast +0.098 ns; port register skew
+0.175, 0.144 and 0.121 ns in func, 0.237 ns in capture (slow). Flat timing
+(func setup +0.123 ns) and the shift phase script (group 0 0.525 ns slow,
+0.314 ns fast; pairs at least 8.894 ns apart) PASS. Every figure of the
+targets table but group 0's window is then at release 1.1's or better. No
+whole sign-off of eco-h7 was run.
+
 Whole sign-off of eco-h2
 ------------------------
 
@@ -292,3 +309,7 @@ Every check passed, the power goal among them. It is a whole sign-off of
 a trial's layout, not a release: the layout was not rebuilt from a clean
 checkout, and the shift-load power and IR runs and the project's own
 checks other than flat timing and shift phases were not run on it.
+
+The same command on eco-h6's result (``--out`` of its own, 15:37 to about
+17:05 UTC) ended ``SIGNOFF PASS jacksmelt: 33 passed; not applicable:
+rebuilt``.

@@ -974,7 +974,16 @@ its own extraction. Area is cells and macros, in square micrometres.
      - +0.099
      -
      -
-     - electrical and slack PASS; func setup +0.099 ns at ``u_solver.model[46]``, 0.003 ns short of release 1.1's +0.102 ns; every margin of release 1.1 else met (``margins.rst``)
+     - electrical and slack PASS; func setup +0.099 ns at ``u_solver.model[46]``, 0.003 ns short of release 1.1's +0.102 ns; every margin of release 1.1 else met; whole sign-off of its result SIGNOFF PASS, 33 checks (``margins.rst``)
+   * - eco-h7 (trial)
+     - jacksmelt
+     - as eco-h6, and drive-1 cells with a drive-2 twin on paths under 0.12 ns sized up after the repair; sign-off's electrical, parasitics, slack and clocks checks, flat timing, shift phases
+     - +0.123
+     - 0
+     - +0.098
+     -
+     -
+     - electrical, slack and clocks PASS; every setup, hold and port skew target of release 1.2 met (group 0's window not); flat timing and shift phases PASS; no whole sign-off (``margins.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1086,4 +1095,7 @@ records of rel9, two commits after the release commit ``f94f787``) in
 it change records and documents only. After release 1.2, it passed all ten
 steps on commit ``d8c2348`` (the ECO's margins step and the records of
 trials eco-h1 and eco-h2) in 1,542 s at 6 cores with an empty HOME, beside
-the trials; the CI does not reach the top's ECO.
+the trials; the CI does not reach the top's ECO. It passed all ten steps
+again on commit ``a5ea06a`` (the setup step and the records of trials
+eco-h3 to eco-h6) in 2,131 s at 6 cores with an empty HOME, beside
+trials eco-h6 and eco-h7.
