@@ -287,7 +287,10 @@ data; ``u_solver.model[46]`` +0.166 ns), shift +4.141 ns, capture
 (func setup +0.123 ns) and the shift phase script (group 0 0.525 ns slow,
 0.314 ns fast; pairs at least 8.894 ns apart) PASS. Every figure of the
 targets table but group 0's window is then at release 1.1's or better. No
-whole sign-off of eco-h7 was run.
+whole sign-off of eco-h7 was run. Its routed top is pictured in
+``jacksmelt_eco_h7_routed.png`` (the flow's picture script on its ECO
+result); the 91 changed cells do not show at that scale, and the layout
+looks as rel11's.
 
 Whole sign-off of eco-h2
 ------------------------
