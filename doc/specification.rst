@@ -516,7 +516,9 @@ Step 4 works as follows, and you can follow each part in the tree step's log:
 The leaf trim at global routing and the useful skew of the timing ECO may move a leaf again. Each
 move is kept only while group 0's window in shift (the late arrivals of every top register at
 the slow corner) stays within 0.5 ns or narrows, and each stage stops when it leaves the window
-over 0.5 ns and wider than it came in.
+over 0.5 ns and wider than it came in. The ECO's first pass trims the window's latest and
+earliest leaves to 0.48 ns after its body trim, and keeps its later moves within 0.48 ns, a
+margin for the shift phase script's reading and the second pass.
 
 Target latency
 ~~~~~~~~~~~~~~

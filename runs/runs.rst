@@ -984,6 +984,24 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - electrical, slack and clocks PASS; every setup, hold and port skew target of release 1.2 met (group 0's window not); flat timing and shift phases PASS; no whole sign-off (``margins.rst``)
+   * - window-edges-1 (probe)
+     - jacksmelt
+     - group 0's window read by leaf on rel11's first-pass result, then the edge step in session, 4 threads
+     -
+     -
+     -
+     -
+     -
+     - the latest 5 registers behind a drive-8 leaf on a slow drive-4 parent, about 70 early leaves within 0.03 ns of the body; a drive-1 trim cell no later than drive-2; the second version 0.480 ns in session (``window-edges.rst``)
+   * - eco-w1 (trial)
+     - jacksmelt
+     - both ECO passes on rel11's routed top, the first with the window edge step (goal and keep limit 0.48 ns), 4 threads; sign-off's electrical, parasitics, slack and clocks checks, flat timing, shift phases
+     - +0.132
+     - 0
+     - +0.101
+     -
+     -
+     - electrical, slack and clocks PASS; group 0 0.488 ns slow, 0.315 ns fast; every target of release 1.2 that these checks measure met; flat timing and shift phases PASS (``window-edges.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as

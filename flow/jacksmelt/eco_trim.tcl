@@ -190,6 +190,11 @@ set ::eco_window_start [window_report "before the ECO's trims" [window_measure]]
 set ring_steps [window_ring_follow u_test_clocks.u_ring_mux.u_cell {} {}]
 puts "ECO: $ring_steps delay gates at the ring clock mux's test input"
 window_trim u_test_clocks.u_ring_mux.u_cell
+
+# Edges to 0.02 ns inside the limit, for the shift phase script's reading and
+# the second pass; every later move is kept within that as well
+set ::window_keep_limit [expr { $::window_limit - 0.02 }]
+window_edges $::window_keep_limit
 set window [window_measure]
 window_report "before the useful skew trim" $window
 set moves {}

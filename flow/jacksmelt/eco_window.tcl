@@ -2,6 +2,10 @@
 
 # Settings are global because the route stage sources its hooks inside a proc
 set ::window_limit 0.5
+# A move is kept within this; the ECO sets it below the limit
+if { ![info exists ::window_keep_limit] } {
+  set ::window_keep_limit $::window_limit
+}
 set ::window_scene slow
 set ::window_clock group0_window
 set ::window_gate {u_test_clocks.g_group\[0\].u_shift_gate.u_cell/GCLK}
@@ -97,7 +101,7 @@ proc window_keep { arrivals_name pins undo label } {
   set before [lindex [window_spread $arrivals] 0]
   set trial [window_read $arrivals $pins]
   set after [lindex [window_spread $trial] 0]
-  if { $after <= $::window_limit || $after <= $before } {
+  if { $after <= $::window_keep_limit || $after <= $before } {
     set arrivals $trial
     return 1
   }
@@ -324,5 +328,151 @@ proc window_trim { ring_root } {
   }
   window_flow_mode
   puts "Window trim: $kept of $tried steps kept"
+  return $kept
+}
+
+# Trim the window's two edges down to a goal
+# After the body trim, the latest and earliest leaves are stepped one at a
+# time, the latest first. A late leaf takes a faster or no trim cell, a
+# stronger leaf buffer, or a stronger parent buffer when its slow input is
+# the cause; an early leaf a weaker leaf buffer, a delay gate for its trim
+# cell, or a drive-1 buffer ahead of it. A drive-1 buffer for a drive-2 trim
+# cell ahead of a drive-4 leaf was no later (the parent sees less load). An
+# early step is made only while the leaf's latest register stays 0.1 ns
+# before group 0's latest. A step that widens the window is undone
+# and not tried again.
+proc window_edge_late { leaf } {
+  set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
+  set faster [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 \
+    sg13g2_buf_1 sg13g2_buf_2]
+  set moves {}
+  set cell [window_trim_cell $leaf]
+  if { $cell ne "" && [dict exists $faster [[$cell getMaster] getName]] } {
+    set old [[$cell getMaster] getName]
+    lappend moves [list [$cell getName] $old [dict get $faster $old] "trim cell ahead of [$leaf getName]"]
+  }
+  set old [[$leaf getMaster] getName]
+  if { [dict exists $stronger $old] } {
+    lappend moves [list [$leaf getName] $old [dict get $stronger $old] "leaf"]
+  }
+  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  if { $driver ne "NULL" } {
+    set parent [$driver getInst]
+    set old [[$parent getMaster] getName]
+    if { [dict exists $stronger $old] } {
+      lappend moves [list [$parent getName] $old [dict get $stronger $old] "parent of [$leaf getName]"]
+    }
+  }
+  return $moves
+}
+
+proc window_edge_early { leaf } {
+  set weaker [dict create sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2]
+  set moves {}
+  set old [[$leaf getMaster] getName]
+  if { [dict exists $weaker $old] } {
+    lappend moves [list [$leaf getName] $old [dict get $weaker $old] "leaf"]
+  }
+  set net [[$leaf findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" && [llength [$net getITerms]] == 2 } {
+    set cell [$driver getInst]
+    set old [[$cell getMaster] getName]
+    if { $old in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} } {
+      lappend moves [list [$cell getName] $old sg13g2_dlygate4sd1_1 "trim cell ahead of [$leaf getName]"]
+    }
+  } else {
+    lappend moves [list [$leaf getName] insert sg13g2_buf_1 "ahead of [$leaf getName]"]
+  }
+  return $moves
+}
+
+proc window_edges { goal } {
+  set leaf_of [dict create]
+  set members [dict create]
+  foreach pin [window_pins] {
+    set leaf [window_leaf_of $pin]
+    if { $leaf ne "" } {
+      dict set leaf_of [get_full_name $pin] [$leaf getName]
+      dict lappend members [$leaf getName] $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set failed {}
+  set kept 0
+  set tried 0
+  window_shift_mode
+  set arrivals [window_read {} [window_pins]]
+  for { set step 0 } { $step < 120 } { incr step } {
+    lassign [window_spread $arrivals] spread earliest latest
+    if { $spread <= $goal } {
+      break
+    }
+    set late [dict get $arrivals $latest]
+    set move ""
+    foreach side {late early} pin [list $latest $earliest] {
+      if { ![dict exists $leaf_of $pin] } {
+        continue
+      }
+      set name [dict get $leaf_of $pin]
+      set leaf [$block findInst $name]
+      if { $side eq "early" } {
+        set last [tcl::mathfunc::max {*}[lmap p [dict get $members $name] {
+          dict get $arrivals [get_full_name $p] }]]
+        if { $last > $late - 0.1 } {
+          continue
+        }
+      }
+      foreach candidate [window_edge_$side $leaf] {
+        if { [lsearch -exact $failed $candidate] < 0 } {
+          set move [concat $candidate $name]
+          break
+        }
+      }
+      if { $move ne "" } {
+        break
+      }
+    }
+    if { $move eq "" } {
+      break
+    }
+    lassign $move cell old new label name
+    set pins [dict get $members $name]
+    if { $old eq "insert" } {
+      set leaf [$block findInst $name]
+      lassign [$leaf getLocation] x y
+      insert_buffer -buffer_cell $new -load_pins [get_pins $name/A] -buffer_name window_edge \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set added [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+      set undo [list remove_buffers [get_cells [$added getName]]]
+      set text "$new $label"
+    } else {
+      replace_cell [get_cells $cell] $new
+      set undo [list replace_cell [get_cells $cell] $old]
+      set text "$cell $old to $new, $label"
+      # A parent moves every leaf below it
+      if { [string match "parent of*" $label] } {
+        set pins {}
+        if { [dict exists $members $cell] } {
+          lappend pins {*}[dict get $members $cell]
+        }
+        foreach iterm [[[[$block findInst $cell] findITerm X] getNet] getITerms] {
+          set below [[$iterm getInst] getName]
+          if { [dict exists $members $below] } {
+            lappend pins {*}[dict get $members $below]
+          }
+        }
+      }
+    }
+    incr tried
+    if { [window_keep arrivals $pins $undo $text] } {
+      incr kept
+      puts [format "Window edge: %s kept, group 0 %.3f ns" $text [lindex [window_spread $arrivals] 0]]
+    } else {
+      lappend failed [lrange $move 0 3]
+    }
+  }
+  window_flow_mode
+  puts [format "Window edges: %d of %d steps kept, goal %.3f ns" $kept $tried $goal]
   return $kept
 }
