@@ -995,13 +995,13 @@ its own extraction. Area is cells and macros, in square micrometres.
      - the latest 5 registers behind a drive-8 leaf on a slow drive-4 parent, about 70 early leaves within 0.03 ns of the body; a drive-1 trim cell no later than drive-2; the second version 0.480 ns in session (``window-edges.rst``)
    * - eco-w1 (trial)
      - jacksmelt
-     - both ECO passes on rel11's routed top, the first with the window edge step (goal and keep limit 0.48 ns), 4 threads; sign-off's electrical, parasitics, slack and clocks checks, flat timing, shift phases
+     - both ECO passes on rel11's routed top, the first with the window edge step (goal and keep limit 0.48 ns), 4 threads; sign-off's electrical, parasitics, slack and clocks checks, flat timing, shift phases, then a whole sign-off at 6 threads
      - +0.132
      - 0
      - +0.101
      -
      -
-     - electrical, slack and clocks PASS; group 0 0.488 ns slow, 0.315 ns fast; every target of release 1.2 that these checks measure met; flat timing and shift phases PASS (``window-edges.rst``)
+     - electrical, slack and clocks PASS; group 0 0.488 ns slow, 0.315 ns fast; every target of release 1.2 that these checks measure met; flat timing and shift phases PASS; whole sign-off of its result SIGNOFF PASS, 33 checks, 356.39 mW (``window-edges.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as

@@ -177,8 +177,31 @@ Sign-off's checks and the own scripts::
      - 105.89 ps, limit 150 ps
 
 Every figure of release 1.2's targets table that these checks measure is
-met in eco-w1, group 0's window at 0.488 ns among them. The power and
-clock network figures were not measured by these checks.
+met in eco-w1, group 0's window at 0.488 ns among them. The clock
+network's power was not measured; the total is in the whole sign-off below.
+
+Whole sign-off of eco-w1
+------------------------
+
+``signoff run signoff/jacksmelt.toml -j 6`` in the trial's checkout (the
+branch head's files with the edge step, the build of the eco-h trials
+with rel11's partition and its sign-off), on eco-w1's ECO result, 19:58 to
+21:20 UTC::
+
+    PASS  slack        57 of 57 items passed, 336 s
+    PASS  clocks       18 of 18 items passed, 610 s
+    PASS  power        4 of 4 items passed, 752 s
+    PASS  ir           2 of 2 items passed, 1183 s
+    PASS  lvs          12 of 12 items passed, 1537 s
+    PASS  drc          3 of 3 items passed, 4306 s
+    figures: ... power_mw=356.39 period_ns=7.518 setup_slack_ns=0.13197 ...
+    SIGNOFF PASS jacksmelt: 33 passed; not applicable: rebuilt
+
+Every check passed, the power goal among them (356.39 mW against rel11's
+356.48 mW). It is a whole sign-off of a trial's layout, not a release: the
+layout was not rebuilt from a clean checkout, and the shift-load power and
+IR runs and the project's own checks other than flat timing and shift
+phases were not run on it.
 
 Open
 ----
