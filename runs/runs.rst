@@ -984,6 +984,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - electrical, slack and clocks PASS; every setup, hold and port skew target of release 1.2 met (group 0's window not); flat timing and shift phases PASS; no whole sign-off (``margins.rst``)
+   * - rel12
+     - both
+     - release 1.2.1: ``make signoff RECORD=--record`` of ``cbbe9a0`` from a clean clone, then ``make release``, ``make grid-drop`` and ``make views``
+     - +0.123
+     - 0
+     - +0.098
+     -
+     - clean
+     - SIGNOFF PASS at both levels (31 and 32 checks) and in the release bars (32 and 33); every own check PASS; every target of release 1.2 met but group 0's window (0.525 ns slow, 0.314 ns fast) (``rel12.rst``)
    * - window-edges-1 (probe)
      - jacksmelt
      - group 0's window read by leaf on rel11's first-pass result, then the edge step in session, 4 threads
@@ -1116,4 +1125,6 @@ trials eco-h1 and eco-h2) in 1,542 s at 6 cores with an empty HOME, beside
 the trials; the CI does not reach the top's ECO. It passed all ten steps
 again on commit ``a5ea06a`` (the setup step and the records of trials
 eco-h3 to eco-h6) in 2,131 s at 6 cores with an empty HOME, beside
-trials eco-h6 and eco-h7.
+trials eco-h6 and eco-h7. It passed all ten steps on commit ``b9a465a``
+(the window edge step and the records of trial eco-w1) in 1,859 s at 6
+cores with an empty HOME, beside run rel12.
