@@ -343,8 +343,7 @@ proc window_trim { ring_root } {
 # and not tried again.
 proc window_edge_late { leaf } {
   set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8]
-  set faster [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 \
-    sg13g2_buf_1 sg13g2_buf_2]
+  set faster [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2]
   set moves {}
   set cell [window_trim_cell $leaf]
   if { $cell ne "" && [dict exists $faster [[$cell getMaster] getName]] } {
