@@ -180,6 +180,10 @@ Every figure of release 1.2's targets table that these checks measure is
 met in eco-w1, group 0's window at 0.488 ns among them. The clock
 network's power was not measured; the total is in the whole sign-off below.
 
+Its routed top is pictured in ``jacksmelt_eco_w1_routed.png`` (the flow's
+picture script on its ECO result); the changed cells do not show at that
+scale, and the layout looks as rel11's.
+
 Whole sign-off of eco-w1
 ------------------------
 
