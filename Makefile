@@ -134,9 +134,10 @@ signoff-jacksmelt: layout-jacksmelt
 # Own checks: what sign-off does not measure
 # Each needs the levels' sign-off runs (netlists, parasitics, IR figures) and fails on a missing input.
 .PHONY: own-checks reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum
+.PHONY: antenna-strict antenna-cases
 own-checks:
 	@status=0; \
-	for check in reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum; do \
+	for check in reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum antenna-strict; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
 	done; \
 	exit $$status
@@ -164,6 +165,15 @@ shift-phases:
 
 ir-sum:
 	python3 scripts/ir_sum.py
+
+# Antenna ratios of the top's layout with drivers counted only where they join
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds build/flow/jacksmelt/eco/results/6_final.gds --top jacksmelt
+
+# The strict antenna check on three one-gate layouts, two of which must fail
+PYTHON_EXE ?= python3
+antenna-cases:
+	$(PYTHON_EXE) scripts/antenna_cases.py
 
 # Clock arrivals at every register, flat, func and capture at both corners (a figure, not a check)
 .PHONY: clock-arrivals
