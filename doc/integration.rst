@@ -453,27 +453,27 @@ rel3-signoff-chan and rel6-signoff-chan). Its outline, signal pins and logic are
 Top clock arrivals
 ==================
 
-The top's tree was rebuilt for release 1.2 (specification, section Clock trees). Run rel11, the
-release run, read its arrivals flat on sign-off's parasitics with ``make clock-arrivals``
+The top's tree was rebuilt for release 1.2 (specification, section Clock trees). Run rel13, the
+release run of release 1.2.2, read its arrivals flat on sign-off's parasitics with ``make clock-arrivals``
 (``scripts/clock_arrivals.tcl``): late rising edges, source latency zero, each counted from the
 clock edge that launches it, RAMs and clock gates left out. A partition pin is read at the first
 cell inside the partition.
 
-.. list-table:: Top clock arrivals, run rel11
+.. list-table:: Top clock arrivals, run rel13
    :header-rows: 1
 
    * - Arrival
      - Slow corner
      - Fast corner
    * - ``clk`` at the four partition ``clk`` pins
-     - 1.543 to 1.624 ns
-     - 0.724 to 0.727 ns
+     - 1.536 to 1.624 ns
+     - 0.721 to 0.727 ns
    * - ``clk`` at the top's registers
-     - 3.283 to 3.808 ns
-     - 1.421 to 1.736 ns
+     - 3.298 to 3.754 ns
+     - 1.423 to 1.737 ns
    * - ``clk`` at the partitions' registers
-     - 3.516 to 4.093 ns
-     - 1.575 to 1.787 ns
+     - 3.509 to 4.093 ns
+     - 1.572 to 1.787 ns
    * - ``ring_clk`` at the ring registers
      - 2.533 to 2.927 ns
      - 1.036 to 1.220 ns
@@ -481,8 +481,8 @@ cell inside the partition.
      - 1.763 to 2.301 ns
      - 0.811 to 0.985 ns
    * - ``tck`` at the top's registers, capture (the test clock divider's five at 0.26 to 0.62 ns)
-     - latest 4.844 ns
-     - latest 1.970 ns
+     - latest 4.803 ns
+     - latest 1.964 ns
 
 Add the partition's own insertion delay to the pin arrival for the partition's registers.
 

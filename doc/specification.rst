@@ -529,9 +529,10 @@ exchange data with them every cycle, so the top's registers share one target lat
 the partitions' register latency. The trunk from the ``clk`` pin (at x = 440 um on the south
 edge) to the split runs about 3.4 mm, and from the split to each pin pair about 575 um, with a
 drive-16 repeater at most every 600 um, which puts the pins near 1.7 ns and the target near
-4.0 ns at the slow corner. In run rel11 (release 1.2) ``clk`` reaches the first cell inside
-each partition at 1.543 to 1.624 ns and the latest top register at 3.808 ns at the slow corner, timed
-flat on sign-off's parasitics (``make clock-arrivals``); run rel7 read the latest top register
+4.0 ns at the slow corner. In run rel13 (release 1.2.2) ``clk`` reaches the first cell inside
+each partition at 1.536 to 1.624 ns and the latest top register at 3.754 ns at the slow corner, timed
+flat on sign-off's parasitics (``make clock-arrivals``; run rel11, release 1.2, read 1.543 to
+1.624 ns and 3.808 ns); run rel7 read the latest top register
 at 4.13 ns behind fold RAM 1's leaves, which run rel8 moved to branches on their own side.
 
 Clock power
@@ -567,7 +568,8 @@ f (0.192 mW per pF at 1.2 V and 133 MHz) plus the cells' internal power.
 
 Release 1.1's tree spent 58.42 mW, of which 36.2 mW in drive-16 leaf and tree buffers and
 21.4 mW in 2,910 trim cells (run base-1-power). The budget holds only with drive-4 leaves and small
-trim cells. The new tree spends 17.60 mW in 1,843 cells in run rel11 (18.87 mW in run rel7).
+trim cells. The new tree spends 17.53 mW in 1,844 cells in run rel13, release 1.2.2 (17.60 mW in
+1,843 cells in run rel11, 18.87 mW in run rel7).
 
 Port timing
 -----------

@@ -8,6 +8,22 @@ exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
 Runs of record
 --------------
 
+On the layouts of run rel13, release 1.2.2 (exports of rel13-signoff-chan
+and rel13-signoff-top), every own check of the release commit passes: the
+four-state reset (3,664 samples, none unknown), scan shift through all 20
+chains, the scan inputs, the chains (4 x 1,168 and 662 or 663), flat
+timing (setup +0.129 ns func slow), the shift phases (group 0 0.488 ns
+slow and 0.315 ns fast, pairs at least 8.896 ns apart), the IR sum
+(1.4015% at 1.25 times the load) and the grid drop at both levels and loads
+(``rel13.rst``). The strict antenna check, added after that commit, fails
+on rel13's top (``antenna-strict.rst``)::
+
+    slow_1p08V_125C  0      shift_clk0        4672     4.052     4.969     0.488
+    fast_1p32V_m40C  0      shift_clk0        4672     1.556     2.035     0.315
+    shift_phases: PASS: 5 groups at 2 corners
+    antenna_strict: 4 gates at or over 200, worst 256.2; 2 up to 220, 2 over; 0 items of other rules
+    antenna_strict: FAIL: 2 gates over 220 and 0 items of other rules
+
 On the layouts of run rel11, release 1.2 (exports of rel11-signoff-chan and
 rel11-signoff-top), every own check passes: the four-state reset (3,664
 samples, none unknown), scan shift through all 20 chains, the scan inputs,

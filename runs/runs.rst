@@ -1011,6 +1011,33 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - electrical, slack and clocks PASS; group 0 0.488 ns slow, 0.315 ns fast; every target of release 1.2 that these checks measure met; flat timing and shift phases PASS; whole sign-off of its result SIGNOFF PASS, 33 checks, 356.39 mW (``window-edges.rst``)
+   * - rel13
+     - both
+     - release 1.2.2: ``make signoff RECORD=--record`` of ``f34a1e5`` (the window edge step) from a clean clone, then ``make release``, ``make views`` and ``make grid-drop``; a new, faster machine
+     - +0.132
+     - 0
+     - +0.101
+     -
+     - clean
+     - SIGNOFF PASS at both levels (31 and 32 checks) and in the release bars (32 and 33); every own check PASS; every target of release 1.2 met, group 0's window 0.488 ns slow and 0.315 ns fast (``rel13.rst``)
+   * - antenna-chan-1, antenna-chan-2, antenna-chan-kit (probes)
+     - channelizer
+     - the strict antenna copy of the kit's deck on rel13's partition alone, deep and flat, and the kit's own deck
+     -
+     -
+     -
+     -
+     -
+     - strict: 2 gates at 256.2 (history RAM ``A_ADDR[7]``), 2 at 202.4 (input ``wt_data[2]``, no driver alone), the same in both modes; kit's deck: the 2 at 202.4 only (``antenna-strict.rst``)
+   * - antenna-top-1, antenna-top-2, antenna-clip-1 (probes)
+     - jacksmelt
+     - the strict antenna check on rel13's top before and after its ECO (deep), and on a flat clip round a partition input
+     -
+     -
+     -
+     -
+     -
+     - FAIL: the partitions' history RAM ``A_ADDR[7]`` net at 256.2; the coefficient RAM's address net at 201.2 stands; the partitions' ``wt_data[2]`` not flagged at the top (``antenna-strict.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1072,8 +1099,11 @@ top's new clock tree for release 1.2 has its trials, the breakdown of
 release 1.1's clock power and the window guard's probes in ``tree.rst``,
 its first whole run in ``rel7.rst``, and its second, with the trials that
 followed it, in ``rel8.rst``, run rel9 and its ECO trials in ``rel9.rst``,
-release 1.2's run rel11 in ``rel11.rst``, and the trials of the ECO's
-margins step on rel11's routed top in ``margins.rst``. The
+release 1.2's run rel11 in ``rel11.rst``, the trials of the ECO's
+margins step on rel11's routed top in ``margins.rst``, release 1.2.1's run
+rel12 in ``rel12.rst``, the window edge step's probe and trial in
+``window-edges.rst``, release 1.2.2's run rel13 in ``rel13.rst`` and the
+strict antenna check's probes in ``antenna-strict.rst``. The
 worst paths of the runs of record are in ``worst-paths.rst``. The placed top
 is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
 its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
@@ -1127,4 +1157,6 @@ again on commit ``a5ea06a`` (the setup step and the records of trials
 eco-h3 to eco-h6) in 2,131 s at 6 cores with an empty HOME, beside
 trials eco-h6 and eco-h7. It passed all ten steps on commit ``b9a465a``
 (the window edge step and the records of trial eco-w1) in 1,859 s at 6
-cores with an empty HOME, beside run rel12.
+cores with an empty HOME, beside run rel12. In the session of release 1.2.2, on a new machine with ``signoff``
+1.6d, it passed all ten steps on commit ``f34a1e5`` (the release commit)
+in 1,100 s at 6 cores with an empty HOME, beside run rel13.

@@ -65,6 +65,7 @@ def read_report(path):
     items = []
     for item in tree.getroot().iter("item"):
         category = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell") or "?"
         values = {}
         polygon = None
         for value in item.iter("value"):
@@ -76,7 +77,7 @@ def read_report(path):
                 polygon = text
             else:
                 fail(f"unparsed value '{text}' in {category}")
-        items.append((category, polygon, values))
+        items.append((category, f"{cell} {polygon}", values))
     return items
 
 
@@ -106,6 +107,8 @@ parser.add_argument("--gds", default=f"{ROOT}/build/flow/jacksmelt/eco/results/6
 parser.add_argument("--top", default="jacksmelt")
 parser.add_argument("--out", default=f"{ROOT}/build/scripts/antenna_strict")
 parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds")
+parser.add_argument("--mode", choices=["deep", "flat"], default="flat",
+                    help="flat judges each net whole across the partitions' edges")
 arguments = parser.parse_args()
 
 pdk_root = os.environ.get("PDK_ROOT")
@@ -116,6 +119,7 @@ if not os.path.isfile(kit_deck):
     fail(f"no deck at {kit_deck}")
 if not os.path.isfile(arguments.gds):
     fail(f"no layout at {arguments.gds}")
+arguments.out = os.path.abspath(arguments.out)
 os.makedirs(arguments.out, exist_ok=True)
 deck = os.path.join(arguments.out, "antenna_strict.drc")
 report = os.path.join(arguments.out, "antenna.lyrdb")
@@ -125,11 +129,12 @@ for stale in (report, log):
         os.remove(stale)
 strict_deck(kit_deck, deck)
 
-say(f"strict deck on {arguments.gds} ({arguments.top})")
+say(f"strict deck on {arguments.gds} ({arguments.top}, {arguments.mode})")
 try:
     with open(log, "w") as handle:
         result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={arguments.gds}",
-                                 "-rd", f"topcell={arguments.top}", "-rd", f"report={report}"],
+                                 "-rd", f"topcell={arguments.top}", "-rd", f"report={report}",
+                                 "-rd", f"run_mode={arguments.mode}"],
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
 except subprocess.TimeoutExpired:
     fail(f"deck ran over {arguments.timeout} s")
@@ -145,7 +150,7 @@ gates, misses = judge(read_report(report))
 over = 0
 standing = 0
 with open(os.path.join(arguments.out, "gates.tsv"), "w") as handle:
-    handle.write("ratio\tlayer\tgate\n")
+    handle.write("ratio\tlayer\tcell and gate\n")
     for polygon, (ratio, layer) in sorted(gates.items(), key=lambda entry: -entry[1][0]):
         handle.write(f"{ratio:.1f}\t{layer}\t{polygon}\n")
         if ratio > METAL_STAND:

@@ -1,0 +1,119 @@
+Strict antenna check on release 1.2.2
+=====================================
+
+Sign-off's antenna check passes on release 1.2.2 (rel13-signoff-chan,
+rel13-signoff-top). The kit's KLayout antenna deck counts a net as
+protected when any diffusion of at least 0.16 um2 joins it, on whatever
+layer. A gate whose driver joins only through a higher metal then passes,
+although while the lower metals are etched the gate sees their whole area
+with no diode. The tool guide's closing notes for the kit (section
+ihp-sg13g2) give a stricter copy of the deck for this, and let a metal
+ratio up to 220 stand against the limit of 200.
+
+The check
+---------
+
+``scripts/antenna_strict.py`` (``make antenna-strict``) builds that copy
+at run time from the kit's deck, outside the repository: each layer's area
+counts only while no diffusion has joined the gate's net up to that layer,
+and every net is judged without the diode allowance. It reads every item
+of KLayout's report, sums each gate's metal ratios up to the layer of the
+item, and fails on a gate over 220, on any item of another rule, on a
+value it cannot parse, on a missing report and on a deck whose edits do
+not match. ``--mode`` chooses KLayout's hierarchical (deep, the kit's
+default) or flat evaluation.
+
+``make antenna-cases`` writes three one-gate layouts, each a gate on
+100 um of Metal1 (ratio 232), and runs the check on them::
+
+    antenna_cases: driver none   exit 1, expected 1, as expected: antenna_strict: FAIL: 1 gates over 220 and 0 items of other rules
+    antenna_cases: driver metal1 exit 0, expected 0, as expected: antenna_strict: PASS
+    antenna_cases: driver metal2 exit 1, expected 1, as expected: antenna_strict: FAIL: 1 gates over 220 and 0 items of other rules
+
+The kit's own deck gives no item on the third layout, whose driver joins
+only on Metal2. A hand-made pair of layouts, one child cell placed twice
+with a driver joined in the parent beside one copy only, gave the one
+unprotected copy in both deep and flat mode, so deep mode judges each
+placement of a partition in its own context.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Mode
+     - Time
+     - Result
+   * - antenna-chan-1
+     - rel13's partition after its ECO, alone
+     - deep
+     - 5 min
+     - 4 gates at or over 200: 2 at 256.2, 2 at 202.4; FAIL
+   * - antenna-chan-kit
+     - the same, the kit's own deck
+     - deep
+     - 6 min
+     - 2 gates (the two at 202.4), no diode on the net
+   * - antenna-chan-2
+     - the same
+     - flat
+     - 26 min
+     - as antenna-chan-1
+   * - antenna-top-1
+     - rel13's top before its ECO
+     - deep
+     - 17 min
+     - 2 gates at 256.2 in the partition's cell, 2 at 201.2 in the top's; FAIL
+   * - antenna-top-2
+     - rel13's top after its ECO (the layout of record)
+     - deep
+     - 23 min, 3.4 GB
+     - as antenna-top-1: FAIL, 2 gates over 220
+   * - antenna-clip-1
+     - a 700 x 600 um flat clip of rel13's top round ``u_chan0``'s ``wt_data[2]`` and its driver
+     - flat and deep
+     - 3 min
+     - ``u_chan0``'s ``wt_data[2]`` gates not flagged (nets cut by the clip flag elsewhere)
+
+The gates at 256.2 lie in the partition's history RAM
+(``u_pfb.u_history_memory.u_macro``), at its ``A_ADDR[7]`` input. The net
+runs about 500 um from its drive-8 buffer ``wire8844`` to the RAM's pin,
+with 129 um2 of Metal5 and 74 um2 of Metal4; the RAM's gates reach the pin
+through Metal2 to Metal4, and the driver joins only through Metal5. Up to
+Metal4 the gate sees 256 times its area (Metal2 82, Metal4 172) with no
+diffusion. The flow's antenna repair reads the RAM's abstract, sign-off's antenna
+check passes, and the kit's deck counts the driver's diffusion at any
+layer; none of them flags the net. The same net is in each of
+the four partitions.
+
+The gates at 202.4 in the partition alone are the hold delay cell
+behind the partition input ``wt_data[2]``, whose net climbs to Metal5
+inside the partition; alone, the partition has no driver on that net. At
+the top each partition's pin joins the top's driver and two of the diodes
+that the top's route stage puts at the partitions' edges, and neither the
+whole top's deep run nor the flat clip flags them.
+
+The gates at 201.2 in the top's cell are the coefficient RAM's
+(``u_coef_store.u_coef_ram.u_macro``) address input at the top's
+x 411 um, whose net carries 48.5 um2 of Metal3 before its driver joins
+through Metal4. The ratio is under 220 and stands.
+
+Open
+----
+
+- The strict check fails on release 1.2.2's layout: the history RAM's
+  ``A_ADDR[7]`` net, 256 against the limit of 200, in each partition. The
+  fix belongs to the partition's flow: a diode beside each RAM input whose
+  net climbs above the RAM's own pin layers before its driver joins, or a
+  layer limit on those nets. Either changes the partition's layout and
+  needs a new release run, and neither was made.
+- The check is one of ``make own-checks`` from the commit after release
+  1.2.2; release 1.2.2's own run did not include it.
+- The coefficient RAM's address net at 201.2 stands by the tool guide's
+  allowance, not by the limit of 200.
+- A flat run of the whole top was not made (the flat partition took five
+  times the deep one); the deep run and the hand-made cases are the
+  evidence that deep mode judges each partition placement in its context.
