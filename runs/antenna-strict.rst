@@ -85,8 +85,9 @@ with 129 um2 of Metal5 and 74 um2 of Metal4; the RAM's gates reach the pin
 through Metal2 to Metal4, and the driver joins only through Metal5. Up to
 Metal4 the gate sees 256 times its area (Metal2 82, Metal4 172) with no
 diffusion. The flow's antenna repair reads the RAM's abstract, sign-off's antenna
-check passes, and the kit's deck counts the driver's diffusion at any
-layer; none of them flags the net. The same net is in each of
+check passes, and the kit's deck, which counts the driver's diffusion at
+any layer, does not flag the net on the partition (antenna-chan-kit; the
+kit's deck was not run on the top). The same net is in each of
 the four partitions.
 
 The gates at 202.4 in the partition alone are the hold delay cell
@@ -101,15 +102,67 @@ The gates at 201.2 in the top's cell are the coefficient RAM's
 x 411 um, whose net carries 48.5 um2 of Metal3 before its driver joins
 through Metal4. The ratio is under 220 and stands.
 
+Trial antenna-fix-1
+-------------------
+
+One fix was tried on the partition alone, in a scratch checkout of
+commit ``1fa0512`` whose partition flow had a diode step before global
+routing (8 threads, 04:33 to 05:14 UTC): beside each input of each RAM
+whose net is not driven by a tie cell, one ``sg13g2_antennanp`` joined to
+the net, then ``global_connect`` and ``detailed_placement``, as the top's
+route stage does at the partitions' edges. The step, as tried::
+
+    foreach inst [$block getInsts] {
+      if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+        # skip nets driven by sg13g2_tie*
+        lassign [$iterm getAvgXY] found x y
+        set cell [odb::dbInst_create $block $diode "ram_diode_$count"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+      }
+    }
+
+Its lines and results::
+
+    Antennas: 130 diodes at the RAM inputs
+    max displacement           39.4 u
+    [INFO DRT-0199]   Number of violations = 0.
+    antenna_strict: 0 gates at or over 200, worst 0.0; 0 up to 220, 0 over; 0 items of other rules
+    antenna_strict: PASS
+    fail setup/func/slow_1p08V_125C: -0.18621 ns (at least 0), u_fft.g_stage[2].position[5]$_DFF_P_/Q to u_fft.g_stage[2].g_registers.u_stage.delay_re[0][14]$_DFF_P_/D; 4 of 5430 endpoints miss, by 0.4125 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.018826 ns (at least 0), u_fft.g_stage[1].g_memory.u_stage.u_delay_memory.read_enable_q$_DFF_P_/Q to u_pfb.u_history_memory.u_macro/B_REN; 2 of 5430 endpoints miss, by 0.02672 ns in all
+
+The strict check passes on the partition with the diodes, but the
+partition no longer meets timing. Legalizing the diodes beside the RAM
+pins moved cells by up to 39 um. Global routing read func setup at
+-0.208 ns (rel13's partition -0.477 ns), and the partition's ECO, which
+took rel13's partition to +0.129 ns at sign-off (+0.366 ns in the flow's
+final report), left the trial at +0.108 ns in the flow's final report and
+-0.186 ns at sign-off, with hold at -0.019 ns on the history RAM's
+``B_REN``, whose net now carries two diodes, one for each of the two pins
+it drives. Why the ECO's view and sign-off part by 0.29 ns here was not
+read further. Sign-off gave ``SIGNOFF FAIL channelizer (not signed off):
+30 passed; failed: slack, record``: the record check compares with
+release 1.2.2's recorded figures, and every other check passed, DRC
+(916 s), LVS, antenna, routing, electrical, IR and power among them. The step was not
+kept: a release with it needs the partition's closure again (one diode
+for each net, placed before the tree and timing repair rather than after
+them), then the top and a whole release run.
+
 Open
 ----
 
 - The strict check fails on release 1.2.2's layout: the history RAM's
-  ``A_ADDR[7]`` net, 256 against the limit of 200, in each partition. The
-  fix belongs to the partition's flow: a diode beside each RAM input whose
-  net climbs above the RAM's own pin layers before its driver joins, or a
-  layer limit on those nets. Either changes the partition's layout and
-  needs a new release run, and neither was made.
+  ``A_ADDR[7]`` net, 256 against the limit of 200, in each partition. A
+  diode at the RAM inputs clears it on the partition alone (trial
+  antenna-fix-1) but costs the partition's timing as tried; the fix needs
+  the partition's closure again and a new release run, neither of which
+  was made.
 - The check is one of ``make own-checks`` from the commit after release
   1.2.2; release 1.2.2's own run did not include it.
 - The coefficient RAM's address net at 201.2 stands by the tool guide's

@@ -1038,6 +1038,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - FAIL: the partitions' history RAM ``A_ADDR[7]`` net at 256.2; the coefficient RAM's address net at 201.2 stands; the partitions' ``wt_data[2]`` not flagged at the top (``antenna-strict.rst``)
+   * - antenna-fix-1 (trial)
+     - channelizer
+     - the partition's flow with a diode beside each driven RAM input before global routing (130 diodes), ECO, sign-off, 8 threads
+     - -0.186
+     -
+     - -0.019
+     -
+     - clean
+     - strict antenna check PASS (no gate at 200); SIGNOFF FAIL, 30 passed, slack and record failed (setup 4 endpoints in FFT stage 2, hold at the history RAM's ``B_REN``; the record check compares with release 1.2.2's figures); DRC and LVS pass; not kept (``antenna-strict.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
