@@ -107,8 +107,8 @@ parser.add_argument("--gds", default=f"{ROOT}/build/flow/jacksmelt/eco/results/6
 parser.add_argument("--top", default="jacksmelt")
 parser.add_argument("--out", default=f"{ROOT}/build/scripts/antenna_strict")
 parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds")
-parser.add_argument("--mode", choices=["deep", "flat"], default="flat",
-                    help="flat judges each net whole across the partitions' edges")
+parser.add_argument("--mode", choices=["deep", "flat"], default="deep",
+                    help="deep (hierarchical) judges each placement of a cell in its context; flat took five times as long")
 arguments = parser.parse_args()
 
 pdk_root = os.environ.get("PDK_ROOT")
