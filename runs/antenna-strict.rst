@@ -20,7 +20,7 @@ and every net is judged without the diode allowance. It reads every item
 of KLayout's report, sums each gate's metal ratios up to the layer of the
 item, and fails on a gate over 220, on any item of another rule, on a
 value it cannot parse, on a missing report and on a deck whose edits do
-not match. ``--mode`` chooses KLayout's hierarchical (deep, the kit's
+not match. ``--mode`` chooses KLayout's hierarchical (deep, the kit's and the check's
 default) or flat evaluation.
 
 ``make antenna-cases`` writes three one-gate layouts, each a gate on

@@ -1168,4 +1168,8 @@ trials eco-h6 and eco-h7. It passed all ten steps on commit ``b9a465a``
 (the window edge step and the records of trial eco-w1) in 1,859 s at 6
 cores with an empty HOME, beside run rel12. In the session of release 1.2.2, on a new machine with ``signoff``
 1.6d, it passed all ten steps on commit ``f34a1e5`` (the release commit)
-in 1,100 s at 6 cores with an empty HOME, beside run rel13.
+in 1,100 s at 6 cores with an empty HOME, beside run rel13, and on commit
+``1fa0512`` (the strict antenna check and release 1.2.2's records) in
+1,232 s at 6 cores with an empty HOME, beside trial antenna-fix-1; the
+commits after it change records, the strict check's default mode and its
+``make`` target, none of which the CI runs.
