@@ -154,15 +154,37 @@ kept: a release with it needs the partition's closure again (one diode
 for each net, placed before the tree and timing repair rather than after
 them), then the top and a whole release run.
 
+The top was then laid out on the trial's partition (``make
+layout-jacksmelt``, 05:07 on) and the strict check run on its routed
+database before the ECO, 06:12 to 06:29::
+
+    Partition clock pins: 1.739 1.740 1.640 1.641 ns after sizing 2 pin buffers (sg13g2_buf_4 sg13g2_buf_4)
+    Window before the ECO's trims: group 0 0.650 ns over 4672 registers at the slow corner, limit 0.500 ns
+    Window edges: 10 of 11 steps kept, goal 0.480 ns
+    Window after the ECO's changes: group 0 0.561 ns over 4672 registers at the slow corner, limit 0.500 ns
+    antenna_strict: 0 gates at or over 200, worst 0.0; 0 up to 220, 0 over; 0 items of other rules
+    antenna_strict: PASS
+
+With the diodes in the partitions the whole top is clean by the strict
+check, the coefficient RAM's address net included (its route changed).
+The same top shows how far the window's closure rests on the partition's
+views: with the trial partition's clock pins 0.1 ns apart after the
+tree's match (against 0.03 ns in rel13) the ECO's first pass ended at
+0.561 ns, not 0.488 ns, and its second pass read 0.632 ns on its own
+parasitics (``Window after this pass``), so a partition change needs the
+window's work again too. The trial top's ECO result was not signed off
+and the strict check was not run on it.
+
 Open
 ----
 
 - The strict check fails on release 1.2.2's layout: the history RAM's
   ``A_ADDR[7]`` net, 256 against the limit of 200, in each partition. A
-  diode at the RAM inputs clears it on the partition alone (trial
-  antenna-fix-1) but costs the partition's timing as tried; the fix needs
-  the partition's closure again and a new release run, neither of which
-  was made.
+  diode at the RAM inputs clears it on the partition and on a top laid
+  out on that partition (trial antenna-fix-1) but costs the partition's
+  timing as tried, and the top's window then read 0.561 ns; the fix needs
+  the partition's closure and the window again and a new release run,
+  none of which was made.
 - The check is one of ``make own-checks`` from the commit after release
   1.2.2; release 1.2.2's own run did not include it.
 - The coefficient RAM's address net at 201.2 stands by the tool guide's

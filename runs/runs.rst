@@ -1046,7 +1046,7 @@ its own extraction. Area is cells and macros, in square micrometres.
      - -0.019
      -
      - clean
-     - strict antenna check PASS (no gate at 200); SIGNOFF FAIL, 30 passed, slack and record failed (setup 4 endpoints in FFT stage 2, hold at the history RAM's ``B_REN``; the record check compares with release 1.2.2's figures); DRC and LVS pass; not kept (``antenna-strict.rst``)
+     - strict antenna check PASS (no gate at 200); SIGNOFF FAIL, 30 passed, slack and record failed (setup 4 endpoints in FFT stage 2, hold at the history RAM's ``B_REN``; the record check compares with release 1.2.2's figures); DRC and LVS pass; the top laid out on it is clean by the strict check before its ECO, whose first pass left group 0 at 0.561 ns; not kept (``antenna-strict.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
