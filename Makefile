@@ -168,7 +168,7 @@ ir-sum:
 
 # Antenna ratios of the top's layout with drivers counted only where they join
 antenna-strict:
-	python3 scripts/antenna_strict.py --gds build/flow/jacksmelt/eco/results/6_final.gds --top jacksmelt --mode deep
+	python3 scripts/antenna_strict.py --gds build/flow/jacksmelt/eco/results/6_final.gds --top jacksmelt
 
 # The strict antenna check on three one-gate layouts, two of which must fail
 PYTHON_EXE ?= python3

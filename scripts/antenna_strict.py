@@ -22,7 +22,6 @@ METAL_RATIO = 200.0
 # The tool guide's closing notes for the kit let a metal ratio up to 220 stand
 METAL_STAND = 220.0
 METALS = ["m1", "m2", "m3", "m4", "m5", "tm1", "tm2"]
-VIAS = ["v1", "v2", "v3", "v4", "tv1", "tv2"]
 LAYER_NAMES = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5,
                "TopMetal1": 6, "TopMetal2": 7}
 
