@@ -127,7 +127,9 @@ route stage does at the partitions' edges. The step, as tried::
       }
     }
 
-Its lines and results::
+The trial's routed partition after its ECO is pictured in
+``channelizer_antenna_fix_1.png`` (the flow's own picture, scaled down);
+the diodes do not show at that scale. Its lines and results::
 
     Antennas: 130 diodes at the RAM inputs
     max displacement           39.4 u
