@@ -89,7 +89,16 @@ module fold_engine
   );
 
   // Decide per spectrum whether to fold it
-  assign integration_used = (integration == 16'd0) ? 16'd1 : integration;
+  // INTEGRATION is taken at each clear, so a write during an integration
+  // applies to the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integration_used <= 16'd1;
+    end else if (fold_clear) begin
+      integration_used <= (integration == 16'd0) ? 16'd1 : integration;
+    end
+  end
+
   assign align_mask = ~(32'hFFFF_FFFF << align);
   assign take_decision = collect && (spectra_taken < integration_used)
                          && (!wait_align || ((spectrum_index & align_mask) == 32'd0));

@@ -350,8 +350,6 @@ module regfile
       access_address <= '0;
       access_data <= '0;
       acknowledge <= 1'b0;
-      acknowledge_status <= STATUS_OK;
-      acknowledge_data <= '0;
       memory_wait <= '0;
       memory_coef <= 1'b0;
     end else begin
@@ -368,8 +366,6 @@ module regfile
           access <= ACCESS_EXECUTE;
         end
         ACCESS_EXECUTE: begin
-          acknowledge_status <= access_refused ? STATUS_REFUSED : STATUS_OK;
-          acknowledge_data <= access_refused ? 32'd0 : decoded_value;
           memory_wait <= '0;
           memory_coef <= (access_address == ADDRESS_COEF_DATA_LOW);
           if (execute_read && ((access_address == ADDRESS_COEF_DATA_LOW) || (access_address == ADDRESS_FOLD_DATA_IM))) begin
@@ -382,7 +378,6 @@ module regfile
         ACCESS_MEMORY: begin
           memory_wait <= memory_wait + 2'd1;
           if (memory_wait == 2'd2) begin
-            acknowledge_data <= memory_coef ? coef_read_data[31:0] : fold_read_data[fold_pointer[9:8]][31:0];
             acknowledge <= 1'b1;
             access <= ACCESS_DONE;
           end
@@ -394,6 +389,18 @@ module regfile
           end
         end
       endcase
+    end
+  end
+
+  // Outcome of the access
+  // No reset: the ring side takes these after the acknowledge edge, and a clk
+  // reset alone must not change them under it.
+  always_ff @(posedge clk) begin
+    if (access == ACCESS_EXECUTE) begin
+      acknowledge_status <= access_refused ? STATUS_REFUSED : STATUS_OK;
+      acknowledge_data <= access_refused ? 32'd0 : decoded_value;
+    end else if ((access == ACCESS_MEMORY) && (memory_wait == 2'd2)) begin
+      acknowledge_data <= memory_coef ? coef_read_data[31:0] : fold_read_data[fold_pointer[9:8]][31:0];
     end
   end
 
@@ -526,15 +533,20 @@ module regfile
   end
 
   // Arm and issue bank swaps
-  // The swap is issued in the first half of the spectrum before the target,
-  // not only at its boundary, so a swap armed a few cycles after that
-  // boundary still reaches the partitions more than SWAP_LEAD cycles ahead.
+  // The swap is issued in the first half of the spectrum before the first
+  // spectrum at or after the target, not only at its boundary, so a swap
+  // armed a few cycles after that boundary still reaches the partitions more
+  // than SWAP_LEAD cycles ahead. The target counts as reached at a signed
+  // distance of zero or more, so a timestamp load that moves the count past
+  // it still issues the swap. Pending ends at the next spectrum boundary.
   logic [31:0] pending_target;
+  logic [31:0] target_distance;
   logic        swap_armed;
   logic        swap_sent;
   logic        first_half;
 
   assign first_half = !spectrum_position[BRANCH_BITS-1];
+  assign target_distance = spectrum_next - pending_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,10 +563,10 @@ module regfile
         swap_armed <= 1'b0;
         swap_sent <= 1'b0;
         pending_target <= ring_swap ? swap_spectrum : swap_target;
-      end else if (swap_armed && !swap_sent && first_half && (spectrum_next == pending_target)) begin
+      end else if (swap_armed && !swap_sent && first_half && !target_distance[31]) begin
         swap_issued <= 1'b1;
         swap_sent <= 1'b1;
-      end else if (swap_pending && spectrum_boundary && (spectrum_index == pending_target)) begin
+      end else if (swap_pending && swap_sent && spectrum_boundary) begin
         swap_pending <= 1'b0;
       end
     end

@@ -38,11 +38,14 @@ module ring_if (
   logic        gated_clk;
 
   // Carry the clk domain's reset state across
-  // The clk domain's reset clears this synchronizer asynchronously, so even a
-  // reset shorter than a ring_clk period is seen here.
-  sync_2ff u_clk_state_sync (
+  // The clk domain's reset clears only the first stage, asynchronously, so
+  // even a reset shorter than a ring_clk period is seen. The second stage
+  // changes only at ring_clk edges, and it alone feeds the access sequence
+  // and the response registers.
+  sync_2ff_far_clear u_clk_state_sync (
     .clk(ring_clk),
-    .rst_n(clk_rst_n),
+    .far_rst_n(clk_rst_n),
+    .rst_n(ring_rst_n),
     .d(clk_ready),
     .q(clk_ready_sync)
   );
@@ -136,16 +139,14 @@ module ring_if (
   );
 
   // Collect the frame bytes
+  // No reset: the clk side takes the access at its request edge, and a ring
+  // reset alone must not change it under that edge. Each is written before
+  // it is read.
   logic [7:0] hop;
   logic [7:0] command;
 
-  always_ff @(posedge gated_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      hop <= '0;
-      command <= '0;
-      request_address <= '0;
-      request_data <= '0;
-    end else if (byte_valid) begin
+  always_ff @(posedge gated_clk) begin
+    if (byte_valid) begin
       case (position)
         3'd0: hop <= in_data;
         3'd1: command <= in_data;

@@ -431,7 +431,7 @@ module solver
       term <= 34'(signed'(term_word));
     end
     term_clear <= (term_bin == 2'd0);
-    term_negate <= term_bin[1];
+    term_negate <= term_bin[1] && visited[term_bin];
   end
 
   // Fold the parts in rotation, part 0 at the head

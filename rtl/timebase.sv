@@ -37,17 +37,22 @@ module timebase
     end
   end
 
+  // A load is held off while the previous one is still on its way to the stream
+  logic [$clog2(OUTPUT_OFFSET+1)-1:0] load_count;
+
   assign pps_rise = pps_sample && !pps_previous;
-  assign time_load = pps_rise && time_pending && !run;
+  assign time_load = pps_rise && time_pending && !run && (load_count == '0);
 
   // Arm and apply the timestamp load
+  // time_arm and time_next change at the same edge, so a load in the cycle of
+  // time_arm takes the new value and consumes that arm.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_pending <= 1'b0;
-    end else if (time_arm) begin
-      time_pending <= 1'b1;
     end else if (time_load) begin
       time_pending <= 1'b0;
+    end else if (time_arm) begin
+      time_pending <= 1'b1;
     end
   end
 
@@ -77,14 +82,24 @@ module timebase
   // Start spectra on the timestamp grid
   // run_sample leads the first spectrum_start by at least one cycle so that
   // the partitions always see run before the first start.
+  // After a load the first grid point starts nothing, so that the fold phase
+  // of the first spectrum of the new count is computed on that count.
+  logic start_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_sample <= 1'b0;
       spectrum_start <= 1'b0;
       running <= 1'b0;
+      start_hold <= 1'b0;
     end else begin
       run_sample <= run;
-      spectrum_start <= run && run_sample && (timestamp[BRANCH_BITS-1:0] == '1) && !time_load;
+      spectrum_start <= run && run_sample && (timestamp[BRANCH_BITS-1:0] == '1) && !time_load && !start_hold;
+      if (time_load) begin
+        start_hold <= 1'b1;
+      end else if (timestamp[BRANCH_BITS-1:0] == '1) begin
+        start_hold <= 1'b0;
+      end
       if (!run_sample) begin
         running <= 1'b0;
       end else if (spectrum_start) begin
@@ -94,43 +109,52 @@ module timebase
   end
 
   // Track the spectrum leaving the partitions
-  // The offset is subtracted in two halves over two cycles, so output_time
-  // follows the timestamp two cycles later and the constant is one smaller.
-  // Right after a timestamp load it is off for one cycle, while run is 0.
+  // The offset is subtracted in two halves over two cycles, so the aligned
+  // count follows the timestamp two cycles later and the constant is two
+  // smaller. After a load the count of the spectra still leaving runs on
+  // until the load's first sample reaches the stream, OUTPUT_OFFSET cycles
+  // later, and then takes the aligned count.
   localparam logic [47:0] OUTPUT_DISTANCE = 48'(OUTPUT_OFFSET - 2);
   localparam logic [47:0] RESET_DIFFERENCE = 48'(-1) - OUTPUT_DISTANCE;
-
-  logic [24:0] low_difference;
-  logic [23:0] high_stage;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_difference <= {1'b0, RESET_DIFFERENCE[23:0]};
-      high_stage <= '1;
-      output_time <= 48'(-OUTPUT_OFFSET);
-    end else begin
-      low_difference <= {1'b0, timestamp[23:0]} - {1'b0, OUTPUT_DISTANCE[23:0]};
-      high_stage <= timestamp[47:24];
-      output_time[23:0] <= low_difference[23:0];
-      output_time[47:24] <= high_stage - OUTPUT_DISTANCE[47:24] - 24'(low_difference[24]);
-    end
-  end
-
-  // Follow the next spectrum index the same way, one spectrum ahead
   localparam logic [47:0] NEXT_DISTANCE = OUTPUT_DISTANCE - 48'(BRANCHES);
   localparam logic [47:0] NEXT_RESET_DIFFERENCE = 48'(-1) - NEXT_DISTANCE;
 
+  logic [24:0] low_difference;
+  logic [23:0] high_stage;
   logic [24:0] next_low_difference;
+  logic [47:0] output_aligned;
+  logic [47:0] next_aligned;
   logic [47:0] next_time;
+  logic        count_held;
+
+  assign output_aligned = {high_stage - OUTPUT_DISTANCE[47:24] - 24'(low_difference[24]), low_difference[23:0]};
+  assign next_aligned = {high_stage - NEXT_DISTANCE[47:24] - 24'(next_low_difference[24]), next_low_difference[23:0]};
+  assign count_held = (load_count > ($clog2(OUTPUT_OFFSET+1))'(1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_count <= '0;
+      low_difference <= {1'b0, RESET_DIFFERENCE[23:0]};
       next_low_difference <= {1'b0, NEXT_RESET_DIFFERENCE[23:0]};
+      high_stage <= '1;
+      output_time <= 48'(-OUTPUT_OFFSET);
       next_time <= 48'(BRANCHES - OUTPUT_OFFSET);
     end else begin
+      if (time_load) begin
+        load_count <= ($clog2(OUTPUT_OFFSET+1))'(OUTPUT_OFFSET);
+      end else if (load_count != '0) begin
+        load_count <= load_count - 1'b1;
+      end
+      low_difference <= {1'b0, timestamp[23:0]} - {1'b0, OUTPUT_DISTANCE[23:0]};
       next_low_difference <= {1'b0, timestamp[23:0]} - {1'b0, NEXT_DISTANCE[23:0]};
-      next_time[23:0] <= next_low_difference[23:0];
-      next_time[47:24] <= high_stage - NEXT_DISTANCE[47:24] - 24'(next_low_difference[24]);
+      high_stage <= timestamp[47:24];
+      if (count_held) begin
+        output_time <= output_time + 48'd1;
+        next_time <= next_time + 48'd1;
+      end else begin
+        output_time <= output_aligned;
+        next_time <= next_aligned;
+      end
     end
   end
 
