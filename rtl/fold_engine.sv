@@ -90,10 +90,11 @@ module fold_engine
 
   // Decide per spectrum whether to fold it
   // INTEGRATION is taken at each clear, so a write during an integration
-  // applies to the next one.
+  // applies to the next one. It is zero until the first clear, so that a
+  // first start that meets a spectrum's first channel takes none of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integration_used <= 16'd1;
+      integration_used <= 16'd0;
     end else if (fold_clear) begin
       integration_used <= (integration == 16'd0) ? 16'd1 : integration;
     end

@@ -38,10 +38,9 @@ module ring_if (
   logic        gated_clk;
 
   // Carry the clk domain's reset state across
-  // The clk domain's reset clears only the first stage, asynchronously, so
-  // even a reset shorter than a ring_clk period is seen. The second stage
-  // changes only at ring_clk edges, and it alone feeds the access sequence
-  // and the response registers.
+  // The clk domain's reset clears only the first stage, asynchronously. The
+  // second stage changes only at ring_clk edges, and it alone feeds the
+  // access sequence and the response registers, so they never disagree.
   sync_2ff_far_clear u_clk_state_sync (
     .clk(ring_clk),
     .far_rst_n(clk_rst_n),

@@ -91,19 +91,19 @@ reason = "in test mode the tester drives the resets straight to the registers, p
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.u_sync.u_second_stage"]
-reason = "the clk domain's reset clears the ring side's state synchronizer asynchronously and is released on ring_clk"
+reason = "the clk domain's reset clears only the first stage of the ring side's state synchronizer, asynchronously, and is released on ring_clk; the second stage, reset by ring_rst_n, captures the state once in ring_clk before it fans out"
 
 # Ring handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["request", "acknowledge", "clk_ready"]
 gated_by = ["u_core_reset.u_sync.u_second_stage"]
-reason = "request and acknowledge toggle once per access, and the ready state changes once per reset, each into a two-stage synchronizer"
+reason = "request and acknowledge are four-phase levels, each rising and falling once per access, and the ready state changes once per reset, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["request_write", "request_address", "request_data", "acknowledge_status", "acknowledge_data"]
-reason = "the access and its outcome are held from before the request or acknowledge edge until the other side has taken them"
+reason = "the access and its outcome have no reset, and are written before the request or acknowledge rises and held until the other side has taken them, under either reset alone"
 
 # Partition scan inputs outside shift
 [[crossing]]
