@@ -113,12 +113,13 @@ After every integration the loop forms the error
 
 from the bin powers of input 0. If the fold phase runs ahead of the pulse, bin
 0 starts before the pulse rises and bin 2 still sees its end, so ``e`` falls,
-and the trim must grow.
+and the trim must shrink.
 
 1. ``s = min(TRACK_STEP, 0x0100_0000)`` and
    ``r = min(TRACK_RANGE, 0x1000_0000)``, both unsigned.
 2. If ``e > TRACK_THRESHOLD``, ``t = trim + s``. If
    ``e < -TRACK_THRESHOLD``, ``t = trim - s``. Otherwise ``t = trim``.
+   ``TRACK_THRESHOLD`` is read as unsigned.
 3. If ``CONTROL.track_enable`` is 1, the new trim is ``t`` clamped to
    ``[-r, r]``. Otherwise the trim is left unchanged.
 4. ``TRACK_ERROR`` takes ``e`` saturated to 32 signed bits, whether or not the
@@ -243,10 +244,11 @@ With ``n = last - first``, for ``i`` from 1 to 3:
    \mathrm{DELAY}_i = \operatorname{sign}(S_i)\,
    \left\lfloor \frac{|S_i| \cdot 2^8}{n} \right\rfloor
 
-a 24-bit slope in 2^-24 turn per channel. If ``last <= first``,
-``CAL_STATUS.range_error`` is set and every delay is 0. A delay of ``τ``
-samples on input ``i`` (input ``i`` late) gives a slope of
-``-τ / BRANCHES`` turn per channel, so
+a 24-bit slope in 2^-24 turn per channel. If ``last <= first``, every delay
+is 0. ``CAL_STATUS.range_error`` is 1 while
+``CAL_RANGE.last <= CAL_RANGE.first``. A delay of ``τ`` samples on input
+``i`` (input ``i`` late) gives a slope of ``-τ / BRANCHES`` turn per channel,
+so
 
 .. math::
 

@@ -336,11 +336,13 @@ Clocks
 
 The three clocks are asynchronous to each other. The only paths between ``clk`` and ``ring_clk``
 inside the block are the ring interface's request and acknowledge handshake and the
-synchronizer that carries the ``clk`` domain's reset state into the ring domain. The request,
-the acknowledge and the reset state each pass two-stage synchronizers, and the access data is
-held until the other side has taken it. The PLL must deliver ``clk`` with a period of at least
-7.518 ns. In both test modes ``clk`` and ``ring_clk`` must be stopped, and the top's registers run
-on group 0's test clock instead.
+synchronizer that carries the ``clk`` domain's reset state into the ring domain. The request
+and the acknowledge each pass a two-stage synchronizer. The reset state passes a two-stage
+synchronizer on ``ring_clk`` whose first stage is cleared asynchronously by the ``clk`` domain's
+reset and whose second stage, reset by the ring domain's reset, alone feeds the ring side. The
+access data have no reset and are held by their own side until the other side has taken them.
+The PLL must deliver ``clk`` with a period of at least 7.518 ns. In both test modes ``clk`` and
+``ring_clk`` must be stopped, and the top's registers run on group 0's test clock instead.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside the block on two
 edges of their own clock. In functional mode the path from each reset port to its synchronizer is

@@ -136,13 +136,17 @@ count of samples. The sample captured at one edge has a timestamp one higher
 than the sample captured at the edge before.
 
 You set the timestamp through ``TIME_NEXT_HIGH`` and ``TIME_NEXT_LOW``. A
-write to ``TIME_NEXT_LOW`` arms a load (``STATUS.time_pending``). The load
-takes place at the first rising edge of ``pps`` at which ``CONTROL.run`` is 0:
-the ADC sample captured on the same ``clk`` edge as the first high ``pps``
-gets the timestamp ``TIME_NEXT``. A rising edge is a high ``pps`` after a low
-one. While ``run`` is 1 a load stays armed, so the spectrum boundaries never
-move while spectra are running. After reset the timestamp of the first sample
-is 0.
+write to ``TIME_NEXT_LOW`` arms a load, and ``STATUS.time_pending`` is set
+one cycle after the write lands. The load takes place at the first rising
+edge of ``pps`` at which ``CONTROL.run`` is 0. A rising edge is a high
+``pps`` after a low one. If the first high ``pps`` is captured at ``clk`` edge
+``W``, the timestamp is loaded at edge ``W+1`` and the ADC sample captured at
+edge ``W`` gets the timestamp ``TIME_NEXT``. The edge loads when
+``time_pending`` is 1 and ``run`` is 0 as they stand after edge ``W``, and it
+takes ``TIME_NEXT`` as it stands after edge ``W``. While ``run`` is 1 a load
+stays armed, so the spectrum boundaries never move while spectra are running.
+After reset, the sample captured at the first ``clk`` edge after ``rst_n``
+rises has timestamp 0.
 
 A spectrum starts at every sample whose timestamp is a multiple of
 ``BRANCHES``. Its index is the timestamp divided by ``BRANCHES``, and the
@@ -150,10 +154,22 @@ registers give the low 32 bits of it. Because every chip of the station loads
 the same timestamp at the same ``pps`` edge, all chips channelize the same
 sample windows, whatever the ring delay to each chip.
 
+Spectra of the old count can still be on their way to the stream when a load
+takes place. ``SPECTRUM``, the fold phase and bin of each spectrum, the freeze
+of an integration and the timing of a bank swap therefore keep the old count
+until the load's first sample reaches the stream register stage before the
+pins, ``OUTPUT_OFFSET`` cycles after the loading edge, and then follow the
+new count. A ``pps`` edge that would load at one of the ``OUTPUT_OFFSET``
+edges after a loading edge loads nothing, and the load stays armed for the
+next rising edge.
+
 When ``run`` is set, the first spectrum starts at the first sample with a
-timestamp that is a multiple of ``BRANCHES`` and that is captured at least one
-``clk`` edge after the edge at which the write of ``run`` lands. The
-partitions see ``run`` rise at least one cycle before their first
+timestamp that is a multiple of ``BRANCHES``, that is captured at least one
+``clk`` edge after the edge at which the write of ``run`` lands and, after a
+timestamp load, that is at least the second multiple of ``BRANCHES`` above
+``TIME_NEXT``. The first multiple above ``TIME_NEXT`` starts no spectrum, so
+that the fold phase of the first spectrum of the new count is computed on that
+count. The partitions see ``run`` rise at least one cycle before their first
 ``spectrum_start``. Spectra then run back to back until ``run`` is cleared,
 which stops them at once. The partition marks the
 first three spectra after a start as not valid (their filter history still
@@ -178,11 +194,15 @@ coefficient RAM form set 0, words ``128`` to ``128+BRANCHES-1`` form set 1.
      - 2
    * - ADC capture edge of the spectrum's first sample to ``stream_first``
      - ``CHAN_LATENCY + 8``
+   * - Loading edge of a timestamp load to the edge at which ``SPECTRUM``
+       takes the new count (``OUTPUT_OFFSET``)
+     - ``CHAN_LATENCY + 6``
 
 ``CHAN_LATENCY`` is defined in ``jacksmelt_pkg`` and in the partition
-document, section Latencies. The last row reads as follows. If the first
-sample of spectrum ``n`` is captured at edge ``e``, then ``stream_first`` for
-spectrum ``n`` is high in the cycle that follows edge ``e + CHAN_LATENCY + 8``.
+document, section Latencies. ``OUTPUT_OFFSET`` is 89 cycles at 32 channels
+and 157 at 64. The fourth row reads as follows. If the first sample of
+spectrum ``n`` is captured at edge ``e``, then ``stream_first`` for spectrum
+``n`` is high in the cycle that follows edge ``e + CHAN_LATENCY + 8``.
 
 Stream
 ------
@@ -203,6 +223,14 @@ index of the spectrum whose first channel left most recently (or would have
 left, when no spectrum is valid). It changes in the cycle in which that
 spectrum's ``stream_first`` reaches the stream register stage before the pins,
 one cycle before ``stream_first`` is at the pins.
+
+After a timestamp load, ``SPECTRUM`` goes on in the old count until the
+load's first sample reaches that register stage, ``OUTPUT_OFFSET`` cycles
+after the loading edge. From that cycle on it follows the new count as if the
+new timestamps had always run, so it first reads ``TIME_NEXT`` divided by
+``BRANCHES`` (rounded down, low 32 bits) and steps at every later multiple of
+``BRANCHES`` that reaches that stage, up to the first spectrum of the new
+count.
 
 Register ring
 -------------
@@ -265,7 +293,8 @@ Forwarding
 ~~~~~~~~~~
 
 A frame is forwarded when it is a response, a broadcast, or a request with a
-nonzero ``HOP``. An addressed request (not a broadcast) with a nonzero
+nonzero ``HOP``. A frame with ``CMD`` bit 7 set is a response, whatever its
+bit 1. An addressed request (not a broadcast) with a nonzero
 ``HOP`` is forwarded with ``HOP`` decreased by one. Responses and broadcasts
 are forwarded unchanged. A request with ``HOP`` equal to 0 that is not a
 broadcast is absorbed: it is not forwarded, and the chip answers it.
@@ -305,10 +334,12 @@ write would be, and no chip answers it. With ``clk`` running at 133 MHz, the
 ``clk`` domain out of reset and no earlier access still completing, the write
 lands in the ``clk`` domain before the ``ring_clk`` edge ``n+3``, where ``n``
 is the edge that sampled the eighth byte. An addressed write meets the same
-bound. A broadcast read is forwarded and not
-executed. A broadcast that reaches a chip whose ``clk`` domain is in reset, or
-that refuses the access, is not executed there, and the host is not told.
-The host sees the broadcast frame return at the end of the ring.
+bound. With ``clk`` at 133 MHz the chip is busy after a broadcast write
+through edge ``n+4``, so the first byte of the next frame must be sampled at
+edge ``n+5`` or later. A broadcast read is forwarded and not executed. A
+broadcast that reaches a chip whose ``clk`` domain is in reset, or that
+refuses the access, is not executed there, and the host is not told. The host
+sees the broadcast frame return at the end of the ring.
 
 Register map
 ------------
@@ -470,7 +501,7 @@ read as 0 and are ignored on writes.
      - RO
      - 0
      - [2:0] ``state``, [15:8] calibrations completed (modulo 256),
-       [16] ``range_error``
+       [16] ``range_error``, 1 while ``CAL_RANGE.last <= CAL_RANGE.first``
    * - ``0x0035``
      - ``CAL_SWAP``
      - RO
@@ -523,6 +554,14 @@ reset.
 Register details
 ~~~~~~~~~~~~~~~~
 
+``CONTROL``: ``coef_set`` is taken one ``clk`` edge after the first sample of
+each spectrum is captured, so a write that lands by that edge applies to that
+spectrum. ``requant_shift`` applies to every spectrum whose ``stream_first``
+rises at least 13 ``clk`` edges after the edge at which the write lands, and
+the spectra before it keep the old value. A clear of ``run`` stops every
+spectrum that has a sample captured at or after the edge at which the write
+lands.
+
 ``STATUS``: writing 1 to a sticky bit clears it. If the hardware sets a bit in
 the cycle in which it is cleared, the bit stays set. ``overflow`` bit ``i`` is
 set when partition ``i`` saturated its requantizer on a valid channel.
@@ -550,10 +589,10 @@ field unchanged). It is refused unless ``CAL_STATUS.state`` is ``IDLE`` or
 
 Fold counts: ``FOLD_COUNT_LOW`` and ``FOLD_COUNT_HIGH`` count the spectra
 folded into each bin by the integration in progress, or by the last one when
-none is in progress. Each start of an integration clears them, so in mode
-``11`` they follow the next integration from its first spectrum on. Read
-them in mode ``01``, or before the swap ends a calibration in mode ``11``,
-to see the counts of a finished integration.
+none is in progress. A calibration start clears them, and in mode ``11`` so
+does the end of each calibration. Read them in mode ``01``, or before the swap
+ends a calibration in mode ``11``, to see the counts of a finished
+integration.
 
 Weight writes: a write to ``WT_COMMAND`` sends ``WT_DATA`` with the given
 channel and ``multiply`` bit to every partition whose bit is set in the input
@@ -570,19 +609,31 @@ inputs. It is refused while ``CAL_STATUS.state`` is neither ``IDLE`` nor
 ``DONE``, while ``STATUS.swap_pending`` is 1, and when ``n - SPECTRUM``
 (modulo 2^32) is not between 2 and 2^31 - 1, because the swap must be
 issued one spectrum ahead. ``SPECTRUM`` is taken in the cycle in which the
-write is done. ``STATUS.swap_pending`` is 1 from the write until spectrum
-``n`` reaches the stream. The top sends the swap to the partitions in the
-first half of spectrum ``n - 1``. A swap armed while ``run`` is 0 is still
-issued on time, and the partitions then change banks at the first spectrum
-after the next start.
+write is done.
+
+The top sends the swap to the partitions in the first half of the first
+spectrum whose next index ``m`` is at or after ``n``, counted as a signed
+32-bit distance (``m - n`` modulo 2^32 below 2^31). Spectrum ``m`` is then the
+first one with the new bank. In an unbroken count ``m`` is ``n``, and the
+swap is sent in the first half of spectrum ``n - 1``. A timestamp load that
+moves the count past ``n`` before the send gives the swap to the first
+spectrum that can still take it, and a load that moves the count back makes
+the swap wait for ``n``. A move of 2^31 spectra or more is taken as a move
+the other way. ``STATUS.swap_pending`` is 1 from the write up to the first
+spectrum boundary after the send, which is the cycle in which ``SPECTRUM``
+changes to ``m``, and reads 0 from the next cycle. A swap armed while ``run``
+is 0 is still issued on time, and the partitions then change banks at the
+first spectrum after the next start.
 
 ``CAL_CONTROL.mode``: ``00`` off, ``01`` one integration that stops in
 ``DONE`` with the folds kept, ``10`` one full calibration, ``11``
 calibrations back to back. A write with a nonzero ``mode`` while the state is
 ``IDLE`` or ``DONE`` starts a calibration. It is refused while
 ``STATUS.swap_pending`` is 1. While a calibration runs you can change
-``mode``. The engine reads it at the end of each calibration: with ``11`` it
-goes on, otherwise it returns to ``IDLE``. ``align`` sets the spectrum grid
+``mode``. The engine reads ``mode`` at the freeze, where ``01`` stops in
+``DONE`` and any other value solves, and at the end of each calibration,
+where ``11`` goes on and any other value returns to ``IDLE``. A write of mode
+``00`` changes no state. ``align`` sets the spectrum grid
 for the starts and swaps: they fall on spectrum indices that are multiples of
 ``2^align``. Give all chips of a station the same ``align``, and they swap
 together.
@@ -625,7 +676,10 @@ again. The fold engine and the solver never use the RAMs at the same time.
 
 1. Integrate. The integration starts with the first valid spectrum whose
    index is a multiple of ``2^align``. It takes ``INTEGRATION`` valid
-   spectra. Each spectrum is folded into the bin given by its fold phase. The
+   spectra, with ``INTEGRATION`` taken when the folds are cleared at the start
+   of the calibration (in mode ``11`` also when the swap of the previous
+   calibration is sent), so a write during an integration applies to the next
+   one. Each spectrum is folded into the bin given by its fold phase. The
    first spectrum that lands in a bin overwrites (clears) that bin's words,
    and later ones add to them. Bins that no spectrum reached count as zero.
 2. Freeze. The fold engine works one cycle ahead of the stream pins. It
@@ -649,12 +703,19 @@ again. The fold engine and the solver never use the RAMs at the same time.
    27,972 at 64 channels.
 5. Swap. The swap spectrum ``n`` is the smallest multiple of ``2^align`` that
    is at least ``SPECTRUM + 2``, with ``SPECTRUM`` taken in the cycle in which
-   the writes end. The state changes to ``SWAP`` three cycles later. Spectrum
-   ``n`` is the first one on the stream with the new weights, in all four
-   inputs. ``CAL_SWAP`` records ``n``.
+   the writes end. The state changes to ``SWAP`` three cycles later, and
+   ``STATUS.swap_pending`` is set one cycle after that. The swap is sent to
+   the partitions by the rule of a ``SWAP_SPECTRUM`` swap (see Register
+   details), in the first half of spectrum ``n - 1``, or after a load that
+   moved the count past ``n``, in the first half of the spectrum before the
+   first one that can still take it. The calibration leaves ``SWAP``, counts
+   as completed and sets ``CAL_SWAP`` to ``n`` when it sends the swap, and
+   ``swap_pending`` ends at the next spectrum boundary after the send. The
+   spectrum after the send (spectrum ``n`` in an unbroken count) is the first
+   one on the stream with the new weights, in all four inputs.
 6. Clear and integrate again. In mode ``11`` the next integration starts with
-   spectrum ``n`` itself, if it is valid, or else with the next valid spectrum
-   on the grid.
+   the spectrum after the send, if it is valid and on the grid, or else with
+   the next valid spectrum on the grid.
 
 The pause, in which no spectrum is folded, runs from the spectrum after the
 last integrated one (``L + 1``) to spectrum ``n - 1``. Because the freeze and
@@ -682,6 +743,10 @@ intermediate values in them), so read the folds in mode ``01``. Stopping
 ``run`` during an integration leaves the spectra folded so far, and the
 integration goes on with the valid spectra after the next start.
 
+Do not write ``CAL_RANGE``, ``CAL_PROBE`` or ``CAL_CONTROL.align`` while the
+state is ``SOLVE`` or ``WRITE``. A write then leaves the results of that
+calibration undefined.
+
 Resets of one domain
 --------------------
 
@@ -702,20 +767,39 @@ zeros through their two-port RAMs and unity into both weight banks, taking
 ``INIT_CYCLES`` (256) cycles from the release. The coefficient RAM and the
 fold RAMs keep their contents.
 
-The ring goes on forwarding frames. The ring domain sees the ``clk`` domain as
-in reset from the moment ``rst_n`` is asserted (the synchronizer that carries
-this state is reset asynchronously by it, however short the pulse) until
-``INIT_CYCLES + 1`` ``clk`` cycles after the release, plus two or three
-``ring_clk`` cycles for the synchronizer. During that time:
+The ring goes on forwarding frames. The reset state of the ``clk`` domain
+reaches the ring side through a two-stage synchronizer on ``ring_clk``. The
+``clk`` domain's reset clears its first stage asynchronously, however short
+the pulse. The second stage is reset only by the ring domain's reset, changes
+only at ``ring_clk`` edges and alone feeds the ring side. The ring domain
+therefore sees the ``clk`` domain as in reset from the first ``ring_clk``
+edge after ``rst_n`` is asserted (or the second, when the assertion comes
+close to the first) until ``INIT_CYCLES + 1`` ``clk`` cycles after the
+release, plus two or three ``ring_clk`` cycles for the synchronizer. During
+that time:
 
 - an addressed request is answered with status ``01`` and not done, and no
   request crosses to the ``clk`` domain;
 - a broadcast is forwarded and not executed;
 - an access that had already crossed and was waiting for its acknowledge is
-  ended at once with status ``01``, and its request is dropped. Such an access
-  may have been done just before the reset. Every register it could have
-  written is back at its reset value, except a coefficient word, which may
-  hold either the old or the new value.
+  ended with status ``01`` at the ``ring_clk`` edge after the one at which
+  the ring side first sees the reset, and its request is dropped. Such an
+  access may have been done just before the reset. Every register it could
+  have written is back at its reset value, except a coefficient word, which
+  may hold either the old or the new value.
+
+A new request reads the reset state in the cycle that follows edge ``n+1``,
+where ``n`` is the ``ring_clk`` edge that sampled its eighth byte, and it
+reads the value that the second stage took at edge ``n+1``. The request is
+answered with status ``01`` (first byte from edge ``n+3``) when ``rst_n`` was
+asserted before edge ``n+1``. When ``rst_n`` is asserted after edge ``n+1``,
+the request crosses at edge ``n+2``, and a reset before its acknowledge ends
+it as an access that had already crossed. An assertion close to edge ``n+1``
+can be taken either way.
+
+The status and data of the acknowledge have no reset. An access whose
+acknowledge the ring side has seen before it sees the reset is therefore
+answered with the status and data of the ``clk`` side.
 
 The ``clk`` side acts only on a request edge that it sees after its own reset,
 so a request left high through the reset is never executed. The first access
@@ -735,9 +819,11 @@ included, is accepted.
 
 The ``clk`` domain is not affected: spectra, calibration and registers go on.
 An access that had crossed to the ``clk`` domain may or may not be done, and
-its response is lost. The ring side waits for the ``clk`` side to drop its
-acknowledge before it raises the next request, so the next access is never
-completed with the old access's status.
+its response is lost. The access's address, data and write bit have no reset,
+so a ring reset never changes them while the ``clk`` side takes them. The ring
+side waits for the ``clk`` side to drop its acknowledge before it raises the
+next request, so the next access is never completed with the old access's
+status.
 
 Where requests meet
 -------------------
@@ -780,9 +866,24 @@ Where requests meet
      - The hardware update wins for sticky status bits. Result and trim
        registers are read only.
    * - ``TIME_NEXT_LOW`` write against a ``pps`` edge
-     - A write that lands in the cycle in which the edge is detected re-arms
-       the load: that edge loads the previous ``TIME_NEXT`` and the next edge
-       loads the new one.
+     - With the first high ``pps`` captured at edge ``W`` and the load at edge
+       ``W+1``, a write that lands at edge ``W-1`` or earlier is loaded by that
+       edge. A write that lands at edge ``W`` is loaded by it when a load was
+       already armed, and then nothing stays armed. With no load armed before
+       it, the write waits for the next rising edge. A write that lands at
+       edge ``W+1`` or later arms a load for the next rising edge, and a load
+       armed before it is loaded at edge ``W+1`` with the previous
+       ``TIME_NEXT``.
+   * - ``TIME_NEXT_HIGH`` write against the ``pps`` edge that loads
+     - The edge loads the old or the new high word, and the write arms
+       nothing. The order is free.
+   * - ``CONTROL.run`` write against a ``pps`` edge with a load armed
+     - The edge loads if it sees ``run`` 0, and otherwise the load stays
+       armed. The order is free.
+   * - ``CAL_CONTROL`` start against the first channel of a spectrum on the
+       ``align`` grid
+     - The integration starts with that spectrum or with the next one on the
+       grid, and folds each spectrum whole.
    * - Two swaps
      - Only one swap can be pending, the second is refused.
 

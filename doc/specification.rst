@@ -677,13 +677,16 @@ timed across the boundary.
        is accepted only from a rising edge of ``ring_in_frame``, so a frame cut by the release is
        dropped whole.
 
-A third synchronizer carries the ``clk`` domain's reset state into ``ring_clk``. It is asserted
-asynchronously by the ``clk`` domain's reset, so that a reset pulse shorter than a ``ring_clk``
-period is still seen, and it is released on ``ring_clk``. The ``clk`` domain counts as in reset
-until the partitions' weight sweep has ended. While the synchronizer reads "in reset", an
-outstanding register access is ended with the error status and its request is dropped, and every new
-access is answered with the error status without raising a request. The ``clk`` side acts only on a
-request edge seen after its own reset.
+A third synchronizer carries the ``clk`` domain's reset state into ``ring_clk``. The ``clk``
+domain's reset clears its first stage asynchronously, however short the pulse. Its second stage
+is reset only by the ring domain's reset, changes only on ``ring_clk`` edges and alone feeds the
+ring side's access sequence and response registers. The ``clk`` domain counts as in reset until
+the partitions' weight sweep has ended. While the synchronizer reads "in reset", an outstanding
+register access is ended with the error status and its request is dropped, and every new access
+is answered with the error status without raising a request. The ``clk`` side acts only on a
+request edge seen after its own reset. The access's address and data and the acknowledge's
+status and data have no reset, so a reset of one side alone never changes them while the other
+side takes them.
 
 No port accepts a transfer while the logic behind it is in reset, so a weight write can never be
 overwritten by the sweep. The status codes, the exact length of the window and the handshake are
