@@ -557,8 +557,7 @@ Register details
 ``CONTROL``: ``coef_set`` is taken one ``clk`` edge after the first sample of
 each spectrum is captured, so a write that lands by that edge applies to that
 spectrum. ``requant_shift`` applies to every spectrum whose ``stream_first``
-rises at least 13 ``clk`` edges after the edge at which the write lands, and
-the spectra before it keep the old value. A clear of ``run`` stops every
+comes at least 16 cycles after the write lands. A clear of ``run`` stops every
 spectrum that has a sample captured at or after the edge at which the write
 lands.
 
