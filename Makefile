@@ -133,17 +133,21 @@ signoff-jacksmelt: layout-jacksmelt
 
 # Own checks: what sign-off does not measure
 # Each needs the levels' sign-off runs (netlists, parasitics, IR figures) and fails on a missing input.
-.PHONY: own-checks reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum
+.PHONY: own-checks reset-x ring-resets scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum
 .PHONY: antenna-strict antenna-cases
 own-checks:
 	@status=0; \
-	for check in reset-x scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum antenna-strict; do \
+	for check in reset-x ring-resets scan-shift-channelizer scan-shift-jacksmelt scan-inputs chains flat-timing shift-phases ir-sum antenna-strict; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
 	done; \
 	exit $$status
 
 reset-x:
 	python3 scripts/reset_x.py
+
+# Ring handshake under a reset of either domain alone, on the RTL
+ring-resets:
+	python3 scripts/ring_resets.py
 
 scan-shift-channelizer:
 	python3 scripts/scan_shift.py channelizer

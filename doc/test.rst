@@ -212,3 +212,95 @@ the fast corner, against 0.6 ns, and every pair of groups stays at least 8.471 n
 (shift-phases script, run rel6). In capture the top meets setup, recovery, removal and hold at
 every corner, and the ``tck`` arrival at each port register lies within 0.325 ns of their mean
 at the slow corner, against 0.5 ns (rel6-signoff-top).
+
+Ring reset check
+================
+
+The register ring's handshake crosses between ``ring_clk`` and ``clk``, and either domain can be
+reset alone at any time (Jacksmelt-CHN interface, section Resets of one domain). Sign-off's
+crossing check does not judge reset-domain crossings, and its bench sees only the top's ports, so
+``make ring-resets`` checks them on the RTL of ``ring_if`` and ``regfile``. It compiles the
+testbench ``tests/ring_resets/ring_resets_tb.sv`` with Icarus, together with both units, their
+synchronizers and clock gate, the top's two reset synchronizers and the kit flop models of
+``tb/kit_cells.sv``, and writes only under ``build/scripts/ring_resets``. The script
+``scripts/ring_resets.py`` prints each sweep as it ends and fails on a missing tool or source, on a
+bench that does not compile, on a run without a verdict, and on a run longer than 300 s. You can
+point it at another copy of the RTL with ``--rtl FOLDER``. A run takes about 6 s.
+
+Every trial resets both domains, restarts ``clk`` (7.518 ns) at a fixed phase of ``ring_clk``
+(50 ns) and waits until the ``clk`` domain is seen out of reset. A reference trial without a
+reset gives the times of each step of the access, and the sweeps place the reset pulse against
+those times. A trial fails on any of the following:
+
+- an answer that is neither the access's own outcome nor status ``01`` with the request's data,
+  or any status but ``01`` for an access that the ``clk`` side never acknowledged;
+- no answer to a later addressed read, or no frame for the next chip forwarded, within 25 us;
+- a change of ``request_write``, ``request_address`` or ``request_data`` between the rise of
+  ``request`` and the edge at which ``regfile`` takes the access, a change in the same time step
+  as the fall of ``request`` included;
+- a change of ``acknowledge_status`` or ``acknowledge_data`` between the rise of ``acknowledge``
+  and the ``ring_clk`` edge at which ``ring_if`` leaves ``ACCESS``;
+- an access taken by ``regfile`` that differs from the frame's access.
+
+.. list-table:: Sweeps
+   :header-rows: 1
+
+   * - Reset
+     - Access
+     - Placed against
+     - Offsets
+     - Trials
+   * - ``rst_n`` alone, low 300 ns and 20 ns
+     - addressed read of ``ID``
+     - one ``ring_clk`` period before ``ACCESS`` (``IDLE``) and after it (``ACCESS``)
+     - 25 at 2 ns
+     - 100
+   * - ``rst_n`` alone, low 300 ns and 20 ns
+     - addressed read of ``ID`` after a broadcast write
+     - one ``ring_clk`` period before ``RELEASE`` ends
+     - 25 at 2 ns
+     - 50
+   * - ``ring_rst_n`` alone, low 100 ns
+     - addressed write of ``TIME_NEXT_LOW``
+     - three ``clk`` periods before to one after the edge at which ``regfile`` takes it
+     - 61 at 0.5 ns
+     - 61
+   * - ``rst_n`` alone, low 300 ns, one branch of the reset 12 ns or 37 ns later
+     - addressed read of ``ID`` and of an unknown address (status ``10``)
+     - 20 ns before the acknowledge to 10 ns after ``ring_if`` takes it
+     - 58 at 2.5 ns
+     - 464
+
+``RELEASE`` is reached by holding ``clk`` low after the acknowledge of a broadcast write, because
+at 133 MHz the acknowledge falls before a new frame can end. In the skewed sweeps the clk reset
+reaches ``regfile`` and the ``clk_rst_n`` pin of ``ring_if`` at different times, in either order,
+as two branches of a reset tree would.
+
+A zero-delay simulation never shows flops that sample one changing input at one edge and
+disagree. The testbench therefore models it. Whenever ``clk_in_reset`` inside ``ring_if`` changes
+between ``ring_clk`` edges while the ring domain is out of reset, the next edge is treated as
+a capture window. At that edge ``request``, ``response_status`` and ``response_data`` are forced
+to the values they would take from the earlier reset state, while the access sequence takes the
+new one, and the force is released at the falling edge. A design that changes ``clk_in_reset``
+only at ``ring_clk`` edges gets no such sample, and the run reports their number.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - RTL
+     - Verdict
+     - Modelled samples
+   * - Before the handshake's reset repairs (commit e8f4766)
+     - ``RING RESETS FAIL: 587 of 680 trials failed``
+     - 614
+   * - Current
+     - ``RING RESETS PASS: 680 trials``
+     - 0
+
+Before the repairs every ``rst_n`` sweep fails. The outstanding access is answered with status
+``00`` and stale data, and ``request`` stays high, so the next addressed frame waits in
+``ACCESS`` for good and every later frame is dropped, those for the chips further down included.
+The ``ring_rst_n`` sweep fails at 45 of 61 offsets, where the ring reset clears the request's
+address and data under the edge that takes them. With only the outcome registers of ``regfile``
+as they were before, the skewed sweeps still fail, with answers of status ``00`` and zero data in
+place of ``ID`` or ``01``.
