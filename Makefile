@@ -212,7 +212,7 @@ channels-other:
 
 # Continuous integration
 # Every step runs even after a failure, and the count goes to $(CHECKS)/ci.result.
-CI_STEPS = bench-channelizer bench-jacksmelt channels-other reset-x flow-channelizer-place early-channelizer \
+CI_STEPS = bench-channelizer bench-jacksmelt channels-other reset-x ring-resets flow-channelizer-place early-channelizer \
   floorplan-check-channelizer flow-jacksmelt-place early-jacksmelt floorplan-check-jacksmelt
 
 ci:

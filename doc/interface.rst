@@ -322,8 +322,11 @@ while a request is outstanding, so this happens only after a protocol error.
 With ``clk`` running at 133 MHz and the ``clk`` domain out of reset, the first
 byte of the response is driven on ``ring_out_data`` from at most edge
 ``n+8``, where ``n`` is the ``ring_clk`` edge that sampled the request's
-eighth byte. A request that gets status ``01`` is answered from the ring
-domain alone, with its first byte driven from edge ``n+3``.
+eighth byte. A request that finds the ``clk`` domain in reset (section Reset
+of ``clk`` alone) is answered with status ``01`` from the ring domain alone,
+with its first byte driven from edge ``n+3``. A request that crossed before
+the ring side saw the reset is ended with status ``01`` later, as that section
+states.
 
 Broadcast
 ~~~~~~~~~
