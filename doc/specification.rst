@@ -1082,6 +1082,21 @@ Each run is selected by a plusarg. In every run the stream is compared with the 
      - Full-scale tones that saturate the requantizer. No -128 leaves on the stream, the overflow
        flags are set per input, and the folds read over the ring match the model.
      - R9
+   * - ``+test=unreached_bins``
+     - A fold over every bin, then a calibration whose four spectra reach bins 0 and 1 only, so
+       bins 2 and 3 hold the old fold's words. Run stops during the solve and the swap is taken
+       while stopped. The delays, offsets, gains, weights, ``CAL_SWAP``, fold counts and
+       ``TRACK_ERROR`` match the model, which reads an unreached bin as zero, and so does the stream
+       once run is set again on the new weights.
+     -
+   * - ``+test=fold_load``
+     - An integration of 200 spectra across three stops, each made by a broadcast write and
+       followed 1 to 8 cycles after ring edge ``n+3`` by a ``pps`` edge that loads a timestamp off
+       the spectrum grid, while the last spectrum before the stop is still in the partitions. Run
+       is set again on the new timestamp each time. No assertion fires, that spectrum leaves whole
+       on its own index, and the fold counts, ``TRACK_ERROR`` and eight fold words match the model
+       folding each spectrum on the stream into the bin of its own index.
+     -
    * - ``+test=registers``
      - Reset values, every register written and read back, read-only and unknown addresses,
        coefficient words across the wrap, ``TIME_NEXT`` at a ``pps`` edge, swap arming limits, ring

@@ -504,6 +504,194 @@ def calibration_case(channels, folder, words, name):
     case.write(stimulus, time, first, control)
 
 
+def unreached_bins_case(channels, folder, words):
+    """A fold over every bin, then a calibration whose integration reaches bins 0 and 1 only."""
+    case = Case("unreached_bins", channels, folder)
+    points = case.points
+    time = 0x0000_0300_0000 + 29
+    first = time // points + case.spectra_for(9)
+    align = 2
+    grid = 1 << align
+    fold_step = 1 << 28
+    fold_integration = 16
+    integration = 4
+    fit_first, fit_last = 1, channels - 2
+    probe = 5
+    fold_landing = first + 3 + case.spectra_for(2)
+    while fold_landing % grid != 2:
+        fold_landing += 1
+    fold_start = fold_landing + 2
+    solve_landing = fold_start + fold_integration + case.spectra_for(6)
+    while solve_landing % grid != 2:
+        solve_landing += 1
+    start = solve_landing + 2
+    # Spectra start, start + 1 fall in bin 0 and start + 2, start + 3 in bin 1
+    solve_phase = to32(0x2800_0000 - start * fold_step)
+    fold_phase = 0x0123_4567
+    # Run stops after the integration, the swap is taken while stopped and the
+    # results are read before run is set again on the new weights.
+    halt = start + integration + case.spectra_for(1)
+    solve_spectra = top.solve_cycles(fit_first, fit_last, channels) // points
+    swap_bound = start + integration + solve_spectra + 2 * grid + 2
+    restart = swap_bound + case.spectra_for(20)
+    last = restart + 12 + case.spectra_for(2)
+    stimulus_first = (first - 2) * points
+    length = (last - first + 3) * points
+
+    def pulse_on(spectrum):
+        return top.fold_bin(spectrum, fold_step, solve_phase, 0) < 2
+
+    rng = np.random.default_rng(23)
+    stimulus = sky_and_pulse(rng, stimulus_first, length, points, [(9.7 / points, 3.0)], 2.0, 20.0,
+                             [1.0, 0.6, 1.2, 0.85], [0.0, -0.7, 1.2, 3.1], pulse_on)
+    chip = system.Chip(channels, words, stimulus.samples)
+    chip.start(first, shift=0)
+    chip.calibrate(1, fold_landing, align=align, integration=fold_integration, fold_step=fold_step,
+                   fold_offset=fold_phase)
+    case.run(chip, first, solve_landing)
+    assert chip.calibration["state"] == "DONE" and all(chip.fold.counts), "the fold must reach every bin"
+    fold_counts = list(chip.fold.counts)
+    chip.calibrate(2, solve_landing, align=align, integration=integration, first=fit_first, last=fit_last,
+                   probe=probe, fold_step=fold_step, fold_offset=solve_phase)
+    case.run(chip, solve_landing + 1, halt)
+    chip.stop()
+    assert len(chip.results) == 1 and chip.calibration["state"] == "SWAP", "the solve must start before the stop"
+    result = chip.results[0]
+    assert result["swap"] <= swap_bound, f"swap at {result['swap']}, planned by {swap_bound}"
+    chip.active ^= 1
+    chip.swap_at = None
+    chip.finish_calibration(result["swap"])
+    chip.start(restart, shift=0)
+    case.run(chip, restart, last)
+    assert chip.calibration["state"] == "IDLE", "the calibration must finish"
+    assert result["counts"] == [2, 2, 0, 0], f"bins reached: {result['counts']}"
+    check_solve_margin(chip, result, align)
+    case.param(6, "FOLD_STEP", fold_step)
+    case.param(7, "FOLD_PHASE of the fold", fold_phase)
+    case.param(8, "INTEGRATION of the fold", fold_integration)
+    case.param(9, "CAL_RANGE", (fit_last << 16) | fit_first)
+    case.param(10, "CAL_PROBE", probe)
+    case.param(11, "CAL_CONTROL of the fold", cal_control(1, align))
+    case.param(12, "stream spectrum for the fold start", fold_landing)
+    case.param(13, "first folded spectrum", fold_start)
+    case.param(14, "FOLD_COUNT_LOW of the fold", fold_counts[0] | (fold_counts[1] << 16))
+    case.param(15, "FOLD_COUNT_HIGH of the fold", fold_counts[2] | (fold_counts[3] << 16))
+    case.param(16, "FOLD_PHASE of the calibration", solve_phase)
+    case.param(17, "INTEGRATION of the calibration", integration)
+    case.param(18, "CAL_CONTROL of the calibration", cal_control(2, align))
+    case.param(19, "stream spectrum for the calibration start", solve_landing)
+    case.param(20, "first integrated spectrum", start)
+    case.param(21, "last spectrum modelled", last)
+    case.param(22, "stop after the integration", halt)
+    case.param(23, "restart after the swap", restart)
+    case.param(24, "swap spectrum", result["swap"])
+    for index in range(1, 4):
+        case.param(24 + index, f"DELAY{index}", to32(top.wrap(result["delay"][index], 24)))
+        case.param(27 + index, f"OFFSET{index}", result["offset"][index])
+        case.param(30 + index, f"GAIN{index}", result["gain"][index])
+        case.param(33 + index, f"WEIGHT{index}", result["weight"][index])
+    counts = result["counts"]
+    case.param(37, "TRACK_ERROR", to32(result["track_error"]))
+    case.param(38, "FOLD_COUNT_HIGH, FOLD_COUNT_LOW",
+               ((counts[2] | (counts[3] << 16)) << 32) | counts[0] | (counts[1] << 16))
+    case.write(stimulus, time, first, shift_field(0))
+
+
+# Timestamp loads during a fold: spectra folded before the stop, the stop
+# whose spectra the new timestamp follows and its distance in spectra, the
+# fraction of a spectrum in the new timestamp, and the pps delay in clk cycles.
+# The second load jumps back into the gap that the first one left, so no
+# spectrum index leaves twice.
+FOLD_LOADS = (
+    (40, 0, 70, (1, 2), 1),
+    (36, 0, 4, (3, 4), 4),
+    (30, 1, 20, (1, 2), 8),
+)
+
+
+def fold_load_case(channels, folder, words):
+    """Timestamp loads while the last spectrum before a stop is still in the partitions."""
+    case = Case("fold_load", channels, folder)
+    points = case.points
+    time = 0x0000_0500_0000 + 17
+    first = time // points + case.spectra_for(9)
+    align = 2
+    grid = 1 << align
+    integration = 200
+    fold_step = 0x0B3C_5E7F
+    fold_phase = 0x1357_9BDF
+    landing = first + 3 + case.spectra_for(2)
+    while landing % grid != 2:
+        landing += 1
+    start = landing + 2
+
+    # Plan the stops, the loads and the restarts
+    restart_lead = case.spectra_for(2) + 2
+    plan = []
+    stops = []
+    begin = first
+    for run_length, base, distance, (numerator, denominator), delay in FOLD_LOADS:
+        valid = begin + 3 if begin != first else start
+        stop = valid + run_length
+        stops.append(stop)
+        value = (stops[base] + distance) * points + points * numerator // denominator + 5
+        restart = value // points + restart_lead
+        plan.append((begin, stop, value, delay, restart))
+        begin = restart
+    last = begin + 3 + integration + case.spectra_for(36)
+
+    lowest = min([first] + [entry[4] for entry in plan])
+    highest = max([last] + [entry[1] for entry in plan])
+    stimulus_first = (lowest - 2) * points
+    stimulus = noise_stimulus(channels, 24, stimulus_first, (highest - lowest + 4) * points)
+    chip = system.Chip(channels, words, stimulus.samples)
+    chip.start(first, shift=1)
+    chip.calibrate(1, landing, align=align, integration=integration, fold_step=fold_step, fold_offset=fold_phase)
+    streamed = []
+    for begin, stop, value, delay, restart in plan:
+        case.run(chip, begin, stop - 1)
+        chip.stop()
+        chip.load_timestamp(value)
+        chip.start(restart, shift=1)
+        streamed.extend(range(begin + 3, stop))
+    final_records = len(case.records)
+    case.run(chip, begin, last)
+    streamed.extend(record["spectrum"] for record in case.records[final_records:])
+    assert len(set(streamed)) == len(streamed), "a spectrum index must not leave twice"
+    assert chip.calibration["state"] == "DONE", "the integration must end before the last stop"
+    assert all(chip.fold.counts), "the fold must reach every bin"
+    counts = chip.fold.counts
+    frozen = chip.calibration["frozen"]
+    last_folded = chip.calibration["last_spectrum"]
+    entries = []
+    for index, channel, fold_bin in ((0, 0, 0), (1, 3, 1), (2, channels // 2, 2), (3, channels - 1, 3),
+                                     (1, 7, 3), (2, 1, 0), (3, 5, 1), (0, channels - 2, 2)):
+        address = channel * 4 + fold_bin
+        real, imag = frozen[index][address]
+        entries.append(((index << 8) | address, ((real & 0xFFFF_FFFF) << 32) | (imag & 0xFFFF_FFFF)))
+    case.param(6, "FOLD_STEP", fold_step)
+    case.param(7, "FOLD_PHASE", fold_phase)
+    case.param(8, "INTEGRATION", integration)
+    case.param(9, "CAL_CONTROL", cal_control(1, align))
+    case.param(10, "stream spectrum for the fold start", landing)
+    case.param(11, "last folded spectrum", last_folded)
+    case.param(12, "FOLD_COUNT_LOW", counts[0] | (counts[1] << 16))
+    case.param(13, "FOLD_COUNT_HIGH", counts[2] | (counts[3] << 16))
+    case.param(14, "TRACK_ERROR", to32(chip.track_error))
+    case.param(15, "loads", len(plan))
+    case.param(16, "fold words to read", len(entries))
+    for number, (begin, stop, value, delay, restart) in enumerate(plan):
+        base = 24 + 4 * number
+        case.param(base, f"stop {number + 1}", stop)
+        case.param(base + 1, f"TIME_NEXT {number + 1}", value)
+        case.param(base + 2, f"pps delay {number + 1}", delay)
+        case.param(base + 3, f"restart {number + 1}", restart)
+    for number, (address, value) in enumerate(entries):
+        case.param(40 + 2 * number, f"FOLD_ADDRESS {number}", address)
+        case.param(41 + 2 * number, f"fold word {number} (re, im)", value)
+    case.write(stimulus, time, first, shift_field(1))
+
+
 def check_solve_margin(chip, result, align):
     """The swap spectrum must not depend on a few cycles of the solve timing."""
     points = chip.points
@@ -529,6 +717,8 @@ def main():
         saturate_case(channels, folder, words)
         calibration_case(channels, folder, words, "calibration")
         calibration_case(channels, folder, words, "workload")
+        unreached_bins_case(channels, folder, words)
+        fold_load_case(channels, folder, words)
 
 
 if __name__ == "__main__":

@@ -62,11 +62,15 @@ class Chip:
         self.calibration = None
         self.results = []
         self.overflow = [False] * 4
+        self.integration = 1024
+        self.hold_below = None
 
     # Host actions
 
     def start(self, first, coef_set=0, shift=0):
         """run set so that spectrum ``first`` is the first one started."""
+        assert self.hold_below is None or first >= self.hold_below, \
+            f"spectrum {first} starts on the grid point that follows a timestamp load"
         self.started = first
         self.running = True
         self.coef_set = coef_set
@@ -89,21 +93,37 @@ class Chip:
                 else:
                     shadow[channel] = word
 
+    def load_timestamp(self, value):
+        """A timestamp load at a pps edge while stopped.
+
+        Spectra finished before the stop still leave with their own indices.
+        The first grid point after the load starts no spectrum.
+        """
+        assert not self.running, "a load waits while run is 1"
+        self.hold_below = value // self.points + 2
+
+    def write_integration(self, value):
+        """INTEGRATION, taken at the start of each integration."""
+        self.integration = value & 0xFFFF
+
     def arm_swap(self, spectrum):
         self.swap_at = spectrum
 
-    def calibrate(self, mode, after, align=0, integration=1, first=1, last=None, probe=0,
+    def calibrate(self, mode, after, align=0, integration=None, first=1, last=None, probe=0,
                   fold_step=0, fold_offset=0, track=None):
         """CAL_CONTROL written with a nonzero mode while spectrum ``after`` is on the stream.
 
-        track is None for a disabled tracking loop, else (step, range, threshold).
+        integration, when given, is written to INTEGRATION first. track is
+        None for a disabled tracking loop, else (step, range, threshold).
         """
+        if integration is not None:
+            self.write_integration(integration)
         grid = 1 << align
         self.calibration = {
             "mode": mode,
             "align": align,
             "grid": grid,
-            "integration": max(1, integration),
+            "integration": None,
             "first": first,
             "last": self.channels - 1 if last is None else last,
             "probe": probe & (self.channels - 1),
@@ -182,6 +202,7 @@ class Chip:
             if spectrum > calibration["after"] and spectrum % calibration["grid"] == 0:
                 calibration["state"] = "INTEGRATE"
                 calibration["count"] = 0
+                calibration["integration"] = max(1, self.integration)
                 self.fold.clear()
             else:
                 return
@@ -208,6 +229,7 @@ class Chip:
             self.trim, self.track_error = top.track_update(self.fold.power, self.trim, True, *track)
         if calibration["mode"] == 1:
             calibration["state"] = "DONE"
+            calibration["last_spectrum"] = last_spectrum
             calibration["frozen"] = [list(words) for words in self.fold.ram]
             return
 
