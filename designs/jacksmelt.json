@@ -46,7 +46,7 @@
   "more_resets": [
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "jacksmelt_tb", "files": ["tb/jacksmelt_tb.sv"], "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=shift", "+test=calibration", "+test=reset_clk", "+test=reset_ring", "+test=registers", "+test=restart", "+test=saturate"]},
+  "bench": {"top": "jacksmelt_tb", "files": ["tb/jacksmelt_tb.sv"], "inc": [], "data": ["tests/cases"], "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=shift", "+test=calibration", "+test=reset_clk", "+test=reset_ring", "+test=registers", "+test=restart", "+test=saturate", "+test=races"]},
   "spec": "doc/specification.rst",
   "model": "model/system.py",
   "macros": [

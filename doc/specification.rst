@@ -1087,6 +1087,17 @@ Each run is selected by a plusarg. In every run the stream is compared with the 
        coefficient words across the wrap, ``TIME_NEXT`` at a ``pps`` edge, swap arming limits, ring
        forwarding and its latency, and coefficient access refused while running.
      -
+   * - ``+test=races``
+     - Requests that meet a ``pps`` edge or a timestamp load. A ``TIME_NEXT_LOW`` write is swept
+       over 16 consecutive ``clk`` edges against a ``pps`` edge, and every edge either loads the
+       previous value and leaves the new one armed for the next edge, or loads the new one and
+       clears ``time_pending``. ``INTEGRATION`` lowered from 40 to 5 in the middle of an
+       integration ends it at 40, and the next integration takes 5. A load 1,000 spectra past a
+       pending swap, armed by ``SWAP_SPECTRUM`` while stopped or by a calibration stopped in
+       ``SWAP``, completes the swap within a few spectra, and a load 240 spectra back keeps the
+       swap pending until its spectrum. The ADC lanes are held at zero, so only the order and grid
+       of the stream are checked.
+     -
    * - ``CHANNELS`` = 64
      - The same runs and the partition synthesis with a copy of the package at 64 channels, the
        legal value not in use.
