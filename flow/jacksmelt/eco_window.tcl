@@ -162,11 +162,19 @@ proc window_ring_spans { ring_root } {
 
 # A delay gate at the ring clock mux's test input, which carries group 0's
 # clock in shift and capture only
+# A name already taken (an earlier stage's gate) gets a number added, since
+# dbInst_create returns NULL on a name in use.
 proc window_ring_delay { ring_root name } {
   set block [ord::get_db_block]
   set mux [$block findInst $ring_root]
   set pin [$mux findITerm A1]
   set net [$pin getNet]
+  set base $name
+  set index 0
+  while { [$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL" } {
+    incr index
+    set name ${base}_$index
+  }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] $name]
   set input [odb::dbNet_create $block ${name}_net]
   $input setSigType CLOCK
@@ -177,6 +185,22 @@ proc window_ring_delay { ring_root name } {
   lassign [$mux getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
+  return $name
+}
+
+# Take a ring delay gate out again, in the database, as it was put in
+proc window_ring_undo { ring_root name } {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $ring_root] findITerm A1]
+  set cell [$block findInst $name]
+  set input [$pin getNet]
+  set net [[$cell findITerm A] getNet]
+  $pin disconnect
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  $pin connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $input
 }
 
 # Bring the ring registers to the core registers in shift
@@ -269,10 +293,9 @@ proc window_trim { ring_root } {
     set values [lmap pin $ring { dict get $arrivals $pin }]
     if { [llength $values] && [tcl::mathfunc::min {*}$values] < $low - 0.03
          && [tcl::mathfunc::max {*}$values] < $high - 0.15 } {
-      set name window_ring_delay_${pass}
-      window_ring_delay $ring_root $name
+      set name [window_ring_delay $ring_root window_ring_delay_${pass}]
       incr tried
-      set undo [list remove_buffers [get_cells $name]]
+      set undo [list window_ring_undo $ring_root $name]
       if { [window_keep arrivals [lmap pin $ring { dict get $pins $pin }] $undo "delay gate at the ring clock mux"] } {
         incr pass_kept
       }
