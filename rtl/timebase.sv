@@ -126,10 +126,19 @@ module timebase
   logic [47:0] next_aligned;
   logic [47:0] next_time;
   logic        count_held;
+  logic [23:0] output_low_next;
+  logic [23:0] next_low_next;
+  logic        output_carry;
+  logic        next_carry;
 
   assign output_aligned = {high_stage - OUTPUT_DISTANCE[47:24] - 24'(low_difference[24]), low_difference[23:0]};
   assign next_aligned = {high_stage - NEXT_DISTANCE[47:24] - 24'(next_low_difference[24]), next_low_difference[23:0]};
   assign count_held = (load_count > ($clog2(OUTPUT_OFFSET+1))'(1));
+
+  // While held, each count steps as the timestamp does, its upper half by
+  // a registered carry, so neither needs a 48-bit carry chain.
+  assign output_low_next = count_held ? output_time[23:0] + 24'd1 : output_aligned[23:0];
+  assign next_low_next = count_held ? next_time[23:0] + 24'd1 : next_aligned[23:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,6 +148,8 @@ module timebase
       high_stage <= '1;
       output_time <= 48'(-OUTPUT_OFFSET);
       next_time <= 48'(BRANCHES - OUTPUT_OFFSET);
+      output_carry <= 1'b0;
+      next_carry <= 1'b0;
     end else begin
       if (time_load) begin
         load_count <= ($clog2(OUTPUT_OFFSET+1))'(OUTPUT_OFFSET);
@@ -148,12 +159,20 @@ module timebase
       low_difference <= {1'b0, timestamp[23:0]} - {1'b0, OUTPUT_DISTANCE[23:0]};
       next_low_difference <= {1'b0, timestamp[23:0]} - {1'b0, NEXT_DISTANCE[23:0]};
       high_stage <= timestamp[47:24];
-      if (count_held) begin
-        output_time <= output_time + 48'd1;
-        next_time <= next_time + 48'd1;
+      output_time[23:0] <= output_low_next;
+      next_time[23:0] <= next_low_next;
+      output_carry <= (output_low_next == 24'hFF_FFFF);
+      next_carry <= (next_low_next == 24'hFF_FFFF);
+      if (!count_held) begin
+        output_time[47:24] <= output_aligned[47:24];
+        next_time[47:24] <= next_aligned[47:24];
       end else begin
-        output_time <= output_aligned;
-        next_time <= next_aligned;
+        if (output_carry) begin
+          output_time[47:24] <= output_time[47:24] + 24'd1;
+        end
+        if (next_carry) begin
+          next_time[47:24] <= next_time[47:24] + 24'd1;
+        end
       end
     end
   end
