@@ -63,7 +63,10 @@ proc eco_load_hold { pin } {
   return $hold
 }
 
-# Drive-1 outputs over the slew setting on paths under the setup target
+# Drive-1 and drive-2 outputs over the slew setting on paths under the setup target
+# Drive-2 cells are taken as well since run rel14's top missed setup by
+# 0.013 ns behind a drive-2 AOI with a 1.14 ns slew into 132 fF, which
+# this pass's view read above its targets.
 proc eco_weak_outputs { } {
   sta::redirect_string_begin
   report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
@@ -71,13 +74,13 @@ proc eco_weak_outputs { } {
   set text [sta::redirect_string_end]
   set drivers {}
   foreach line [split $text "\n"] {
-    if { [regexp {^\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((sg13g2_\w+)_1\)} \
+    if { [regexp {^\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((sg13g2_\w+)_[12]\)} \
             $line -> slew name family] && $slew > $::eco_setup_slew && ![string match *dlygate* $family]
          && [lsearch -exact $drivers $name] < 0 } {
       lappend drivers $name
     }
   }
-  puts "ECO: [llength $drivers] drive-1 outputs over $::eco_setup_slew ns of slew on paths under $::eco_setup_target ns"
+  puts "ECO: [llength $drivers] drive-1 and drive-2 outputs over $::eco_setup_slew ns of slew on paths under $::eco_setup_target ns"
   return $drivers
 }
 
