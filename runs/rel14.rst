@@ -43,3 +43,21 @@ bits. Each count now steps as the timestamp does, its upper half by a
 registered carry (commit ``bcc4d67``). The run was stopped and started
 again on that commit at 01:24 UTC; its partition stages were reused, since
 their inputs had not changed.
+
+Third attempt: setup behind a drive-2 output
+--------------------------------------------
+
+On ``bcc4d67`` the partition's stages and sign-off were reused or passed
+again (SIGNOFF PASS, 30 checks), and the top was laid out from synthesis.
+The ECO's first pass left group 0's window at 0.480 ns in its own view and
+its second pass at 0.537 ns on its sign-off parasitics, with its worst
+setup slack at +0.114 ns. The top's sign-off then failed one endpoint of
+10,189::
+
+    fail setup/func/slow_1p08V_125C: -0.013089 ns (at least 0), u_fold_engine.g_ram[2].u_fold_ram.read_data[1]$_DFF_P_/Q to u_fold_engine.saturated[2]$_DFF_PN0_/D
+
+The path ends behind a drive-2 AOI that drives 132 fF with a 1.14 ns
+slew, and the second pass buffered only drive-1 outputs over its slew
+setting. It now takes drive-2 outputs as well (commit ``8db8e6b``), and the
+run was started again on that commit at 03:09 UTC, with every stage before
+the top's ECO reused.
