@@ -145,7 +145,10 @@ Own checks
 
 The strict antenna figures come from a run of the check on the same GDS
 started beside the own checks (``--out build/scripts/antenna_strict_early``)
-so that they were known in time for this record.
+so that they were known in time for this record; the own checks' own
+run of it ended with the same line (``antenna_strict: FAIL: 4 gates over
+220 and 0 items of other rules``), and ``make signoff`` ended at 05:15 UTC
+with exit status 2, from flat timing and the strict antenna check.
 
 Trial w2
 --------
