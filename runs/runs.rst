@@ -1047,6 +1047,51 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      - clean
      - strict antenna check PASS (no gate at 200); SIGNOFF FAIL, 30 passed, slack and record failed (setup 4 endpoints in FFT stage 2, hold at the history RAM's ``B_REN``; the record check compares with release 1.2.2's figures); DRC and LVS pass; the top laid out on it is clean by the strict check before its ECO, whose first pass left group 0 at 0.561 ns; not kept (``antenna-strict.rst``)
+   * - rtl-repairs (bench and own check)
+     - jacksmelt
+     - the bench's new runs ``test=races``, ``test=unreached_bins`` and ``test=fold_load`` and ``make ring-resets`` on release 1.3's RTL and on the RTL of ``e8f4766``
+     -
+     -
+     -
+     -
+     -
+     - every new test fails on the previous RTL (10 errors, 10 errors, the fold assertion; 587 of 680 trials) and passes on the repaired one (``rtl-repairs.rst``)
+   * - top-r1 (trial)
+     - jacksmelt
+     - the top on the repaired RTL of ``ee88ed3``, flow to the ECO
+     -
+     -
+     -
+     -
+     -
+     - the ECO stopped in its window trim (``invalid command name "NULL"``, a ring delay gate's name already in use); mended in ``8b7f92c`` (``rel14.rst``)
+   * - rel14-first, rel14-second, rel14-third (attempts)
+     - both
+     - release 1.3's run before its repairs of the flow and RTL: ``4bd21e4`` (stopped in the ECO, as top-r1), ``8b7f92c`` (top sign-off), ``bcc4d67`` (top sign-off)
+     - -0.089, -0.013
+     -
+     -
+     -
+     -
+     - partition SIGNOFF PASS each time; the top missed setup at ``u_timebase.output_time[37]`` (-0.089 ns) and then at ``u_fold_engine.saturated[2]`` (-0.013 ns); mended in ``bcc4d67`` and ``8db8e6b`` (``rel14.rst``)
+   * - w2 (trial)
+     - jacksmelt
+     - a window trim in the ECO's second pass on ``bcc4d67``, 6 threads, stopped after that pass
+     -
+     -
+     -
+     -
+     -
+     - group 0 0.525 to 0.506 ns in the pass's view; not kept (``rel14.rst``)
+   * - rel14
+     - both
+     - release 1.3: ``make signoff RECORD=--record`` of ``8db8e6b`` in the clean clone of the attempts, then ``make release`` and ``make grid-drop``
+     - +0.136
+     - 0
+     - +0.095
+     -
+     - clean
+     - SIGNOFF PASS at both levels (30 and 31 checks) and in the release bars (31 and 32); own checks PASS but flat timing (partition budgets, up to 4.222 ns against 4.0 ns) and the strict antenna check; group 0's window 0.535 ns slow, 0.369 ns fast (``rel14.rst``); pictured in ``jacksmelt_rel14_plan.png`` and ``jacksmelt_rel14_routed.png``
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1111,8 +1156,10 @@ followed it, in ``rel8.rst``, run rel9 and its ECO trials in ``rel9.rst``,
 release 1.2's run rel11 in ``rel11.rst``, the trials of the ECO's
 margins step on rel11's routed top in ``margins.rst``, release 1.2.1's run
 rel12 in ``rel12.rst``, the window edge step's probe and trial in
-``window-edges.rst``, release 1.2.2's run rel13 in ``rel13.rst`` and the
-strict antenna check's probes in ``antenna-strict.rst``. The
+``window-edges.rst``, release 1.2.2's run rel13 in ``rel13.rst``, the
+strict antenna check's probes in ``antenna-strict.rst``, the RTL repairs'
+tests in ``rtl-repairs.rst`` and release 1.3's run rel14 with its attempts
+and trial w2 in ``rel14.rst``. The
 worst paths of the runs of record are in ``worst-paths.rst``. The placed top
 is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
 its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
@@ -1173,3 +1220,8 @@ in 1,100 s at 6 cores with an empty HOME, beside run rel13, and on commit
 1,232 s at 6 cores with an empty HOME, beside trial antenna-fix-1; the
 commits after it change records, the strict check's default mode and its
 ``make`` target, none of which the CI runs.
+In the session of release 1.3, it passed eleven steps (the ring reset
+check added) on commit ``8b7121a`` in 1,561 s at 4 cores with an empty
+HOME, beside run rel14, and on commit ``73241a2`` (release 1.3's RTL and
+records) in 1,077 s at 8 cores with an empty HOME; the commits after it
+change records only.
