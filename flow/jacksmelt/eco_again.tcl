@@ -64,9 +64,8 @@ proc eco_load_hold { pin } {
 }
 
 # Drive-1 and drive-2 outputs over the slew setting on paths under the setup target
-# Drive-2 cells are taken as well since run rel14's top missed setup by
-# 0.013 ns behind a drive-2 AOI with a 1.14 ns slew into 132 fF, which
-# this pass's view read above its targets.
+# A drive-2 AOI into a long wire can keep a slew over 1 ns that this pass's
+# view reads as within its targets, so drive-2 outputs are taken too.
 proc eco_weak_outputs { } {
   sta::redirect_string_begin
   report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
