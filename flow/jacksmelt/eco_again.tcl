@@ -235,9 +235,12 @@ report_worst_slack -min -digits 3
 # recovery the steps changed 31 cells, and the reroute around them cost func
 # setup 0.014 ns (trial eco-h1); the settings below changed 14 and left setup
 # as it was, with sign-off at 0.175 ns, +0.441 ns and +0.203 ns (trial eco-h2,
-# both on run rel11's routed top).
+# both on run rel11's routed top). On release 1.3's layout the view read
+# recovery only 0.024 ns below sign-off (+0.313 ns at u_fold_phase.trim[18]
+# on the first pass's result, +0.337 ns at sign-off, under +0.345 ns), so
+# the recovery setting is 0.4 ns.
 set eco_margin_skew 0.17
-set eco_margin_recovery 0.3
+set eco_margin_recovery 0.4
 set eco_margin_hold 0.2
 set eco_margin_hold_floor 0.12
 set eco_margin_setup_floor 0.5
@@ -479,5 +482,425 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 
-# Group 0's shift window after the sizes
-window_check "this pass" $window_start
+# Group 0's window after the reroute
+# The first pass leaves group 0 within 0.48 ns in its own view, but its
+# reroute can move leaves: on release 1.3's layout this pass read 0.537 ns
+# at its start, the fold RAM write data leaves later and the ring registers
+# earliest. Here the window is trimmed back to window_pass_goal before the
+# pass's own reroute: a delay gate at the ring clock mux's test input where
+# the ring registers lead, kept only where it narrows the window, leaves the
+# fast corner within the goal and keeps setup (0.3 ns) and hold (0.1 ns) at
+# the ring registers and hold everywhere, then the first pass's edge steps.
+# The window must then be within its limit, or the stage stops.
+set ::window_pass_goal 0.46
+
+# Late arrival at group 0's registers at one corner
+proc window_pass_spread { scene } {
+  set saved $::window_scene
+  set ::window_scene $scene
+  set spread [lindex [window_spread [window_measure]] 0]
+  set ::window_scene $saved
+  return $spread
+}
+
+# Least setup and hold slack at the ring registers
+proc window_pass_ring_slacks { ring_root } {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [window_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [window_root [[$inst findITerm CLK] getNet]] ne $ring_root } {
+      continue
+    }
+    foreach name {D Q} {
+      if { [$inst findITerm $name] ne "NULL" } {
+        set data [get_pins "[$inst getName]/$name"]
+        set setup [expr { min($setup, [get_property $data slack_max]) }]
+        set hold [expr { min($hold, [get_property $data slack_min]) }]
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc window_pass_trim { ring_root } {
+  set spread [window_report "before this pass's trim" [window_measure]]
+  set fast [window_pass_spread fast]
+  puts [format "Window before this pass's trim: group 0 %.3f ns at the fast corner" $fast]
+  if { $spread <= $::window_pass_goal } {
+    return
+  }
+  lassign [window_ring_spans $ring_root] ring_low ring_high core_low core_high
+  puts [format "Window: ring registers %.3f to %.3f ns in shift, core %.3f to %.3f ns" \
+    $ring_low $ring_high $core_low $core_high]
+  if { $ring_low <= $core_low && $ring_high < $core_high - 0.2 } {
+    lassign [window_pass_ring_slacks $ring_root] setup hold
+    set hold_all [worst_slack -min]
+    set name [window_ring_delay $ring_root window_ring_delay_pass]
+    set after [window_pass_spread $::window_scene]
+    set after_fast [window_pass_spread fast]
+    lassign [window_pass_ring_slacks $ring_root] setup_after hold_after
+    set hold_all_after [worst_slack -min]
+    puts [format "Window: delay gate %s at the ring clock mux, group 0 %.3f -> %.3f ns slow, %.3f -> %.3f ns fast,\
+      ring setup %.3f -> %.3f ns, hold %.3f -> %.3f ns, worst hold %.3f -> %.3f ns" $name $spread $after $fast \
+      $after_fast $setup $setup_after $hold $hold_after $hold_all $hold_all_after]
+    if { $after > $spread - 0.005 || $after_fast > $::window_pass_goal || $setup_after < min($setup, 0.3)
+         || $hold_after < min($hold, 0.1) || $hold_all_after < min($hold_all, 0.1) } {
+      window_ring_undo $ring_root $name
+      puts "Window: delay gate $name taken out again"
+    }
+  }
+  set ::window_keep_limit $::window_pass_goal
+  window_edges $::window_pass_goal
+  window_report "after this pass's trim" [window_measure]
+  puts [format "Window after this pass's trim: group 0 %.3f ns at the fast corner" [window_pass_spread fast]]
+}
+window_pass_trim u_test_clocks.u_ring_mux.u_cell
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Partition boundary budgets
+# Flat timing gives each partition pin 4.0 ns outside the partition at the
+# slow corner: from the partitions' mean register clock to an input pin, and
+# from an output pin to the end of its path. This view has each partition's
+# timing view, whose clock pin carries the tree inside it as a shortest and
+# a longest clock tree path, so the mean register clock is read as the
+# clock pin's arrival plus the two paths' midpoint. On release 1.3's layout
+# that read within 0.01 ns of flat timing's mean. The view also reads about
+# 5% later than sign-off (the flow's derate), so the target below leaves
+# room for the reroute. On each pin over the target, the top's cells on the
+# outside part of its worst path are tried one drive strength up, largest
+# stage delay first, and a register output over the slew setting takes a
+# drive-8 buffer. A change stays where it shortens the outside part by 2 ps
+# or more, keeps hold at its loads at the hold floor (or what it had) and
+# keeps setup through its drivers at the setup floor (or what it had).
+set ::eco_budget_limit 4.0
+set ::eco_budget_target 3.8
+set ::eco_budget_hold_floor 0.1
+set ::eco_budget_setup_floor 0.12
+set ::eco_budget_slew 0.4
+set ::eco_budget_skipped {clk test_clk rst_n test_mode scan_en scan_in* scan_out*}
+
+# Midpoint of the partition's clock tree paths at the slow corner
+proc eco_budget_tree { } {
+  set file $::env(PARTITION_VIEWS)/$::env(PARTITION_MASTER)_slow.lib
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock]
+       || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $clock -> low]
+       || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $clock -> high] } {
+    error "ECO: no clock tree paths at the clock pin in $file"
+  }
+  puts [format "ECO: partition clock tree paths %.3f to %.3f ns in %s" $low $high $file]
+  return [expr { ($low + $high) / 2.0 }]
+}
+
+# Functional pins of every partition
+proc eco_budget_pins { } {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name==$::env(PARTITION_MASTER)"] {
+    foreach pin [get_pins -of_objects $cell] {
+      set port [get_property $pin lib_pin_name]
+      set skip 0
+      foreach pattern $::eco_budget_skipped {
+        if { [string match $pattern $port] } {
+          set skip 1
+        }
+      }
+      if { !$skip } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean register clock of a partition at the slow corner
+proc eco_budget_mean { cell tree } {
+  set pin [get_pins [get_full_name $cell]/clk]
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+    error "ECO: clk does not reach [get_full_name $pin]"
+  }
+  return [expr { ($early + $late) / 2.0 + $tree }]
+}
+
+# Outside part of a pin's worst path, and the top's cells on it
+# Returns the time and a list of {instance output stage-delay}.
+proc eco_budget_outside { pin mean } {
+  set input [expr { [get_property $pin direction] eq "input" }]
+  if { $input } {
+    set paths [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -through $pin -path_delay max -scenes slow -group_path_count 1 \
+      -endpoint_path_count 1]
+  }
+  if { ![llength $paths] } {
+    return {}
+  }
+  set points [get_property [lindex $paths 0] points]
+  set name [get_full_name $pin]
+  set index -1
+  set arrivals {}
+  set pins {}
+  foreach point $points {
+    set point_pin [get_property $point pin]
+    lappend arrivals [get_property $point arrival]
+    lappend pins $point_pin
+    if { [get_full_name $point_pin] eq $name } {
+      set index [expr { [llength $pins] - 1 }]
+    }
+  }
+  if { $index < 0 } {
+    return {}
+  }
+  if { $input } {
+    set outside [expr { [lindex $arrivals $index] - $mean }]
+    set range [list 0 [expr { $index - 1 }]]
+  } else {
+    set outside [expr { [lindex $arrivals end] - [lindex $arrivals $index] }]
+    set range [list [expr { $index + 1 }] [expr { [llength $pins] - 1 }]]
+  }
+  set cells {}
+  lassign $range first last
+  for { set i [expr { $first }] } { $i <= $last } { incr i } {
+    set point_pin [lindex $pins $i]
+    if { [sta::Pin_is_top_level_port $point_pin] || [get_property $point_pin direction] ne "output" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $point_pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] ne "CORE" || [[$iterm getNet] getSigType] eq "CLOCK" } {
+      continue
+    }
+    set stage [expr { $i > 0 ? [lindex $arrivals $i] - [lindex $arrivals [expr { $i - 1 }]] : 0.0 }]
+    lappend cells [list [$inst getName] [[$iterm getMTerm] getName] $stage]
+  }
+  return [list $outside $cells]
+}
+
+# Next drive strength of a logic cell or buffer
+proc eco_budget_larger { master } {
+  if { ![regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> family drive] || [string match *dlygate* $family]
+       || [string match *lgcp* $family] } {
+    return ""
+  }
+  foreach size {2 4 8 16} {
+    if { $size > $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL" } {
+      return ${family}_$size
+    }
+  }
+  return ""
+}
+
+# Least hold slack at the loads of an output, and setup slack at the drivers of a cell's inputs
+proc eco_budget_hold { output } {
+  set hold 1e9
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    set hold [expr { min($hold, [get_property $load slack_min]) }]
+  }
+  return $hold
+}
+proc eco_budget_drivers { inst } {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" } {
+      set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set slack [expr { min($slack, [get_property $pin slack_max]) }]
+    }
+  }
+  return $slack
+}
+
+# One change on a cell of the path, undone where it does not serve
+proc eco_budget_try { pin mean name output before } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set out_pin [get_pins "$name/$output"]
+  set hold [eco_budget_hold $out_pin]
+  set setup [eco_budget_drivers $inst]
+  set larger [eco_budget_larger $master]
+  if { $larger ne "" } {
+    replace_cell [get_cells $name] $larger
+    set undo [list replace_cell [get_cells $name] $master]
+    set label "$name $master -> $larger"
+  } elseif { [$inst findITerm CLK] ne "NULL" && [get_property $out_pin slew_max] > $::eco_budget_slew } {
+    set net [[$inst findITerm $output] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_budget_drive \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $out_pin] -filter "direction==input"]]
+    if { [llength $buffer] != 1 } {
+      error "ECO: no single buffer after $name/$output"
+    }
+    set undo [list remove_buffers $buffer]
+    set hold_pin [get_pins -of_objects $buffer -filter "direction==output"]
+    set label "sg13g2_buf_8 after $name/$output"
+  } else {
+    return ""
+  }
+  set after [lindex [eco_budget_outside $pin $mean] 0]
+  set hold_after [eco_budget_hold [expr { [info exists hold_pin] ? $hold_pin : $out_pin }]]
+  set setup_after [eco_budget_drivers $inst]
+  if { $after eq "" || $after > $before - 0.002 || $hold_after < min($::eco_budget_hold_floor, $hold)
+       || $setup_after < min($::eco_budget_setup_floor, $setup) } {
+    eval $undo
+    return ""
+  }
+  puts [format "ECO: %s, %s outside %.3f -> %.3f ns, hold %.3f ns" $label [get_full_name $pin] $before $after \
+    $hold_after]
+  return $after
+}
+
+# Every pin over the target
+proc eco_budgets { } {
+  set tree [eco_budget_tree]
+  set means [dict create]
+  foreach cell [get_cells -filter "ref_name==$::env(PARTITION_MASTER)"] {
+    dict set means [get_full_name $cell] [eco_budget_mean $cell $tree]
+  }
+  set over {}
+  set worst 0.0
+  foreach pin [eco_budget_pins] {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    set reading [eco_budget_outside $pin [dict get $means $instance]]
+    if { $reading eq "" } {
+      continue
+    }
+    set outside [lindex $reading 0]
+    set worst [expr { max($worst, $outside) }]
+    if { $outside > $::eco_budget_target } {
+      lappend over [list $pin $outside]
+    }
+  }
+  puts [format "ECO: %d partition pins over %.2f ns outside at the slow corner, worst %.3f ns" [llength $over] \
+    $::eco_budget_target $worst]
+  set changed 0
+  foreach item [lsort -real -decreasing -index 1 $over] {
+    lassign $item pin start
+    set mean [dict get $means [get_full_name [get_cells -of_objects $pin]]]
+    set tried {}
+    set outside $start
+    for { set step 0 } { $step < 16 && $outside > $::eco_budget_target } { incr step } {
+      lassign [eco_budget_outside $pin $mean] outside cells
+      set best ""
+      foreach cell [lsort -real -decreasing -index 2 $cells] {
+        if { [lsearch -exact $tried [lindex $cell 0]] < 0 } {
+          set best $cell
+          break
+        }
+      }
+      if { $best eq "" } {
+        break
+      }
+      lassign $best name output
+      lappend tried $name
+      set after [eco_budget_try $pin $mean $name $output $outside]
+      if { $after ne "" } {
+        set outside $after
+        incr changed
+      }
+    }
+    puts [format "ECO: %s outside %.3f -> %.3f ns at the slow corner" [get_full_name $pin] $start $outside]
+  }
+  puts "ECO: $changed changes for the partition boundary budgets"
+}
+
+# Worst outside part of any pin
+proc eco_budget_worst { } {
+  set tree [eco_budget_tree]
+  set means [dict create]
+  foreach cell [get_cells -filter "ref_name==$::env(PARTITION_MASTER)"] {
+    dict set means [get_full_name $cell] [eco_budget_mean $cell $tree]
+  }
+  set worst 0.0
+  set at ""
+  foreach pin [eco_budget_pins] {
+    set reading [eco_budget_outside $pin [dict get $means [get_full_name [get_cells -of_objects $pin]]]]
+    if { $reading ne "" && [lindex $reading 0] > $worst } {
+      set worst [lindex $reading 0]
+      set at [get_full_name $pin]
+    }
+  }
+  return [list $worst $at]
+}
+eco_budgets
+lassign [eco_budget_worst] worst at
+puts [format "ECO: worst partition pin %.3f ns outside at the slow corner, at %s, limit %.1f ns" $worst $at \
+  $::eco_budget_limit]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Diodes on partition edge nets that lost theirs
+# The route stage puts a diode beside each partition input and beside each
+# gate that a partition output drives. A hold buffer or scan buffer put in
+# later splits such a net, and the part at the partition keeps none: on
+# release 1.3's layout u_chan3's adc_sample[2] so reached 220.7 times its
+# gate area up to Metal4 before its driver joined through Metal5, in the
+# strict antenna check. Each partition edge net without a diode gets them
+# again where the route stage puts them.
+proc eco_partition_diodes { } {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
+  set count 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set protected 0
+      foreach other [$net getITerms] {
+        if { [[[$other getInst] getMaster] getName] eq $::env(PARTITION_DIODE) } {
+          set protected 1
+        }
+      }
+      if { $protected } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        set targets [list $iterm]
+      } else {
+        set targets {}
+        foreach load [$net getITerms] {
+          if { [$load getInst] ne $inst && [$load isInputSignal] } {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        while { [$block findInst "eco_partition_diode_$index"] ne "NULL" } {
+          incr index
+        }
+        lassign [$target getAvgXY] found x y
+        set cell [odb::dbInst_create $block $diode "eco_partition_diode_$index"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        puts [format "ECO: diode eco_partition_diode_%d on %s at %s/%s" $index [$net getName] \
+          [[$target getInst] getName] [[$target getMTerm] getName]]
+        incr count
+      }
+    }
+  }
+  puts "ECO: $count diodes on partition edge nets without one"
+}
+eco_partition_diodes
+
+# Group 0's shift window within its limit
+window_check "this pass"
