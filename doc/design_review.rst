@@ -276,8 +276,8 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - Shift phase script at both corners: run rel8 (group 0 0.578 ns slow, 0.289 ns fast; every
        pair of groups at least 8.845 ns apart slow, 9.512 ns fast) and run rel11, release 1.2
        (group 0 0.525 ns slow, 0.315 ns fast; every pair at least 8.894 ns apart slow,
-       9.498 ns fast) and run rel13, release 1.2.2 (group 0 0.488 ns slow, 0.315 ns fast;
-       every pair at least 8.896 ns apart slow, 9.488 ns fast)
+       9.498 ns fast) and run rel15, release 1.3.1 (group 0 0.456 ns slow, 0.338 ns fast;
+       every pair at least 8.891 ns apart slow, 9.503 ns fast)
    * - D1
      - Leaves of 8 sinks on drive-4 buffers at the partition's 8.4 uW a register would miss the
        29 mW clock target and the 370 mW total.
@@ -329,8 +329,8 @@ requirements and the changed plan in hand. The bench runs are described in the s
      - Shift phase script at both corners: run rel8 (group 0 0.578 ns slow, 0.289 ns fast; every
        pair of groups at least 8.845 ns apart slow, 9.512 ns fast) and run rel11, release 1.2
        (group 0 0.525 ns slow, 0.315 ns fast; every pair at least 8.894 ns apart slow,
-       9.498 ns fast) and run rel13, release 1.2.2 (group 0 0.488 ns slow, 0.315 ns fast;
-       every pair at least 8.896 ns apart slow, 9.488 ns fast)
+       9.498 ns fast) and run rel15, release 1.3.1 (group 0 0.456 ns slow, 0.338 ns fast;
+       every pair at least 8.891 ns apart slow, 9.503 ns fast)
    * - D7
      - The guard on later trims stops a stage but does not restore the window, and useful skew can
        spend the separation between groups.

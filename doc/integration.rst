@@ -455,36 +455,36 @@ rel3-signoff-chan and rel6-signoff-chan). Its outline, signal pins and logic are
 Top clock arrivals
 ==================
 
-The top's tree was rebuilt for release 1.2 (specification, section Clock trees). Run rel13, the
-release run of release 1.2.2, read its arrivals flat on sign-off's parasitics with ``make clock-arrivals``
+The top's tree was rebuilt for release 1.2 (specification, section Clock trees). Run rel15, the
+release run of release 1.3.1, read its arrivals flat on sign-off's parasitics with ``make clock-arrivals``
 (``scripts/clock_arrivals.tcl``): late rising edges, source latency zero, each counted from the
 clock edge that launches it, RAMs and clock gates left out. A partition pin is read at the first
 cell inside the partition.
 
-.. list-table:: Top clock arrivals, run rel13
+.. list-table:: Top clock arrivals, run rel15
    :header-rows: 1
 
    * - Arrival
      - Slow corner
      - Fast corner
    * - ``clk`` at the four partition ``clk`` pins
-     - 1.536 to 1.624 ns
-     - 0.721 to 0.727 ns
+     - 1.389 to 1.415 ns
+     - 0.653 to 0.660 ns
    * - ``clk`` at the top's registers
-     - 3.298 to 3.754 ns
-     - 1.423 to 1.737 ns
+     - 3.507 to 3.962 ns
+     - 1.518 to 1.856 ns
    * - ``clk`` at the partitions' registers
-     - 3.509 to 4.093 ns
-     - 1.572 to 1.787 ns
+     - 3.371 to 3.861 ns
+     - 1.501 to 1.722 ns
    * - ``ring_clk`` at the ring registers
-     - 2.533 to 2.927 ns
-     - 1.036 to 1.220 ns
+     - 2.645 to 2.731 ns
+     - 1.084 to 1.135 ns
    * - ``tck`` at the four partition ``test_clk`` pins, capture
-     - 1.763 to 2.301 ns
-     - 0.811 to 0.985 ns
-   * - ``tck`` at the top's registers, capture (the test clock divider's five at 0.26 to 0.62 ns)
-     - latest 4.803 ns
-     - latest 1.964 ns
+     - 1.976 to 2.220 ns
+     - 0.923 to 0.956 ns
+   * - ``tck`` at the top's registers, capture (the test clock divider's from 0.630 ns slow and 0.269 ns fast)
+     - latest 4.885 ns
+     - latest 2.085 ns
 
 Add the partition's own insertion delay to the pin arrival for the partition's registers.
 

@@ -517,23 +517,24 @@ The leaf trim at global routing and the useful skew of the timing ECO may move a
 move is kept only while group 0's window in shift (the late arrivals of every top register at
 the slow corner) stays within 0.5 ns or narrows, and each stage stops when it leaves the window
 over 0.5 ns and wider than it came in. The ECO's first pass trims the window's latest and
-earliest leaves to 0.48 ns after its body trim, and keeps its later moves within 0.48 ns, a
-margin for the shift phase script's reading and the second pass.
+earliest leaves to 0.48 ns after its body trim, and keeps its later moves within 0.48 ns. Its
+reroute can move leaves again, so the second pass reads the window on the first pass's own
+sign-off parasitics and trims it back to 0.46 ns with the same edge steps, and a delay gate at
+the ring clock mux's test input where the ring registers lead and timing allows it. The second
+pass stops its stage if the window ends over 0.5 ns.
 
 Target latency
 ~~~~~~~~~~~~~~
 
 The partitions' registers arrive at their ``clk`` pin's arrival plus the partition's insertion
-delay, 1.78 to 2.42 ns at the slow corner (the partition's timing view). The top's registers
+delay, 1.83 to 2.36 ns at the slow corner (the partition's timing view). The top's registers
 exchange data with them every cycle, so the top's registers share one target latency, equal to
 the partitions' register latency. The trunk from the ``clk`` pin (at x = 440 um on the south
 edge) to the split runs about 3.4 mm, and from the split to each pin pair about 575 um, with a
 drive-16 repeater at most every 600 um, which puts the pins near 1.7 ns and the target near
-4.0 ns at the slow corner. In run rel13 (release 1.2.2) ``clk`` reaches the first cell inside
-each partition at 1.536 to 1.624 ns and the latest top register at 3.754 ns at the slow corner, timed
-flat on sign-off's parasitics (``make clock-arrivals``; run rel11, release 1.2, read 1.543 to
-1.624 ns and 3.808 ns); run rel7 read the latest top register
-at 4.13 ns behind fold RAM 1's leaves, which run rel8 moved to branches on their own side.
+4.0 ns at the slow corner. In run rel15 (release 1.3.1) ``clk`` reaches the first cell inside
+each partition at 1.389 to 1.415 ns and the latest top register at 3.962 ns at the slow corner,
+timed flat on sign-off's parasitics (``make clock-arrivals``).
 
 Clock power
 ~~~~~~~~~~~
@@ -568,8 +569,8 @@ f (0.192 mW per pF at 1.2 V and 133 MHz) plus the cells' internal power.
 
 Release 1.1's tree spent 58.42 mW, of which 36.2 mW in drive-16 leaf and tree buffers and
 21.4 mW in 2,910 trim cells (run base-1-power). The budget holds only with drive-4 leaves and small
-trim cells. The new tree spends 17.53 mW in 1,844 cells in run rel13, release 1.2.2 (17.60 mW in
-1,843 cells in run rel11, 18.87 mW in run rel7).
+trim cells. The new tree spends 19.05 mW in 2,429 cells in run rel15, release 1.3.1, by
+``scripts/clock_power.py``.
 
 Port timing
 -----------
@@ -1026,7 +1027,9 @@ earlier stages, and the adds with the clear are the only logic in that cycle.
 
 Every partition port is registered at the boundary, except the clocks, ``rst_n``, ``test_mode`` and
 ``scan_en``. The partition's port delays are 4.0 ns, and its own paths from a pin to its first
-register, or from its last register to a pin, stay under 2.5 ns. Flat timing over the whole
+register, or from its last register to a pin, stay under 2.5 ns. The top's side holds the 4.0 ns:
+the ECO's second pass reads every partition pin's worst path at the slow corner and sizes up the
+top's cells on its outside part until it reads under 3.8 ns. Flat timing over the whole
 hierarchy confirms that the two budgets add up at both corners.
 
 Verification plan

@@ -8,6 +8,30 @@ exported (``build/signoff/LEVEL/layout`` and ``parasitics``).
 Runs of record
 --------------
 
+On the layouts of run rel15, release 1.3.1 (exports of rel15-signoff-chan
+and rel15-signoff-top), every own check passes but the strict antenna
+check, which fails only at the partition's history RAM net: the four-state
+reset (3,664 samples, none unknown), the ring reset check (680 trials),
+scan shift through all 20 chains, the scan inputs, the chains (4 x 1,176
+and 662 or 663), flat timing (setup +0.129 ns func slow, every partition
+boundary within its budget), the shift phases (group 0 0.456 ns slow and
+0.338 ns fast, pairs at least 8.891 ns apart), the IR sum (1.4033% at 1.25
+times the load) and the grid drop at both levels and loads
+(``rel15.rst``)::
+
+    slow_1p08V_125C  0      shift_clk0        4704     4.140     5.033     0.456
+    fast_1p32V_m40C  0      shift_clk0        4704     1.639     2.149     0.338
+    shift_phases: PASS: 5 groups at 2 corners
+    slow_1p08V_125C  u_chan0  output outside  3.709 ns, limit 4.0 ns, at u_chan0/chan_valid
+    slow_1p08V_125C  u_chan1  input  outside  3.615 ns, limit 4.0 ns, at u_chan1/wt_data[25]
+    flat_timing: PASS: jacksmelt flat in 3 modes at 2 corners, every net annotated
+    antenna_strict: 6 gates at or over 200, worst 256.2; 4 up to 220, 2 over; 0 items of other rules
+    antenna_strict: FAIL: 2 gates over 220 and 0 items of other rules
+
+The two gates over 220 are the partition's history RAM ``A_ADDR[7]`` net
+(256.2, in the partition's own cell); the top's worst gates read 203.1 and
+200.4.
+
 On the layouts of run rel13, release 1.2.2 (exports of rel13-signoff-chan
 and rel13-signoff-top), every own check of the release commit passes: the
 four-state reset (3,664 samples, none unknown), scan shift through all 20

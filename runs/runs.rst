@@ -1092,6 +1092,24 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      - clean
      - SIGNOFF PASS at both levels (30 and 31 checks) and in the release bars (31 and 32); own checks PASS but flat timing (partition budgets, up to 4.222 ns against 4.0 ns) and the strict antenna check; group 0's window 0.535 ns slow, 0.369 ns fast (``rel14.rst``); pictured in ``jacksmelt_rel14_plan.png`` and ``jacksmelt_rel14_routed.png``
+   * - p2 (trial)
+     - jacksmelt
+     - the second pass's window, budget and diode steps in a session on rel14's first-pass result and its sign-off parasitics, 8 threads, no routing
+     -
+     -
+     -
+     -
+     -
+     - group 0 0.537 to 0.454 ns slow (0.337 ns fast), worst partition pin 4.273 to 3.717 ns outside, 39 diodes, in the pass's view (``rel15.rst``)
+   * - rel15
+     - both
+     - release 1.3.1: the top's ECO of ``5a8b98e`` on rel14's routed top in rel14's clone, then both levels' sign-off (``RECORD=--record``), the own checks, ``make release`` and ``make grid-drop``
+     - +0.144
+     - 0
+     - +0.095
+     -
+     - clean
+     - SIGNOFF PASS at both levels (30 and 31 checks) and in the release bars (31 and 32); every own check PASS but the strict antenna check at the partition's history RAM net; flat timing's worst boundary 3.709 ns; group 0's window 0.456 ns slow, 0.338 ns fast (``rel15.rst``); pictured in ``jacksmelt_rel15_plan.png`` and ``jacksmelt_rel15_routed.png``
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1158,8 +1176,9 @@ margins step on rel11's routed top in ``margins.rst``, release 1.2.1's run
 rel12 in ``rel12.rst``, the window edge step's probe and trial in
 ``window-edges.rst``, release 1.2.2's run rel13 in ``rel13.rst``, the
 strict antenna check's probes in ``antenna-strict.rst``, the RTL repairs'
-tests in ``rtl-repairs.rst`` and release 1.3's run rel14 with its attempts
-and trial w2 in ``rel14.rst``. The
+tests in ``rtl-repairs.rst``, release 1.3's run rel14 with its attempts
+and trial w2 in ``rel14.rst``, and release 1.3.1's run rel15 with trial p2
+in ``rel15.rst``. The
 worst paths of the runs of record are in ``worst-paths.rst``. The placed top
 is pictured in ``jacksmelt_placed.png`` (top-place-3), the routed top after
 its ECO in ``jacksmelt_routed.png`` and, with its grid and upper routing
@@ -1225,3 +1244,7 @@ check added) on commit ``8b7121a`` in 1,561 s at 4 cores with an empty
 HOME, beside run rel14, and on commit ``73241a2`` (release 1.3's RTL and
 records) in 1,077 s at 8 cores with an empty HOME; the commits after it
 change records only.
+In the session of release 1.3.1, it passed eleven steps on commit
+``5a8b98e`` (the new second ECO pass) in 1,035 s at 6 cores with an empty
+HOME, beside run rel15; the commits after it change records and documents
+only.

@@ -19,16 +19,16 @@ jacksmelt,bench_cycles,52301
 jacksmelt,bench_cycles_per_channel,2
 jacksmelt,bench_power_from_ns,168005
 jacksmelt,bench_power_to_ns,268084
-jacksmelt,cell_area_um2,644235
+jacksmelt,cell_area_um2,644529
 jacksmelt,core_area_um2,9.06338e+06
 jacksmelt,die_area_um2,9.30146e+06
 jacksmelt,excepted_endpoints,236
 jacksmelt,exceptions,18
-jacksmelt,hold_slack_ns,0.094784
+jacksmelt,hold_slack_ns,0.094785
 jacksmelt,max_delays_ns,7.5
 jacksmelt,period_ns,7.518
-jacksmelt,power_mw,358.126
-jacksmelt,setup_slack_ns,0.135644
+jacksmelt,power_mw,358.12
+jacksmelt,setup_slack_ns,0.144092
 jacksmelt,synth_cells,36947
 jacksmelt,timed_endpoints,36299
-jacksmelt,wire_length_um,3.46297e+06
+jacksmelt,wire_length_um,3.45903e+06
