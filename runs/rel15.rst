@@ -323,6 +323,28 @@ The lock check passes at both levels in the project's own checkout on
 Clean rebuild
 -------------
 
-A second clone of ``5a8b98e`` with an empty ``build/`` started ``make
-CORES=8 signoff`` at 08:07, to rebuild both levels from their sources;
-its result is recorded here once it has ended.
+Run rel15-clean rebuilt both levels from their sources: a second clone of
+``5a8b98e`` with an empty ``build/``, ``make CORES=8 signoff`` from 08:07
+(the partition's flow 08:07 to 08:30, the top's flow 08:30 to 09:25, its
+ECO to 10:04, its sign-off to 10:50 with its DRC 2,513 s, the own checks
+by 11:38, where ``make signoff`` ended with exit status 2 from the
+strict antenna check alone). It reproduced the layout of record:
+
+- The partition's final netlist and DEF after its ECO have the same
+  SHA-256 as the build that rel14 and rel15 reused (release 1.2.2's
+  partition), and so does the partition's routed netlist.
+- The top's placed, clock tree and routed databases (``3_place.odb``,
+  ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``) have the same SHA-256
+  as rel14's, and the top's final DEF and netlist after the ECO the same
+  as rel15's. The two GDS files have the same size and differ in 2,820
+  bytes, which fits the write dates that GDS keeps in each structure's
+  header; they were not compared shape by shape.
+- Both levels give SIGNOFF PASS (31 checks at the partition and 32 at the
+  top, the record check included, since the clone's ``runs/signoff.csv``
+  is rel14's and its figures are within their tolerances), with the same
+  figures as rel15: setup +0.14409 ns and hold +0.094785 ns at the top,
+  358.12 mW, 35.829 mW in shift, 6.6488 mW a partition in shift.
+- Every own check gives the same result as on rel15: all pass but the
+  strict antenna check, whose gates file is the same (256.2 at the
+  partition's history RAM net, the top's worst 203.1 and 200.4); group 0
+  0.456 ns slow; flat timing's worst boundary 3.709 ns.

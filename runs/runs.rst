@@ -1110,6 +1110,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      - clean
      - SIGNOFF PASS at both levels (30 and 31 checks) and in the release bars (31 and 32); every own check PASS but the strict antenna check at the partition's history RAM net; flat timing's worst boundary 3.709 ns; group 0's window 0.456 ns slow, 0.338 ns fast (``rel15.rst``); pictured in ``jacksmelt_rel15_plan.png`` and ``jacksmelt_rel15_routed.png``
+   * - rel15-clean
+     - both
+     - ``make CORES=8 signoff`` of ``5a8b98e`` in a second clean clone with an empty ``build/``
+     - +0.144
+     - 0
+     - +0.095
+     -
+     - clean
+     - the same partition and top layouts as rel15 (same netlist and DEF digests), SIGNOFF PASS at both levels (31 and 32 checks, the record included), the same own check results (``rel15.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1246,5 +1255,6 @@ records) in 1,077 s at 8 cores with an empty HOME; the commits after it
 change records only.
 In the session of release 1.3.1, it passed eleven steps on commit
 ``5a8b98e`` (the new second ECO pass) in 1,035 s at 6 cores with an empty
-HOME, beside run rel15; the commits after it change records and documents
-only.
+HOME, beside run rel15, and on commit ``981d504`` (release 1.3.1's
+records) in 1,256 s at 6 cores with an empty HOME, beside run rel15-clean;
+the commits after it change records only.
