@@ -1119,6 +1119,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      - clean
      - the same partition and top layouts as rel15 (same netlist and DEF digests), SIGNOFF PASS at both levels (31 and 32 checks, the record included), the same own check results (``rel15.rst``)
+   * - p3 (trial)
+     - jacksmelt
+     - the second pass with its two budget helpers merged into the pass's own, in a session on rel15's first-pass result, 8 threads, no routing
+     -
+     -
+     -
+     -
+     -
+     - the same 119 lines of decisions as rel15's second pass (window, recovery, budget and diode steps)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as

@@ -616,16 +616,21 @@ proc eco_budget_pins { } {
   return $pins
 }
 
-# Mean register clock of a partition at the slow corner
-proc eco_budget_mean { cell tree } {
-  set pin [get_pins [get_full_name $cell]/clk]
-  sta::redirect_string_begin
-  report_arrival -scene slow -digits 4 $pin
-  set text [sta::redirect_string_end]
-  if { ![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
-    error "ECO: clk does not reach [get_full_name $pin]"
+# Mean register clock of each partition at the slow corner
+proc eco_budget_means { } {
+  set tree [eco_budget_tree]
+  set means [dict create]
+  foreach cell [get_cells -filter "ref_name==$::env(PARTITION_MASTER)"] {
+    set pin [get_pins [get_full_name $cell]/clk]
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if { ![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+      error "ECO: clk does not reach [get_full_name $pin]"
+    }
+    dict set means [get_full_name $cell] [expr { ($early + $late) / 2.0 + $tree }]
   }
-  return [expr { ($early + $late) / 2.0 + $tree }]
+  return $means
 }
 
 # Outside part of a pin's worst path, and the top's cells on it
@@ -699,14 +704,7 @@ proc eco_budget_larger { master } {
   return ""
 }
 
-# Least hold slack at the loads of an output, and setup slack at the drivers of a cell's inputs
-proc eco_budget_hold { output } {
-  set hold 1e9
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-    set hold [expr { min($hold, [get_property $load slack_min]) }]
-  }
-  return $hold
-}
+# Least setup slack at the drivers of a cell's inputs
 proc eco_budget_drivers { inst } {
   set slack 1e9
   foreach iterm [$inst getITerms] {
@@ -728,7 +726,7 @@ proc eco_budget_try { pin mean name output before } {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   set out_pin [get_pins "$name/$output"]
-  set hold [eco_budget_hold $out_pin]
+  set hold [eco_load_hold $out_pin]
   set setup [eco_budget_drivers $inst]
   set larger [eco_budget_larger $master]
   if { $larger ne "" } {
@@ -751,7 +749,7 @@ proc eco_budget_try { pin mean name output before } {
     return ""
   }
   set after [lindex [eco_budget_outside $pin $mean] 0]
-  set hold_after [eco_budget_hold [expr { [info exists hold_pin] ? $hold_pin : $out_pin }]]
+  set hold_after [eco_load_hold [expr { [info exists hold_pin] ? $hold_pin : $out_pin }]]
   set setup_after [eco_budget_drivers $inst]
   if { $after eq "" || $after > $before - 0.002 || $hold_after < min($::eco_budget_hold_floor, $hold)
        || $setup_after < min($::eco_budget_setup_floor, $setup) } {
@@ -765,11 +763,7 @@ proc eco_budget_try { pin mean name output before } {
 
 # Every pin over the target
 proc eco_budgets { } {
-  set tree [eco_budget_tree]
-  set means [dict create]
-  foreach cell [get_cells -filter "ref_name==$::env(PARTITION_MASTER)"] {
-    dict set means [get_full_name $cell] [eco_budget_mean $cell $tree]
-  }
+  set means [eco_budget_means]
   set over {}
   set worst 0.0
   foreach pin [eco_budget_pins] {
@@ -819,11 +813,7 @@ proc eco_budgets { } {
 
 # Worst outside part of any pin
 proc eco_budget_worst { } {
-  set tree [eco_budget_tree]
-  set means [dict create]
-  foreach cell [get_cells -filter "ref_name==$::env(PARTITION_MASTER)"] {
-    dict set means [get_full_name $cell] [eco_budget_mean $cell $tree]
-  }
+  set means [eco_budget_means]
   set worst 0.0
   set at ""
   foreach pin [eco_budget_pins] {
