@@ -1265,5 +1265,6 @@ change records only.
 In the session of release 1.3.1, it passed eleven steps on commit
 ``5a8b98e`` (the new second ECO pass) in 1,035 s at 6 cores with an empty
 HOME, beside run rel15, and on commit ``981d504`` (release 1.3.1's
-records) in 1,256 s at 6 cores with an empty HOME, beside run rel15-clean;
-the commits after it change records only.
+records) in 1,256 s at 6 cores with an empty HOME, beside run rel15-clean,
+and on commit ``d1c1112`` (the second pass's merged helpers) in 1,067 s
+at 8 cores with an empty HOME; the commits after it change records only.
