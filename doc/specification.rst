@@ -829,6 +829,30 @@ Metal2 and Metal4 run vertically at a pitch of 0.48 um, so the 79.68 um channel 
 2 x 166 = 332 vertical tracks. The 155 signals use 47% of them, and 252 would use 76%.
 TopMetal1 over each partition is grid, so no top signal can pass over an instance.
 
+Antenna diodes
+--------------
+
+Neither a RAM's abstract nor a partition's carries the antenna values of the wires behind its
+pins, so the flow's antenna repair cannot judge a net that crosses a macro edge. A net whose
+driver joins only through a high metal leaves its lower metals on the macro's gates with no
+diffusion while they are etched. Two steps of the flow put a diode (``sg13g2_antennanp``) beside
+such pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Pins
+     - Placement
+   * - Floorplan, both levels, after the rows are cut
+     - every input of every RAM, except clock pins (each has its tree's leaf buffer beside it)
+       and pins driven by a tie cell
+     - fixed, in the nearest free site of the nearest row on the pin's side, within 30 um of
+       the pin along the row; the placer and router work round them
+   * - Top's route stage, before global routing
+     - every partition input, and every gate input that a partition output drives
+     - at the pin, then legalized
+
 Floorplan targets
 -----------------
 
@@ -856,6 +880,10 @@ The floorplan check holds the placed design and the flow's settings to these tar
        die centre
    * - Coefficient RAM
      - R0, above the keep-out
+   * - RAM input diodes
+     - a fixed diode on each driven RAM input's net within 40 um of the pin, both levels (40 um
+       of Metal2 at its least width has 8 um\ :sup:`2`, a ratio of 40 on the pin's
+       0.2 um\ :sup:`2` of gate)
    * - Pins
      - on their planned edges, ``clk`` within 300 um east of the keep-out, ADC lanes within
        300 um of the centre channel
@@ -1076,9 +1104,11 @@ Each run is selected by a plusarg. In every run the stream is compared with the 
        while running.
      - R7, S3, S4
    * - ``+test=reset_ring``
-     - ``ring_rst_n`` released in the middle of a request and of a pass-through frame, and asserted
-       during forwarding. The cut frame is dropped whole, the outputs are low from the next edge,
-       a request in the first cycle after the release is executed, and the stream runs on.
+     - ``ring_rst_n`` released in the middle of a request and of a pass-through frame, released
+       under ``ring_in_frame`` held high for 20 bytes of zeros (every window of which reads as a
+       request to this stop), and asserted during forwarding. The cut frame is dropped whole, the
+       held frame is never taken, the outputs are low from the next edge, a request in the first
+       cycle after the release is executed, and the stream runs on.
      - R6
    * - ``+test=restart``
      - The first valid spectrum after reset, after a stop, after a broadcast restart and after a

@@ -54,6 +54,13 @@ CHAIN_BALANCE = 0.95
 SCAN_DATA_PIN = "SCD"
 SYNCHRONIZER_FIRST_STAGE = "u_first_stage"
 
+# RAM input diodes
+# 40 um of Metal2 at its least width is 8 um2, a ratio of 40 on a RAM
+# input's 0.2 um2 of gate: a fifth of the limit before the diode joins
+RAM_PREFIX = "RM_IHPSG13_"
+RAM_DIODE = "sg13g2_antennanp"
+RAM_DIODE_REACH_UM = 40.0
+
 # Partition RAMs in data-flow order, south to north, with their planned orientation
 PARTITION_RAMS = [
     ("history", r"history", "MX"),
@@ -185,6 +192,50 @@ def check_partition_rams(core):
         history = box_um(placed[0][1].getBBox())
         corner = max(history[0] - core[0], history[1] - core[1])
         report("macros/history/corner", corner <= CHANNEL_MAX_UM, f"history RAM {corner:.1f} um from the south-west core corner")
+
+
+def ram_input_wanted(iterm):
+    """A RAM input that a long net can reach: driven, not a clock, not from a tie cell."""
+    net = iterm.getNet()
+    if not iterm.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+        return False
+    if iterm.getMTerm().getName().endswith("_CLK"):
+        return False
+    return not any(term.isOutputSignal() and term.getInst().getMaster().getName().startswith("sg13g2_tie")
+                   for term in net.getITerms())
+
+
+def check_ram_diodes():
+    """Each driven RAM input has a fixed diode of its own on its net, beside the pin."""
+    pins, faults, farthest = 0, [], 0.0
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith(RAM_PREFIX):
+            continue
+        for iterm in inst.getITerms():
+            if not ram_input_wanted(iterm):
+                continue
+            pins += 1
+            found, x, y = iterm.getAvgXY()
+            x, y = microns(x), microns(y)
+            best = None
+            for term in iterm.getNet().getITerms():
+                diode = term.getInst()
+                if diode.getMaster().getName() != RAM_DIODE or diode.getPlacementStatus() != "FIRM":
+                    continue
+                box = box_um(diode.getBBox())
+                distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
+                if best is None or distance < best[0]:
+                    best = (distance, diode.getName())
+            where = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if best is None:
+                faults.append(f"{where} has no fixed diode on its net")
+            elif best[0] > RAM_DIODE_REACH_UM:
+                faults.append(f"{where}'s nearest diode {best[1]} is {best[0]:.1f} um away")
+            else:
+                farthest = max(farthest, best[0])
+    report("rams/diodes", pins > 0 and not faults,
+           f"{pins} driven RAM inputs, {len(faults)} without a fixed diode within {RAM_DIODE_REACH_UM:.0f} um"
+           + (f": {'; '.join(faults[:3])}" if faults else f", farthest {farthest:.1f} um"))
 
 
 def check_top_macros(die):
@@ -724,6 +775,7 @@ else:
     check_top_macros(die)
     channel_centre = check_partitions()
     check_pin_sides(level, die, channel_centre)
+check_ram_diodes()
 check_layers(level, settings)
 check_grid(level, settings)
 check_chains(level)

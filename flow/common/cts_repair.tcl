@@ -9,6 +9,8 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+follow_ram_diodes
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

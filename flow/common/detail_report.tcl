@@ -1,5 +1,9 @@
 # Placed timing and utilization
 
+# RAM diodes after the resizer's repair
+source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+follow_ram_diodes
+
 # The detailed placement step reads the platform's parasitics, so read ours again
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

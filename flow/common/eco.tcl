@@ -66,8 +66,14 @@ foreach inst $touched {
     [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
 }
 
-# Unroute the nets of the touched cells
+# Unroute the nets of the touched cells and of the RAM diodes joined again
+source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
 set nets {}
+foreach net [follow_ram_diodes] {
+  if { [lsearch -exact $nets $net] < 0 } {
+    lappend nets $net
+  }
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -6,6 +6,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
 detailed_placement
+source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+follow_ram_diodes
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -26,3 +26,6 @@ foreach row $rows {
       $sites $width
   }
 }
+
+source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+place_ram_diodes

@@ -12,6 +12,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 detailed_placement
+follow_ram_diodes
 global_route -end_incremental
 
 # Sample clock leaves on the global routes, last

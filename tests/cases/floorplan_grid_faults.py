@@ -1,4 +1,4 @@
-# Grid faults for the floorplan check
+# Grid and RAM diode faults for the floorplan check
 # Each case spoils a copy of a level's placed database, or its settings, and the
 # floorplan check must fail on the named rule. Run it with openroad -python from
 # the repository.
@@ -142,6 +142,30 @@ def metal_sheet(block):
     return "one VDD TopMetal2 sheet over the middle 80% of the core"
 
 
+# RAM diode faults
+def ram_diode(block, ram_pattern, pin_name):
+    """The diode on a RAM input's net nearest to the pin."""
+    ram = next(inst for inst in block.getInsts() if ram_pattern in inst.getName() and inst.getMaster().isBlock())
+    iterm = ram.findITerm(pin_name)
+    _, x, y = iterm.getAvgXY()
+    diodes = [term.getInst() for term in iterm.getNet().getITerms() if term.getInst().getMaster().getName() == "sg13g2_antennanp"]
+    return ram, min(diodes, key=lambda inst: abs((inst.getBBox().xMin() + inst.getBBox().xMax()) // 2 - x) + abs((inst.getBBox().yMin() + inst.getBBox().yMax()) // 2 - y))
+
+
+def lost_ram_diode(block):
+    ram, diode = ram_diode(block, "history", "A_ADDR[7]")
+    name = diode.getName()
+    odb.dbInst_destroy(diode)
+    return f"diode {name} beside {ram.getName()}/A_ADDR[7] removed"
+
+
+def far_ram_diode(block):
+    ram, diode = ram_diode(block, "coef", "A_ADDR[0]")
+    x, y = diode.getLocation()
+    diode.setLocation(x, y - 60 * block.getDbUnitsPerMicron())
+    return f"diode {diode.getName()} of {ram.getName()}/A_ADDR[0] moved 60 um away"
+
+
 # Cases: name, level, edit of the database or settings override, rules that must fail
 CASES = [
     ("wide_strap", "channelizer", wide_strap, ["grid/slits/TopMetal1"]),
@@ -153,6 +177,8 @@ CASES = [
     ("tap_width", "jacksmelt", {"TAP_WIDTH": 80.0}, ["grid/taps/VDD", "grid/taps/VSS"]),
     ("swapped_bands", "jacksmelt", swapped_bands, ["grid/bands/north"]),
     ("sparse_across", "jacksmelt", sparse_across, ["grid/across/VDD"]),
+    ("lost_ram_diode", "channelizer", lost_ram_diode, ["rams/diodes"]),
+    ("far_ram_diode", "jacksmelt", far_ram_diode, ["rams/diodes"]),
 ]
 
 os.makedirs(OUT, exist_ok=True)
