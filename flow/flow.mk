@@ -173,15 +173,17 @@ FLOW_SIGNOFF ?= signoff
 flow_eco_dir = $(FLOW_BUILD)/$(1)/eco
 flow_eco_base = $(call flow_eco_dir,$(1))/base
 flow_eco_spef = $(call flow_eco_base,$(1))/parasitics
+flow_eco_source = $(call flow_eco_dir,$(1))/source
 flow_eco_again_file = $(wildcard $(FLOW_DIR)/$(1)/eco_again.tcl)
 flow_eco_edits = $(filter-out $(call flow_eco_again_file,$(1)),$(sort $(wildcard $(FLOW_DIR)/$(1)/eco*.tcl)))
-flow_inputs_eco = $(FLOW_DIR)/common/eco.tcl $(call flow_eco_edits,$(1)) $(call flow_eco_again_file,$(1))
+flow_inputs_eco = $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_opens.tcl $(FLOW_DIR)/common/eco_opens.py \
+  $(call flow_eco_edits,$(1)) $(call flow_eco_again_file,$(1))
 flow_previous_eco = final
 flow_vars_eco = WORK_HOME=$(call flow_eco_dir,$(1)) RESULTS_DIR=$(call flow_eco_dir,$(1))/results \
   LOG_DIR=$(call flow_eco_dir,$(1))/logs REPORTS_DIR=$(call flow_eco_dir,$(1))/reports \
   OBJECTS_DIR=$(call flow_eco_dir,$(1))/objects FLOW_VARIANT=eco \
   RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-  ECO_SOURCE_DIR=$(FLOW_BUILD)/$(1)/results ECO_EDITS="$(call flow_eco_edits,$(1))" \
+  ECO_SOURCE_DIR=$(call flow_eco_source,$(1)) ECO_EDITS="$(call flow_eco_edits,$(1))" \
   ECO_SPEF="slow $(call flow_eco_spef,$(1))/slow_1p08V_125C.spef fast $(call flow_eco_spef,$(1))/fast_1p32V_m40C.spef"
 
 # A second pass, where the level has a file for it, on the first pass's own
@@ -202,8 +204,10 @@ $(FLOW_BUILD)/$(1)/stamps/eco.done: $(FLOW_BUILD)/$(1)/stamps/eco.hash \
   $(FLOW_BUILD)/$(1)/stamps/final.done
 	@echo "flow: $(1) eco"
 	rm -rf $(call flow_eco_dir,$(1))
+	$$(call flow_orfs,$(1),run,RUN_SCRIPT=$(FLOW_DIR)/common/eco_opens.tcl RUN_LOG_NAME_STEM=6_0_opens \
+	  ECO_OPENS_DIR=$(call flow_eco_source,$(1)))
 	cd $(FLOW_REPO) && $(FLOW_SIGNOFF) run signoff/$(1).toml -j $(FLOW_CORES) --only parasitics \
-	  -D results=$(FLOW_BUILD)/$(1)/results --out $(call flow_eco_base,$(1))
+	  -D results=$(call flow_eco_source,$(1)) --out $(call flow_eco_base,$(1))
 	$$(call flow_orfs,$(1),run do-6_report $(if $(call flow_eco_again_file,$(1)),,do-gds),$(call flow_vars_eco,$(1)))
 	$(if $(call flow_eco_again_file,$(1)),$$(call flow_eco_again,$(1)))
 	@cp $$< $$@
