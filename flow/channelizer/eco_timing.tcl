@@ -110,3 +110,29 @@ foreach bit {20 21 22 23} {
     -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
     -buffer_name eco_clock_delay_$bit -net_name eco_clock_delay_$bit
 }
+
+# Register clock pins over the slew limit
+# The clock check holds each register's clock pin to 150 ps at the typical
+# corner, which this session does not load. The one pin over it, a register
+# that the tree hung on a 0.21 pF branch net beside three leaf buffers, read
+# 197.7 ps slow against 165.2 ps typical, so 160 ps slow stands for the
+# typical limit with margin. Each such register gets a buffer of its own,
+# as its neighbours have their leaf buffer.
+set clock_slew_limit 0.160
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { $slew <= $clock_slew_limit } {
+    continue
+  }
+  set register [get_cells -of_objects $pin]
+  lassign [[sta::sta_to_db_inst $register] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+    -buffer_name eco_clock_slew_$count -net_name eco_clock_slew_$count
+  puts [format "ECO: %s clock slew %.1f ps, buffer eco_clock_slew_%d" [get_full_name $pin] \
+    [expr { $slew * 1000 }] $count]
+  incr count
+}
+puts "ECO: $count register clock pins over [expr { $clock_slew_limit * 1000 }] ps slow"
+report_worst_slack -min -digits 3
