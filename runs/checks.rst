@@ -415,6 +415,32 @@ must::
    sparse_across: FAIL  grid/across/VDD: TopMetal2 covers 14.9% of the height from y 124.9 to 2504.9 um over the core width, at least 25%
    floorplan_grid_faults: PASS: the check failed on each of 12 rules
 
+The two RAM diode cases came with the diodes at the RAM inputs (run rel16,
+on the placed databases of its partition and of its first top, 2026-12-26,
+``FLOORPLAN_FAULTS_OUT`` outside the build). In that run the check failed on
+13 of the 14 rules as it must, and the script ended in FAIL::
+
+   lost_ram_diode: diode ram_diode_84 beside u_pfb.u_history_memory.u_macro/A_ADDR[7] removed
+   lost_ram_diode: FAIL  rams/diodes: 130 driven RAM inputs, 1 without a fixed diode within 40 um: u_pfb.u_history_memory.u_macro/A_ADDR[7]'s nearest diode ram_diode_44 is 332.4 um away
+   far_ram_diode: diode ram_diode_48 of u_coef_store.u_coef_ram.u_macro/A_ADDR[0] moved 60 um away
+   far_ram_diode: FAIL  rams/diodes: 359 driven RAM inputs, 1 without a fixed diode within 40 um: u_coef_store.u_coef_ram.u_macro/A_ADDR[0]'s nearest diode ram_diode_48 is 77.2 um away
+   swapped_bands: rails of 24 north band straps swapped, the outermost strap kept
+   swapped_bands: PASS  grid/bands/north: VDD's outermost strap starts at y 2612.82 um, the other VSS shapes end by y 2582.82 um, VSS's tap strap starts at y 2587.82 um
+   floorplan_grid_faults: FAIL: 1 faults not found: swapped_bands (grid/bands/north)
+
+The swapped_bands case is a listed miss of the test, not of the rule: on
+the present top grid the shape with the highest top edge is VSS's tap
+strap, not VDD's outermost band strap, so the case keeps the tap strap and
+swaps every other shape, which gives the mirror of a legal band (VDD's band
+outside, VSS's tap strap inside it) and the rule passes it. The case was
+not rewritten.
+
+The same check on the placed databases of that run passes every rule
+(26 at the partition, 45 at the top); on the partition's first placement
+of that run, before the diodes were joined again after the placer's
+repair, ``rams/diodes`` failed: 4 of 130 inputs had lost their diode to a
+new buffer's input net.
+
 The faults are a VDD strap widened to 40 um, the widened partition straps and
 their pin boxes removed, a Via1 array of twice the columns added to one stack,
 one VDD TopMetal2 sheet over the middle 80% of the core, a VDD tap removed, a

@@ -162,7 +162,9 @@ def lost_ram_diode(block):
 def far_ram_diode(block):
     ram, diode = ram_diode(block, "coef", "A_ADDR[0]")
     x, y = diode.getLocation()
+    diode.setPlacementStatus("PLACED")
     diode.setLocation(x, y - 60 * block.getDbUnitsPerMicron())
+    diode.setPlacementStatus("FIRM")
     return f"diode {diode.getName()} of {ram.getName()}/A_ADDR[0] moved 60 um away"
 
 
