@@ -177,6 +177,42 @@ parasitics (``Window after this pass``), so a partition change needs the
 window's work again too. The trial top's ECO result was not signed off
 and the strict check was not run on it.
 
+Release 1.3.2: a diode at every RAM input
+------------------------------------------
+
+Run rel16 (``rel16.rst``) puts a fixed diode beside each driven RAM input
+at both levels' floorplans, before placement, so that the placer, the tree
+and the repairs work round them, and joins each diode again to its pin's
+net after every step that can buffer the pin. Clock pins have none (the
+tree puts a leaf buffer beside each), nor pins driven by a tie cell. The
+floorplan check's rule ``rams/diodes`` holds each level's placed database
+to it, in CI too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Mode
+     - Result
+   * - antenna-chan-3
+     - rel16's partition before its ECO, alone
+     - deep
+     - PASS: 4 gates at or over 200, worst 204.8, none over 220
+   * - antenna-chan-4
+     - rel16's partition after its first ECO (before the clock slew step), alone
+     - deep
+     - PASS: as antenna-chan-3
+   * - rel16 own check
+     - rel16's top after its ECO, the layout of record
+     - deep
+     - running when this record was written
+
+The gates at 204.8 and 200.4 in the partition alone lie at
+x 1035 to 1040 um, y 1051 to 1058 um, under the partition's north-edge
+pins at the east corner, where nets that enter the partition have no
+driver until the top joins them.
+
 Open
 ----
 

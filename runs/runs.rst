@@ -1128,6 +1128,60 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - the same 119 lines of decisions as rel15's second pass (window, recovery, budget and diode steps)
+   * - rel16-chan-1
+     - channelizer
+     - flow with the RAM diodes placed at the floorplan, without the follow step, to global routing; stopped
+     -
+     -
+     -
+     -
+     -
+     - ``rams/diodes`` failed on the placed database: 4 of 130 RAM inputs buffered by the placer's repair, their diodes left on the net before the buffer (``rel16.rst``)
+   * - rel16-chan-2
+     - channelizer
+     - flow with the follow step (``266d0d2``), from the floorplan
+     - -0.003 (global route)
+     - 
+     - +0.119 (global route)
+     - 
+     - clean
+     - diodes joined again after placement (4), the tree's repair (120) and global routing (2); the ECO stage stopped at sign-off's parasitics, net ``_10902_`` open in OpenRCX's network (``rel16.rst``)
+   * - rel16-chan-3
+     - channelizer
+     - ECO stage with the opens step (``90f5ceb``), then sign-off (stopped)
+     - +0.372 (flow)
+     - 0
+     - +0.085 (flow)
+     -
+     - clean
+     - ``_10902_`` routed again and extracted whole; sign-off's clocks check failed at one register clock pin, 161.5 ps at typical against 150 ps
+   * - rel16-chan
+     - channelizer
+     - ECO stage with the clock slew step (``c03b55c``), in a second worktree; its results copied into the build
+     - -0.014 before, +0.372 after (flow)
+     - 0
+     - +0.081 before, +0.085 after (flow)
+     -
+     - clean
+     - one register clock pin buffered (194.3 ps slow); the views of all three corners differ from rel16-chan-3's by a few ps, so the top was laid out again from synthesis
+   * - rel16-signoff-chan
+     - channelizer
+     - ``make signoff`` of ``c03b55c`` (``RECORD=--record``)
+     - +0.144
+     - 0
+     - +0.088
+     -
+     - clean
+     - SIGNOFF PASS, 31 checks; 74.48 mW, IR 0.163% (shift load 6.70 mW, 0.023%); floorplan check 26 of 26 with ``rams/diodes`` (130 inputs, farthest diode 29.9 um)
+   * - rel16-top
+     - jacksmelt
+     - top from synthesis on rel16-chan's views, then its ECO (``78dfb9b``)
+     - +0.029 (global route)
+     -
+     - +0.041 (global route)
+     -
+     - clean
+     - 359 RAM diodes; detailed routing clean after 17 iterations; window 0.728 ns before the ECO, 0.495 ns after its first pass, 0.496 ns slow and 0.278 ns fast after its second
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as

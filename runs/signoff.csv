@@ -3,18 +3,18 @@ channelizer,bench_cycles,52301
 channelizer,bench_cycles_per_channel,2
 channelizer,bench_power_from_ns,168005
 channelizer,bench_power_to_ns,268084
-channelizer,cell_area_um2,495132
+channelizer,cell_area_um2,493486
 channelizer,core_area_um2,1.32231e+06
 channelizer,die_area_um2,1.37252e+06
 channelizer,excepted_endpoints,0
 channelizer,exceptions,7
-channelizer,hold_slack_ns,0.031722
+channelizer,hold_slack_ns,0.087789
 channelizer,period_ns,7.518
-channelizer,power_mw,75.1933
-channelizer,setup_slack_ns,0.129316
+channelizer,power_mw,74.4826
+channelizer,setup_slack_ns,0.143765
 channelizer,synth_cells,34527
 channelizer,timed_endpoints,16269
-channelizer,wire_length_um,1.24939e+06
+channelizer,wire_length_um,1.19012e+06
 jacksmelt,bench_cycles,52301
 jacksmelt,bench_cycles_per_channel,2
 jacksmelt,bench_power_from_ns,168005
