@@ -206,7 +206,7 @@ to it, in CI too.
    * - rel16 own check
      - rel16's top after its ECO, the layout of record
      - deep
-     - running when this record was written
+     - FAIL: 10 gates at or over 200, 8 over 220: 475.1 (two, Metal4, x 2019 um, y 2247 um, the top's own cell), 231.8 (two, x 1867, y 2236), 229.7 (four, x 1845 and 2428, y 1097); no item of other rules; nets not yet read
 
 The gates at 204.8 and 200.4 in the partition alone lie at
 x 1035 to 1040 um, y 1051 to 1058 um, under the partition's north-edge

@@ -147,3 +147,26 @@ top's ECO ran again (14:00 on). Its first pass took group 0's window from
 0.728 ns to 0.495 ns, its second pass ended at 0.496 ns slow and 0.278 ns
 fast.
 
+
+Top results at the time of this record
+--------------------------------------
+
+The top's sign-off (``signoff run signoff/jacksmelt.toml -j 10
+--record``, from 15:01) had passed every check but DRC, which was still
+running, at 15:37: lock, design, bench, structure, placement, antenna,
+coverage, parasitics, slack (57 items), equivalence, corners, macros,
+clocks, exceptions, SDC, constrained, frozen, gate-level bench, power,
+routing, IR, mutants, RTL and LVS. Its shift-load run passed: 35.99 mW, IR
+0.112% (VDD) and 0.139% (VSS).
+
+Own checks, each run by its make target as its inputs were ready: the
+four-state reset (3,664 samples), the ring resets (680 trials), scan shift
+through all 20 chains, the scan inputs, the chains (4 x 1,176 and 662 or
+663; ``doc/jacksmelt.chains`` regenerated), flat timing (setup +0.113 ns
+func slow, hold +0.088 ns fast, worst boundary 3.704 ns outside and
+2.017 ns inside) and the shift phases (group 0 0.499 ns slow, 0.279 ns
+fast, pairs at least 8.988 ns apart) pass; the floorplan check passes at
+both levels (26 and 45 items). The strict antenna check fails on the top:
+10 gates at or over 200, 8 over 220, the worst 475.1 on Metal4 in the top's
+own cell at x 2019 um, y 2247 um. The IR sum, the top's release bars,
+views, grid analysis and results document were not run.
