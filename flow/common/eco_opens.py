@@ -14,11 +14,6 @@ def find(parent, node):
     return node
 
 
-def node_net(node):
-    """The net part of a node name, *12:3 -> *12; a pin (*12:A) keeps its instance."""
-    return node.split(":", 1)[0]
-
-
 def open_nets(path):
     names, opens, nets = {}, [], 0
     section, net, pins, parent = None, None, [], {}
