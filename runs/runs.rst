@@ -1182,6 +1182,33 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      - clean
      - 359 RAM diodes; detailed routing clean after 17 iterations; window 0.728 ns before the ECO, 0.495 ns after its first pass, 0.496 ns slow and 0.278 ns fast after its second
+   * - rel16-release-chan
+     - channelizer
+     - ``signoff run --release`` on rel16's partition
+     -
+     -
+     -
+     -
+     - clean
+     - SIGNOFF PASS, 32 checks, the record included
+   * - rel16-signoff-top
+     - jacksmelt
+     - ``signoff run signoff/jacksmelt.toml -j 10 --record`` on rel16-top, and its shift-load run
+     - +0.113 (flat timing, func)
+     - 0
+     - +0.088 (flat timing, fast)
+     -
+     - not finished
+     - every check but DRC passed, DRC still running at landing, verdict not recorded; shift load 35.99 mW, IR 0.112% and 0.139% (``rel16.rst``); pictured in ``jacksmelt_rel16_plan.png`` and ``jacksmelt_rel16_routed.png``
+   * - rel16 own checks
+     - both
+     - each own check's make target on rel16's exports
+     -
+     -
+     -
+     -
+     -
+     - every own check run passes but the strict antenna check: 8 gates over 220 at the top, worst 475.1 (``antenna-strict.rst``); the IR sum not run
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
