@@ -170,9 +170,13 @@ shift-phases:
 ir-sum:
 	python3 scripts/ir_sum.py
 
-# Antenna ratios of the top's layout with drivers counted only where they join
-antenna-strict:
-	python3 scripts/antenna_strict.py --gds build/flow/jacksmelt/eco/results/6_final.gds --top jacksmelt
+# Antenna ratios of each level's layout with drivers counted only where they join
+.PHONY: $(LEVELS:%=antenna-strict-%)
+antenna-strict: $(LEVELS:%=antenna-strict-%)
+
+$(LEVELS:%=antenna-strict-%): antenna-strict-%:
+	python3 scripts/antenna_strict.py --gds build/flow/$*/eco/results/6_final.gds --top $* \
+	  --out build/scripts/antenna_strict_$*
 
 # The strict antenna check on three one-gate layouts, two of which must fail
 PYTHON_EXE ?= python3

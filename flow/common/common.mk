@@ -55,7 +55,7 @@ export HOLD_SLACK_MARGIN = 0.12
 export TNS_END_PERCENT = 100
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

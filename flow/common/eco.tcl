@@ -36,6 +36,10 @@ foreach edits $::env(ECO_EDITS) {
   source $edits
 }
 
+# Diodes beside the gates at the blocks' edges, new ones among the touched
+source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+set edge_nets [place_edge_diodes]
+
 # Find the new, resized and moved instances
 set touched {}
 foreach inst [$block getInsts] {
@@ -66,10 +70,9 @@ foreach inst $touched {
     [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
 }
 
-# Unroute the nets of the touched cells and of the RAM diodes joined again
-source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+# Unroute the nets of the touched cells and of the diodes joined again
 set nets {}
-foreach net [follow_ram_diodes] {
+foreach net [concat $edge_nets [follow_ram_diodes]] {
   if { [lsearch -exact $nets $net] < 0 } {
     lappend nets $net
   }

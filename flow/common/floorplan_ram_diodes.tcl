@@ -1,4 +1,4 @@
-# Diodes at the RAM inputs
+# Antenna diodes at the hardened blocks
 
 # The RAM abstract's antenna values cover only its own pin wire, and a driver
 # that joins a long net only through a high metal leaves the lower metals
@@ -174,4 +174,96 @@ proc follow_ram_diodes {} {
   }
   puts "RAM diodes: $moved joined again to their RAM pin's net"
   return $changed
+}
+
+# Diodes beside the gates at the blocks' edges
+# check_antennas reads neither a partition's wires and gates nor a RAM's wire
+# behind its pin, so a gate that a block output drives, or a partition input,
+# can exceed the limit in the GDS once its driver joins only through a higher
+# metal. Each such gate input and each partition input gets a diode placed on
+# it, to be legalized beside it. The property names the guarded pin, so that
+# a later buffer in front of the pin moves the diode to the pin's new net.
+set ::edge_diode_property edge_pin
+
+proc edge_diode_targets {} {
+  set targets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set ram [string match RM_IHPSG13_* [$master getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        # RAM inputs have fixed diodes from the floorplan
+        if { !$ram && [ram_diode_wanted $iterm] } {
+          lappend targets $iterm
+        }
+      } elseif { [$iterm isOutputSignal] } {
+        foreach load [$net getITerms] {
+          set other [[$load getInst] getMaster]
+          if { [$load isInputSignal] && ![$other isBlock] && [$other getName] ne $::ram_diode_master } {
+            lappend targets $load
+          }
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Returns the nets that gained a diode or lost one
+proc place_edge_diodes {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::ram_diode_master]
+  set guards [dict create]
+  foreach cell [$block getInsts] {
+    if { [[$cell getMaster] getName] ne $::ram_diode_master } {
+      continue
+    }
+    set property [odb::dbStringProperty_find $cell $::edge_diode_property]
+    if { $property ne "NULL" } {
+      dict set guards [$property getValue] $cell
+    }
+  }
+  set changed {}
+  set added 0
+  set joined 0
+  set index 0
+  foreach target [edge_diode_targets] {
+    set pin "[[$target getInst] getName]/[[$target getMTerm] getName]"
+    set net [$target getNet]
+    if { [dict exists $guards $pin] } {
+      set term [[dict get $guards $pin] findITerm A]
+      set old [$term getNet]
+      if { $old ne $net } {
+        if { $old ne "NULL" } {
+          $term disconnect
+          lappend changed $old
+        }
+        $term connect $net
+        lappend changed $net
+        incr joined
+      }
+      continue
+    }
+    while { [$block findInst "edge_diode_$index"] ne "NULL" } {
+      incr index
+    }
+    lassign [$target getAvgXY] found x y
+    set cell [odb::dbInst_create $block $diode "edge_diode_$index"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    odb::dbStringProperty_create $cell $::edge_diode_property $pin
+    dict set guards $pin $cell
+    lappend changed $net
+    incr added
+  }
+  puts "Edge diodes: $added placed, $joined joined again to their pin's net"
+  return [lsort -unique $changed]
 }

@@ -5,8 +5,10 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
-detailed_placement
 source $::env(FLOW_DIR)/common/floorplan_ram_diodes.tcl
+place_edge_diodes
+global_connect
+detailed_placement
 follow_ram_diodes
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -62,7 +62,6 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
-export PARTITION_DIODE = sg13g2_antennanp
 
 # Scan, group 0
 export SCAN_ENABLE = scan_en

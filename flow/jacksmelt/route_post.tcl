@@ -11,6 +11,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
+place_edge_diodes
+global_connect
 detailed_placement
 follow_ram_diodes
 global_route -end_incremental
