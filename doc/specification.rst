@@ -835,8 +835,8 @@ Antenna diodes
 Neither a RAM's abstract nor a partition's carries the antenna values of the wires behind its
 pins, so the flow's antenna repair cannot judge a net that crosses a macro edge. A net whose
 driver joins only through a high metal leaves its lower metals on the macro's gates with no
-diffusion while they are etched. Two steps of the flow put a diode (``sg13g2_antennanp``) beside
-such pins.
+diffusion while they are etched. The flow puts a diode (``sg13g2_antennanp``) beside each gate
+input on such a net.
 
 .. list-table::
    :header-rows: 1
@@ -849,8 +849,12 @@ such pins.
        and pins driven by a tie cell
      - fixed, in the nearest free site of the nearest row on the pin's side, within 30 um of
        the pin along the row; the placer and router work round them
-   * - Top's route stage, before global routing
-     - every partition input, and every gate input that a partition output drives
+   * - Route stage, both levels, before global routing
+     - every partition input, and every gate input that a RAM or partition output drives
+     - at the pin, then legalized
+   * - Route stage repairs and each ECO pass, both levels
+     - as before global routing, for pins that a repair put on such a net; a diode whose pin
+       a new buffer moved to another net joins that net
      - at the pin, then legalized
 
 Floorplan targets

@@ -1,11 +1,13 @@
 # Partition setup repair
 
 # Strengthen weak drivers of long wires on near-critical paths
-# Buffers of drive 1 or 2 and single-drive scan registers that carry more than
-# 0.15 pF of sign-off load, with less than 0.2 ns of setup slack, take the
-# strong cell of the same function. These are the wires that cross the FFT
-# delay RAM, and the margin covers the routing changes around them.
-set stronger {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+# Buffers and inverters of drive 1 or 2 and single-drive scan registers that
+# carry more than 0.15 pF of sign-off load, with less than 0.2 ns of setup
+# slack, take the strong cell of the same function. These are the wires that
+# cross the FFT delay RAM, and the margin covers the routing changes around
+# them.
+set stronger {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_8
+  sg13g2_inv_2 sg13g2_inv_8 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set resize {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
