@@ -15,8 +15,12 @@ foreach cell [get_cells *] {
     continue
   }
   foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set net [get_nets -of_objects $pin]
+    if { $net eq "" || $net eq "NULL" } {
+      continue
+    }
     set slack [get_property $pin slack_max]
-    set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+    set load [$net capacitance [sta::cmd_scene] max]
     if { $slack ne "INF" && $slack < 0.2 && $load > 0.15e-12 } {
       lappend resize [list $cell $master $load $slack]
     }
