@@ -230,3 +230,36 @@ Open
 - A flat run of the whole top was not made (the flat partition took five
   times the deep one); the deep run and the hand-made cases are the
   evidence that deep mode judges each partition placement in its context.
+
+Release 1.3.3: a diode beside every gate at a block's edge
+-----------------------------------------------------------
+
+Run rel17 (``rel17.rst``) adds, at both levels before global routing and
+after every repair and ECO pass, a diode beside every gate input that a
+RAM or partition output drives and beside every partition input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Mode
+     - Result
+   * - rel17 own check, partition
+     - rel17's partition after its ECO, alone
+     - deep
+     - PASS: 4 gates at or over 200, worst 204.8, none over 220
+   * - rel17 own check, top
+     - rel17's top after its ECO, the layout of record
+     - deep
+     - FAIL: 6 gates at or over 200, 4 over 220: 235.9 (two, ``u_chan3``)
+       and 229.7 (two, ``u_chan2``), Metal4, at the hold delay cell
+       ``hold8594`` on the partition input ``wt_data[29]``; 200.6 (two,
+       the top's own, Metal3)
+
+The gates over 220 lie inside the partitions' outlines, where rel16's
+gates at 475.1 and 231.8 lay too, though the report names the top's
+cell. Alone the partition reads 204.8 at the same cell; the top's Metal4
+at the pin adds to it, and the top's diodes beside the pins do not join
+the net below Metal5 (``rel17.rst``). A diode inside the partition
+beside each gate that an input port drives was not built or run.

@@ -1209,6 +1209,78 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - every own check run passes but the strict antenna check: 8 gates over 220 at the top, worst 475.1 (``antenna-strict.rst``); the IR sum not run
+   * - rel17-chan-1
+     - channelizer
+     - ``make signoff`` in a clean clone of ``2a99bdd`` (edge diodes), partition from synthesis and its sign-off
+     - +0.011 (global route), +0.214 (flow, after the ECO)
+     - 0
+     - +0.119 (global route)
+     -
+     - clean
+     - 88 edge diodes; sign-off FAIL on slack: -0.187 ns at ``out_sum[15]`` through two weak inverters on 227 and 217 fF (``rel17.rst``)
+   * - rel17-chan
+     - channelizer
+     - partition ECO again on ``c58033d`` (inverters in the weak-driver step), its views
+     - -0.294 before, +0.338 after (flow)
+     - 0
+     - +0.073 before, +0.075 after (flow)
+     -
+     - clean
+     - both inverters sized to ``sg13g2_inv_8``; the top laid out again from synthesis on these views
+   * - rel17-signoff-chan
+     - channelizer
+     - ``make signoff`` of ``c58033d`` (``RECORD=--record``), and its shift-load run
+     - +0.114
+     - 0
+     - +0.081
+     -
+     - clean
+     - SIGNOFF PASS, 30 checks; 74.53 mW, IR 0.169% (shift load 6.71 mW, 0.023%); floorplan check 26 of 26
+   * - rel17-release-chan
+     - channelizer
+     - ``make release-channelizer``
+     -
+     -
+     -
+     -
+     - clean
+     - SIGNOFF PASS, 31 checks
+   * - rel17-top
+     - jacksmelt
+     - top from synthesis on rel17-chan's views, then its ECO (``c58033d``)
+     - -0.036 before, +0.064 after its repairs (global route)
+     -
+     - +0.100 (global route)
+     -
+     - clean
+     - 906 edge diodes, then 102 more in the repairs and ECO passes; detailed routing clean after 13 iterations; window 0.739 ns before the ECO, 0.487 ns after its first pass, 0.492 ns slow and 0.287 ns fast after its second
+   * - rel17-signoff-top
+     - jacksmelt
+     - ``make signoff`` of ``c58033d`` (``RECORD=--record``), and its shift-load run
+     - +0.150
+     - 0
+     - +0.088
+     -
+     - clean
+     - SIGNOFF PASS, 31 checks; 354.78 mW, IR 0.940% (shift load 35.88 mW, 0.141%); floorplan check 45 of 45; pictured in ``jacksmelt_rel17_plan.png`` and ``jacksmelt_rel17_routed.png``
+   * - rel17-release-top
+     - jacksmelt
+     - ``make release-jacksmelt`` after the record was renewed (a first run beside the sign-off failed the record check against release 1.3.1's figures)
+     -
+     -
+     -
+     -
+     - clean
+     - SIGNOFF PASS, 32 checks
+   * - rel17 own checks
+     - both
+     - each own check's make target on rel17's exports
+     - +0.114 (flat timing, func)
+     - 0
+     - +0.081 (flat timing, fast)
+     -
+     -
+     - every own check passes but the strict antenna check at the top: 4 gates over 220, worst 235.9, inside the partitions at ``wt_data[29]``'s delay cell (``rel17.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
@@ -1349,3 +1421,8 @@ HOME, beside run rel15, and on commit ``981d504`` (release 1.3.1's
 records) in 1,256 s at 6 cores with an empty HOME, beside run rel15-clean,
 and on commit ``d1c1112`` (the second pass's merged helpers) in 1,067 s
 at 8 cores with an empty HOME; the commits after it change records only.
+In the session of release 1.3.3, it passed eleven steps on commit
+``2a99bdd`` (the edge diodes) in 1,850 s at 5 cores with an empty HOME,
+beside run rel17, and on commit ``c58033d`` in 2,004 s at 4 cores with an
+empty HOME, beside the top's ECO; the commits after it change records
+only.
