@@ -174,6 +174,14 @@ Results
      - 11 of 11 steps passed
      - 2,004 s at 4 cores, empty HOME, in a clone
 
+Excerpts of the sign-off runs' last lines::
+
+    SIGNOFF PASS channelizer: 30 passed; not applicable: lock, rebuilt, levels, record
+    SIGNOFF PASS channelizer: 31 passed; not applicable: lock, rebuilt, levels
+    PASS  drc          3 of 3 items passed, 4948 s
+    SIGNOFF PASS jacksmelt: 31 passed; not applicable: lock, rebuilt, record
+    SIGNOFF PASS jacksmelt: 32 passed; not applicable: lock, rebuilt
+
 Strict antenna check
 --------------------
 
@@ -192,6 +200,16 @@ mode:
    * - top
      - 21:29 to 22:11
      - FAIL: 6 gates at or over 200, 4 over 220
+
+The top's report (``gates.tsv``)::
+
+    ratio  layer   cell and gate
+    235.9  Metal4  jacksmelt polygon: (2428.05,2247.875;2428.05,2248.295;2428.18,2248.295;2428.18,2247.875)
+    235.9  Metal4  jacksmelt polygon: (2428.05,2245.91;2428.05,2246.33;2428.18,2246.33;2428.18,2245.91)
+    229.7  Metal4  jacksmelt polygon: (1845.74,2247.875;1845.74,2248.295;1845.87,2248.295;1845.87,2247.875)
+    229.7  Metal4  jacksmelt polygon: (1845.74,2245.91;1845.74,2246.33;1845.87,2246.33;1845.87,2245.91)
+    200.6  Metal3  jacksmelt polygon: (744.65,1384.2;744.65,1385.2;744.78,1385.2;744.78,1384.2)
+    200.6  Metal3  jacksmelt polygon: (744.91,1385.93;744.91,1386.67;745.04,1386.67;745.04,1385.93)
 
 The four polygons over 220 are the two gate fingers of the hold delay
 cell ``hold8594`` (``sg13g2_dlygate4sd3_1``) on the partition input

@@ -1281,6 +1281,15 @@ its own extraction. Area is cells and macros, in square micrometres.
      -
      -
      - every own check passes but the strict antenna check at the top: 4 gates over 220, worst 235.9, inside the partitions at ``wt_data[29]``'s delay cell (``rel17.rst``)
+   * - rel17-grid-chan, rel17-grid-top, rel17-grid-top-shift, rel17-views
+     - both
+     - ``make grid-drop`` and ``make views`` on rel17's layouts
+     -
+     -
+     -
+     -
+     -
+     - GRID DROP PASS: 0.183% (partition), 0.979% (top), 0.211% (top, shift); every view of both levels built and checked (``rel17.rst``)
 
 Hold before the clock tree (pre-CTS) is not meaningful and is given only as
 the flow printed it. The top's utilization counts the four partitions as
